@@ -1,0 +1,380 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, stream formats, registers and outcomes
+.. ---------------------------------------------------------------------------
+
+=====================================
+Polka-VVP volumetric view projector
+=====================================
+
+Interface specification
+=======================
+
+1. Overview
+-----------
+
+The block `vvp` receives the beamformer's envelope samples for four focal laws at
+a time on a 64-bit AXI4-Stream, rasterizes each law into its lane's slab copy of
+the inspected volume, and after each sectorial scan merges the four copies into a
+persistent end view and a 256-position top-view window. Each scan's side-view
+column and top row, and on request the end view, leave on a second 64-bit
+AXI4-Stream to the frame DMA. Configuration, the law table and status pass over
+a daisy-chained register ring on its own clock.
+
+All multi-bit fields are little-endian: byte b of a 64-bit word is
+``tdata[8b+7:8b]``.
+
+2. Ports
+--------
+
+The ports are listed in the following table. Every stream signal is sampled on
+the rising edge of its clock.
+
+================== ===== ====== ========= ==================================================
+Port               Dir   Width  Clock     Function
+================== ===== ====== ========= ==================================================
+clk_core           in    1                core clock, 120 MHz
+rst_core_n         in    1      async     core reset, active low
+s_axis_tdata       in    64     clk_core  beamformer data (section 3)
+s_axis_tuser       in    2      clk_core  beat kind (section 3)
+s_axis_tlast       in    1      clk_core  last beat of a scan
+s_axis_tvalid      in    1      clk_core  beat valid
+s_axis_tready      out   1      clk_core  beat accepted when high with tvalid
+m_axis_tdata       out   64     clk_core  packet data (section 5)
+m_axis_tuser       out   2      clk_core  packet type, constant through a packet
+m_axis_tlast       out   1      clk_core  last beat of a packet
+m_axis_tvalid      out   1      clk_core  beat valid
+m_axis_tready      in    1      clk_core  DMA ready
+clk_ring           in    1                ring clock, 25 MHz, asynchronous to clk_core
+rst_ring_n         in    1      async     ring reset, active low
+ring_in_data       in    8      clk_ring  ring byte from the previous node
+ring_in_valid      in    1      clk_ring  ring byte valid
+ring_out_data      out   8      clk_ring  ring byte to the next node
+ring_out_valid     out   1      clk_ring  ring byte valid
+test_mode          in    1      static    0 in functional mode, 1 in test
+scan_en            in    1      both      scan shift enable
+scan_in            in    8      both      scan chain inputs (chains 0 to 6 clk_core, 7 clk_ring)
+scan_out           out   8      both      scan chain outputs, 0 in functional mode
+================== ===== ====== ========= ==================================================
+
+In functional mode ``test_mode`` and ``scan_en`` must be 0. Both clocks must run
+whenever either reset is asserted or released.
+
+3. Beamformer stream
+--------------------
+
+3.1 Beat kinds
+~~~~~~~~~~~~~~
+
+The beat kind is given by ``s_axis_tuser`` as shown below.
+
+=========== ============== ===============================================================
+tuser[1:0]  Kind           tdata
+=========== ============== ===============================================================
+2'b10/2'b11 scan header    [15:0] encoder position, other bits ignored; carries no samples
+2'b01       law start      four samples, the first sample of four new laws
+2'b00       sample         four samples of the current four laws
+=========== ============== ===============================================================
+
+Sample beats carry one 16-bit unsigned envelope sample per lane: lane i
+(0 to 3) takes ``tdata[16i+15:16i]``. The 8-bit amplitude of a sample is its
+upper byte (``sample[15:8]``).
+
+A scan starts with a header beat and ends with the beat that has ``tlast`` high.
+The law starts of a scan are numbered from 0 (group g). In group g, lane i
+follows law table entry ``4g+i``; g counts modulo 16, so a scan holds at most 64
+distinct laws. Sample beats that arrive in a scan before its first law start are
+accepted and discarded. A header beat inside a scan latches the new position and
+restarts the group count at the next law start; the slab contents are kept, so
+both parts belong to the same scan. A header beat with ``tlast`` high is an empty
+scan, which still runs a turnaround and sends its packets.
+
+3.2 Flow control
+~~~~~~~~~~~~~~~~
+
+Inside a scan the block takes one beat every two cycles. Accepted beats pass
+through a two-beat input buffer that the lanes drain on every second cycle, so
+``s_axis_tready`` is high inside a scan for a source that presents at most one
+beat in any two consecutive cycles. A faster source is throttled by
+``s_axis_tready``.
+
+Outside a scan a header beat is accepted only when the core is ready, the run bit
+is set and the law table is valid (section 6). Beats other than a header are then
+accepted and discarded. From the cycle after the ``tlast`` beat is accepted,
+``s_axis_tready`` stays low until the turnaround has ended. Clearing the run bit
+inside a scan takes effect at the end of that scan.
+
+3.3 Law table entry
+~~~~~~~~~~~~~~~~~~~
+
+Each of the 64 law table entries is a 64-bit word with the fields below. Index
+positions are in units of 1/1024 column and depth positions in units of 1/128 row.
+
+======== ============ ======================================================
+Bits     Field        Format
+======== ============ ======================================================
+[15:0]   index_start  unsigned, column = index_start[15:10]
+[31:16]  depth_start  unsigned, depth row = depth_start[15:7]
+[47:32]  index_step   signed two's complement
+[63:48]  depth_step   signed two's complement
+======== ============ ======================================================
+
+3.4 Rasterization
+~~~~~~~~~~~~~~~~~
+
+For sample n of a law (n = 0 at its law start) the lane forms
+
+* index = index_start + n * index_step, and depth = depth_start + n * depth_step,
+  each as a 24-bit two's complement sum that wraps modulo 2^24,
+* column c = index >> 10 and unfolded row d = depth >> 7 (arithmetic shifts).
+
+The back wall lies T = WALL + 1 rows deep (section 6). The row written is
+
+========================= =========================
+Unfolded row d            Row written
+========================= =========================
+d < 0                     none, sample discarded
+0 <= d < T                d (direct leg)
+T <= d < 2T               2T - 1 - d (first skip)
+2T <= d < 3T              d - 2T (second skip)
+d >= 3T                   none, sample discarded
+========================= =========================
+
+A sample whose column lies outside 0 to 63 is discarded. Otherwise the lane sets
+its slab pixel at (row, c) to the maximum of the pixel and the amplitude. Samples
+that meet on one pixel, in the same lane or in different lanes, leave the maximum
+of their amplitudes, and their order is free.
+
+4. Turnaround
+-------------
+
+4.1 Sweep and views
+~~~~~~~~~~~~~~~~~~~
+
+After the ``tlast`` beat has been rasterized, the projection engine merges the
+four slab copies. For every pixel, merged(r, c) is the maximum over the four
+lanes, and every slab pixel is cleared to 0. The engine then forms:
+
+* end view: E(r, c) = max(E(r, c), merged(r, c)) for the 128 rows and 64 columns,
+* top row: top(c) = maximum of merged(r, c) over all rows r,
+* side column: side(r) = maximum of merged(r, c) over all columns c.
+
+Top row and side column are formed from this scan's slabs only, never from the
+end view.
+
+4.2 Top-view window
+~~~~~~~~~~~~~~~~~~~
+
+The scan's position p is the encoder position of its latest header. It lies in
+the window when (p - ORIGIN) mod 65536 < 256. The top view holds 256 slots of 64
+columns, and a position uses slot p[7:0]. For a position in the window the slot
+becomes V(p[7:0], c) = max(V(p[7:0], c), top(c)), so scanning back over a
+position merges with what is stored there, and the top row packet carries the
+merged slot. For a position outside the window no slot changes, and the top row
+packet carries top(c). After a change of ORIGIN, every slot whose position is
+newly inside the window reads as zero before it is first merged.
+
+4.3 Timing
+~~~~~~~~~~
+
+The turnaround is measured from the cycle in which the ``tlast`` beat is accepted
+to the cycle in which the next scan's header is accepted, with that header
+offered at once. It is at most 1,100 cycles at ``MERGE_PIXELS`` = 8 and at most
+2,200 cycles at 4. A view clear or window clear that is running when a scan ends
+delays its turnaround by at most that operation's remaining time.
+
+The scan count is a 16-bit counter of turnarounds since the last core reset. It
+increments when a turnaround ends, and the scan's packets carry the new value
+(the first scan after reset carries 1).
+
+5. Frame DMA stream
+-------------------
+
+5.1 Packets
+~~~~~~~~~~~
+
+Every packet is a header beat followed by data beats, with ``m_axis_tuser``
+constant through the packet and ``tlast`` on its last beat. The packet types are
+listed below.
+
+=============== =========== ======= ================================================
+Packet          tuser[1:0]  Beats   Data beat j (1 to N), byte b
+=============== =========== ======= ================================================
+side column     2'b00       1 + 16  side(8(j-1)+b), rows 0 to 127
+top row         2'b01       1 + 8   column 8(j-1)+b of the top row (section 4.2)
+end-view row r  2'b10       1 + 8   E(r, 8(j-1)+b)
+=============== =========== ======= ================================================
+
+The header beat has the fields below; all other bits are 0.
+
+======== ==========================================================
+Bits     Field
+======== ==========================================================
+[15:0]   side and top: the scan's position p; end view: row number r
+[31:16]  scan count (section 4.3)
+[32]     side and top: 1 when p lies in the window; end view: 0
+======== ==========================================================
+
+5.2 Order and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of each turnaround the scan's side column and top row are copied
+into a one-scan output buffer, and are sent as a side column packet followed by
+a top row packet. If the buffer still holds rows not fully sent when the next
+turnaround ends, that scan's rows are dropped and the dropped-rows count in
+STATUS increments by one. The buffer is free once the last beat of the top row
+packet has been accepted. The DMA never stalls acquisition. Once a packet has
+started it is sent to its end, and ``m_axis_tdata``, ``m_axis_tuser`` and
+``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and
+``m_axis_tready`` low. Between packets, scan rows go ahead of end-view rows.
+
+5.3 End-view dump
+~~~~~~~~~~~~~~~~~
+
+A dump request (COMMAND bit 1) sends rows 0 to 127 of the end view in order, one
+packet each. Before the first beat of a row is sent, its eight words and the
+scan count are read into a packet buffer. The buffer is filled only outside
+sweeps and view clears. If a sweep or clear starts during the fill, the row is
+read again after it, so every packet holds one scan count's end view. A dump
+that is running when a scan ends pauses for the sweep and resumes after it. A
+dump request while a dump runs is ignored.
+
+6. Register ring
+----------------
+
+6.1 Frames
+~~~~~~~~~~
+
+The ring carries frames of bytes, each frame a run of consecutive clk_ring
+cycles with ``ring_in_valid`` high, separated by at least one cycle with it low.
+Every byte leaves on ``ring_out_data`` one clk_ring cycle after it arrives, with
+``ring_out_valid`` following ``ring_in_valid``, changed only where the node acts
+on it. A frame has the bytes below.
+
+======= ===============================================================
+Byte    Content
+======= ===============================================================
+0       node address; this block answers to 8'h56
+1       [7] write, [6] law table, [5:0] register address or law index
+2 to 9  data, least significant byte first
+10      response: the node sets [0] taken or [1] not taken
+======= ===============================================================
+
+Frames with another address pass unchanged. For a read the node replaces bytes
+2 to 9 with the register value and sets response bit 0. A write takes effect
+when byte 10 passes: the node then sets response bit 0 (taken) or bit 1 (not
+taken). Bytes after byte 10 pass unchanged. A frame that ends before byte 10 has
+no effect.
+
+6.2 Registers
+~~~~~~~~~~~~~
+
+The registers are listed below. Writes to read-only or unused addresses are
+taken and have no effect; reads of unused addresses return 0.
+
+======= ========== ====== ============== =====================================================
+Addr    Name       Access Reset          Fields
+======= ========== ====== ============== =====================================================
+6'h00   CONTROL    rw     0              [0] run
+6'h01   WALL       rw     127            [6:0] back wall depth in rows minus one
+6'h02   ORIGIN     rw     0              [15:0] top-view window origin
+6'h03   COMMAND    w      0              [0] clear end and top views, [1] dump end view
+6'h04   STATUS     r                     see below
+6'h05   NOT_TAKEN  r      0              [15:0] writes not taken since the ring reset
+======= ========== ====== ============== =====================================================
+
+STATUS is a copy of the core's status that is renewed continuously, so it lags
+the core by a few clk_ring cycles. Its fields are shown below.
+
+======== ==================================================================
+Bits     Field
+======== ==================================================================
+[15:0]   dropped-rows count (scans whose rows were dropped, modulo 65536)
+[31:16]  scan count
+[32]     core ready: out of reset, cleared, and replay complete
+[33]     law table valid: all 64 entries written since the last core reset
+[34]     scan in progress
+[35]     turnaround running
+[36]     dump running
+[37]     view or window clear running
+======== ==================================================================
+
+CONTROL, WALL and ORIGIN are held in shadow registers in the ring node and are
+passed to the core through a request and acknowledge handshake with held data.
+A law write (byte 1 bit 6 set) writes entry [5:0] with the data bytes. COMMAND
+and law writes are passed to the core and not shadowed; reading a law index
+returns 0.
+
+6.3 Writes not taken
+~~~~~~~~~~~~~~~~~~~~
+
+A write (register, command or law) is not taken while the handshake still
+carries the previous transfer, while the core is in reset, and while the replay
+after a core reset is running. A write that is not taken changes no shadow and
+no core state, sets response bit 1 and increments NOT_TAKEN. No write is lost
+without this mark. Reads are always answered. At ring rate a write in every
+frame is taken when frames are at least 11 bytes apart.
+
+6.4 Core operations started by registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Setting run starts acquisition with the next header, once the core is ready and
+  the law table valid. Clearing it ends acquisition after the current scan.
+* A WALL change applies from the next law start.
+* An ORIGIN change applies at once to the window test, and clears the slots that
+  the move brings into the window (up to 256 cycles). A turnaround that reaches
+  its row update during this clear waits for it.
+* Clear views sets every pixel of the end view and every slot of the top view to
+  0. It takes 512 cycles outside sweeps. A sweep that is due waits for it, and a
+  clear requested during a sweep starts after it.
+
+7. Resets
+---------
+
+7.1 Core reset
+~~~~~~~~~~~~~~
+
+rst_core_n is asserted asynchronously and released through a two-stage
+synchronizer on clk_core. While it is asserted, and until the core is ready,
+``s_axis_tready`` and ``m_axis_tvalid`` are low. A scan in progress is lost, and
+a packet in progress ends without ``tlast``, so the DMA must drop a partial
+packet after a core reset. After release the core clears all fourteen 512x64
+macros in 512 cycles, the scan count and dropped-rows count restart at 0, and
+the law table is invalid until all 64 entries are written again.
+
+The ring node sees the core reset through a synchronizer. It clears the run bit
+of its CONTROL shadow, marks writes not taken, and after the release replays
+WALL, ORIGIN and CONTROL to the core. The core is ready once the replay and the
+clear are complete. Acquisition then starts only after the law table has been
+loaded and run has been set again.
+
+7.2 Ring reset
+~~~~~~~~~~~~~~
+
+rst_ring_n is asserted asynchronously and released through a two-stage
+synchronizer on clk_ring. It returns the shadows to their reset values and
+NOT_TAKEN to 0, and ``ring_out_valid`` is low while the node is in reset, so a
+frame in passage is cut. The node drops every byte until it has seen
+``ring_in_valid`` low after leaving reset: a frame whose first byte arrives at one
+of the first two rising edges of clk_ring after rst_ring_n rises is dropped, and
+one that starts at the third edge or later is handled.
+
+A transfer that the core has already accepted completes intact, and one that it
+has not accepted has no effect, because the held address and data of both
+directions are outside the functional reset and stay stable through the minimum
+reset length. After the release the node replays its reset shadows to the core,
+so run is cleared (acquisition ends after the current scan), WALL becomes 127 and
+ORIGIN 0. The law table and the views are kept.
+
+7.3 Minimum lengths
+~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 160 ns (four clk_ring periods), with both
+clocks running, so that the other domain's synchronizer sees it and every
+handshake returns to idle. Both resets may be asserted together, in any order.
+
+8. Test mode
+------------
+
+With ``test_mode`` high the reset synchronizers are bypassed and the tester drives
+both resets directly. With ``scan_en`` high the eight chains shift on their
+clocks at up to 20 MHz, and the clock gates are open.
