@@ -1,0 +1,94 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings, fixes and the tests that cover them
+.. ---------------------------------------------------------------------------
+
+======================================
+Polka-VVP plan review
+======================================
+
+1. Scope
+--------
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was raised later from the
+plan and the requirements alone. Each finding below was worked through a concrete
+case. The table gives the failing case, its severity, the fix (or the reason for
+none), and the testbench run or flow run that covers it. Bench runs are named by
+their ``+test`` plusarg.
+
+2. First review
+---------------
+
+The findings of the first review are listed below.
+
+===== ======== ============================================================ ============================================================== ==========================================
+Row   Severity Failing case                                                 Fix                                                            Covered by
+===== ======== ============================================================ ============================================================== ==========================================
+D1    high     A flaw of 200 in scan N (word 402, byte 4) reappears in      Side and top accumulators take the four-way slab maximum;      bench ``test=review``
+               every later side column and top row, because the             only the end-view write-back takes the five-way maximum.
+               accumulators took the five-way maximum with the end view.
+D2    high     Macros power up random, a lane's first max-hold keeps a      512-cycle clear of all fourteen 512x64 macros after every      bench ``test=resets``; sign-off gatesim
+               random 0xFF, a core reset in mid-sweep leaves half a slab    core reset release with ``s_axis_tready`` low, a clear-views   from random starts; four-state reset
+               uncleared, and the law table can be stepped before it is     command, and a run bit that gates acquisition.                 simulation
+               loaded.
+D3    high     One 10 um TopMetal2 strap per tap drops about 57 mV across   TopMetal2 straps over the core at about half the layer,        sign-off drop check; own drop and EM
+               1,890 um against 21.6 mV allowed at 1.25 times peak power.   TopMetal1 at about 40%, taps of at least 30 um, drop budget    script at 1.25 times peak power
+                                                                            shared between layers (Block specification, section 8).
+D4    medium   Slab wrappers inside the gated lanes miss word 0 of the      Macro wrappers, their registers and address muxes are never    every turnaround in the bench and in
+               sweep; end-view wrappers inside the gated engine cannot      behind a unit's clock gate.                                    sign-off gatesim, gate cells simulated
+               serve a dump during acquisition.
+D5    medium   A dump running when a scan ends either tears the frame or    The dump reads only outside sweeps, pauses for a sweep and     bench ``test=dump``
+               pushes the turnaround to about 2,080 cycles.                 resumes, and every dump packet carries the scan count.
+D6    medium   With ``m_axis_tready`` low for longer than a scan, scan N's  One-scan output buffer; rows that find it occupied are         bench ``test=backpressure``
+               rows are overwritten by scan N+1's sweep unless              dropped and counted in STATUS; acquisition never stalls.
+               acquisition stalls.
+D7    medium   Slot from position minus origin: moving the origin from 0    Slot is the position's low eight bits, the origin only tests   bench ``test=window``
+               to 45 relabels every row and merges position 256 into        the window, and slots brought into the window are cleared
+               position 211's row.                                          before use.
+D8    medium   After a core reset alone the ring's shadow keeps origin      The ring replays its shadows after a core reset before         bench ``test=resets``,
+               100 while the core uses 0; two law writes sent during the    ``s_axis_tready`` can rise, and marks a write not taken        ``test=ring``
+               reset lose one.                                              while the handshake is busy or the core is in reset.
+D9    medium   Spine 300 um plus two 784.48 um columns leave 21 um for      Columns take fixed 10 um gaps and the spine the rest, at       floorplan check in CI
+               all gaps and halos.                                          least 220 um, or the outline widens.
+D10   low      Macro input hold at the slow corner (about 0.9 ns on         Each macro's clock pin leads its register rows by 0.3 to       clock tree stage and the project's skew
+               ``A_ADDR`` and ``A_DIN``) costs about 4,200 delay cells.     0.5 ns by design.                                              script (not built yet)
+D11   low      The lane's write register still holds a byte of the last     Forward only when the previous sample used the immediately     bench ``test=review``
+               scan, and forwards it past the clear into the next scan.     preceding slot; disabled at each turnaround.
+D12   low      At 6 pixels a cycle the word-based sweep still takes two     ``MERGE_PIXELS`` takes only 8 and 4, checked at elaboration.   bench ``test=workload`` prints
+               cycles a word, about 12,600 pixel-cycles against 8,800.                                                                     ``merge_pixels``
+D13   low      Stream outputs and the reset path have no delay in shift     Every port has a delay in both modes.                          ``signoff run --early`` in CI
+               mode, and ``scan_out`` none in functional mode.
+===== ======== ============================================================ ============================================================== ==========================================
+
+3. Second review
+----------------
+
+The cases of the second review are listed below.
+
+===== ======== ============================================================ ============================================================== ==========================================
+Row   Severity Failing case                                                 Fix                                                            Covered by
+===== ======== ============================================================ ============================================================== ==========================================
+R1    medium   A dump packet with scan count N stalls after three beats,    Each row is read whole, with its scan count, into a packet     bench ``test=dump``
+               the next sweep merges scan N+1, and the rest of the packet   buffer before its first beat is sent, and read again if a
+               carries scan N+1 under count N.                              sweep or clear starts during the fill.
+R2    medium   A core reset just after a law-table write edge can corrupt   The law table is treated as lost after every core reset:       bench ``test=resets``
+               the entry inside the macro's hold window, and only shadows   STATUS reports it invalid, the ring clears its run shadow,
+               are replayed, so acquisition may use a wrong law.            and acquisition waits for a full reload and a new run bit.
+R3    medium   A ring reset just before the core captures an accepted       The held address and data of both handshake directions are     bench ``test=resets``
+               transfer clears the held bits at different times, so the     outside the functional reset and stable through the minimum
+               core writes a mixture. Status to the ring has the same       reset length.
+               fault under a core reset.
+===== ======== ============================================================ ============================================================== ==========================================
+
+4. Findings of the implementation
+---------------------------------
+
+Findings made while the design was built are listed below.
+
+===== ======== ============================================================ ============================================================== ==========================================
+Row   Severity Failing case                                                 Fix                                                            Covered by
+===== ======== ============================================================ ============================================================== ==========================================
+I1    medium   At 8 pixels a cycle slab half 0 reads word 2a while half 1   The engine drives one sweep address for each slab half.        every turnaround in the bench
+               clears word 2a-1 in the same cycle, so one shared sweep
+               address cannot serve both halves.
+===== ======== ============================================================ ============================================================== ==========================================

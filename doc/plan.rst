@@ -1,0 +1,312 @@
+.. ---------------------------------------------------------------------------
+.. plan.rst : block specification, floorplan, clocking and power
+.. ---------------------------------------------------------------------------
+
+=====================================
+Polka-VVP volumetric view projector
+=====================================
+
+Block specification
+===================
+
+1. Design
+---------
+
+Polka-VVP is the volumetric view projector of the weld inspection ASIC. The
+64-element beamformer forms four focal laws per shot and delivers their envelope
+samples on a 64-bit AXI4-Stream, four 16-bit samples a beat and one beat every
+two cycles. The block rasterizes each law into its own slab copy of the
+inspected volume (64 index columns by 128 depth rows of 8-bit amplitude). After
+each sectorial scan it merges the four copies into a persistent end view, a
+256-position top-view window and a side-view column, and sends the results to
+the frame DMA on a second 64-bit AXI4-Stream.
+
+The block is one flat level, `vvp`, on IHP SG13G2 at 120 MHz, with 15 SRAM
+macros. What is seen at the ports and registers is specified in the Interface
+specification, which this document does not repeat.
+
+2. Units
+--------
+
+The block contains the units below. The macros are the kit's single-port
+RM_IHPSG13_1P_512x64_c2_bm_bist (fourteen) and RM_IHPSG13_1P_64x64_c2_bm_bist
+(one), each behind a wrapper that ties the BIST inputs inactive and ``A_DLY`` to
+1 and registers the read data at the macro's pins.
+
+============== =================== ======================================================== ==========================
+Unit           Instance            Function                                                 Macros
+============== =================== ======================================================== ==========================
+Law sequencer  u_seq               stream input, scan header, law table, issue to lanes      law table (64x64)
+Lane x4        u_lane0 to u_lane3  position stepping, back-wall fold, read-max-write          two 512x64 slab halves each
+Engine         u_proj              sweep, four-way maximum, views, clears, dump reads       end view 2, top view 4
+Packer         u_pack              output buffer, packets on m_axis                          none
+Ring           u_ring              ring node, shadows, handshakes to clk_core               none
+============== =================== ======================================================== ==========================
+
+``MERGE_PIXELS`` takes 8 or 4 and sets the engine's width. The sweep reads whole
+64-bit words, so a width between the two would cost the area of the wider
+engine at the speed of the narrower one, and elaboration rejects it.
+
+3. Clocks, resets and modes
+---------------------------
+
+The block has two asynchronous clock domains and two modes, listed below.
+
+========== ============= ============= ====================
+Clock      Func period   Shift period  Uncertainty (hold/setup)
+========== ============= ============= ====================
+clk_core   8.333 ns      50 ns         50 / 250 ps
+clk_ring   40 ns         50 ns         50 / 250 ps
+========== ============= ============= ====================
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, and mode ``shift`` holds
+both at 1 with both clocks at 20 MHz. Each domain has its own active-low reset,
+asserted asynchronously and released by a two-stage synchronizer in that domain,
+which test mode bypasses. Configuration, law writes and the replay after a core
+reset cross to clk_core over one request and acknowledge handshake with held
+data, and status returns the same way. The held data flops of both directions
+have no functional reset, so a transfer that has been accepted is captured
+intact even when the sending domain is reset at that moment.
+
+The minimum reset length of 160 ns (four clk_ring periods) covers the two-stage
+synchronizer of the other domain (two clk_ring periods at most for a core reset
+to be seen by the ring), one further period to drop a pending request, and one
+period of margin.
+
+4. Lane pipeline
+----------------
+
+Each lane receives one sample every two cycles. Its macros read only on one phase
+of the free-running slot phase and write only on the other. The table below gives
+the macro port and registers at each edge for sample k.
+
+======== ===================================== =============================================
+Edge     Macro port of the addressed half      Registers
+======== ===================================== =============================================
+2k       read for sample k
+2k+1     write for sample k-1                  read register takes the word of sample k
+2k+2     read for sample k+1                   write register takes byte and mask of sample k
+2k+3     write for sample k
+======== ===================================== =============================================
+
+Sample k+1 is read before sample k is written. When both address the same byte
+and sample k used the immediately preceding slot, the compare takes the write
+register's byte in place of the read register's (same-word forward). The forward
+is disabled at every turnaround, so a byte from before a clear never returns.
+The path from the read and write registers through byte select, forward, compare
+and byte merge back into the write register is one cycle and cannot be
+pipelined, because the next sample's read already follows in the next slot.
+
+5. Turnaround
+-------------
+
+5.1 Sweep
+~~~~~~~~~
+
+At the end of a scan the engine sweeps the 1,024 slab words in order. At 8
+pixels a cycle, word w is read in cycle w from the four lanes' slab half of
+parity w[0] and from the end-view half of that parity, so each macro alternates
+read and write. Each slab word is cleared by a masked write in the next cycle of
+its macro. The four-way slab maximum feeds the top and side accumulators, and
+only the end-view write-back takes the five-way maximum with the old end-view
+word, after a fixed odd pipeline delay. After the sweep the eight top-view words
+of the scan's slot are read, merged and written back, and the rows pass to the
+packer's one-scan output buffer.
+
+5.2 Cycle budget
+~~~~~~~~~~~~~~~~
+
+The turnaround is bounded as follows at 8 pixels a cycle.
+
+==================================================== =========
+Step                                                 Cycles
+==================================================== =========
+last beat through the input buffer and lane pipeline  about 8
+sweep of 1,024 words                                 1,024
+read register, engine entry, merge, write-back tail  about 8
+top-view row update (8 reads, 8 writes)              about 20
+hand-over to the packer, header acceptance            about 4
+total, against a bound of 1,100                      about 1,064
+==================================================== =========
+
+At 4 pixels a cycle the sweep takes two cycles a word, about 2,110 cycles in
+all. The bound is held as at most 8,800 pixel-cycles (turnaround cycles times
+``MERGE_PIXELS``), which 4 pixels a cycle meets only with under 90 cycles of
+overhead.
+
+6. Timing budgets
+-----------------
+
+The macro read path binds. At the slow corner the 512x64 macro gives its data
+6.4 ns after the clock, which leaves about 1.9 ns of the 8.333 ns period for the
+read register's setup, the wire to it, 250 ps of uncertainty and 5% OCV. Each
+macro's clock pin is therefore planned to lead its register rows by 0.3 to
+0.5 ns. The lead also covers most of the macro's input hold requirement at the
+slow corner (about 0.85 ns on ``A_ADDR`` and ``A_DIN``), which would otherwise
+cost some 4,000 delay cells. The write and address paths into the macros have
+more than 5 ns to spare and absorb the lead.
+
+The port budgets are those of the beamformer and DMA: 3.75 ns input and output
+delay on ``s_axis``, 3.3 ns on ``m_axis`` and 20 ns on the ring, counted from the
+mean clock arrival at the registers. Every stream port is registered next to its
+pin.
+
+7. Floorplan
+------------
+
+7.1 Outline
+~~~~~~~~~~~
+
+The outline is a rectangle with the west edge long, height 1.5 times width.
+Starting utilization is the area of the 15 macros plus the standard cells of the
+scan-inserted netlist, without tap, fill or decap, over the core area, and is
+52%. The fourteen 512x64 macros take 14 x 150,102 um2 and the law table 50,489
+um2, 2.152 mm2 in all. With the plan's estimate of 0.63 mm2 of cells the core is
+(2.152 + 0.63) / 0.52 = 5.35 mm2, or about 1,890 um by 2,830 um. A utilization
+that counts cells alone would not fit, because the two macro columns need more
+than the width it gives. The outline is computed from the netlist by the
+floorplan script until RTL freeze, and fixed then.
+
+7.2 Macro columns and channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two macro columns of 784.48 um stand on the east side, with 10 um gaps at the
+spine, between the columns and at the east edge. The logic spine takes the rest
+of the width, about 290 um at the estimate and never less than 220 um. Each
+column holds four bands, and each band is a facing pair: the lower macro is
+mirrored (MX) so that its pins face up, the upper one is placed R0 with its pins
+facing down. The pins of up to four macros thus open into one horizontal channel
+of about 150 um that runs from the spine to the east edge. The lane's read and
+write registers and its read-max-write logic are placed along its channel.
+
+The bands are assigned as in the table below, north to south.
+
+====== ====================== ======================
+Band   West column            East column
+====== ====================== ======================
+1      lane 0 slab            lane 1 slab
+2      lane 2 slab            lane 3 slab
+3      end view               top view 0 and 1
+4      top view 2 and 3       law table
+====== ====================== ======================
+
+The spine holds the law sequencer next to the beamformer pins, the engine at
+mid-height opposite bands 2 and 3, the packer next to the DMA pins and the ring
+node in the north-west corner. Placement blockages keep logic out of the macro
+halos except the register rows, and soft blockages keep the channel mouths clear
+for the buses.
+
+7.3 Pins and layers
+~~~~~~~~~~~~~~~~~~~
+
+The beamformer stream sits on the west edge in its north half and the DMA stream
+in its south half, each in the order of its source's pins, with ``clk_core`` and
+``rst_core_n`` between them. The ring, its clock and reset and the test ports are
+on the north edge. The east edge carries only the supply taps and the south edge
+nothing. The west pin order is written by the pin script as a hand-off file.
+Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 carries supply
+only. Over the macros only Metal5 and TopMetal1 remain, both also carrying
+straps, so the turnaround buses run along the channels and never across bands.
+
+8. Power grid
+-------------
+
+8.1 Peak power
+~~~~~~~~~~~~~~
+
+Peak power is the heavier of full-rate acquisition (eight slab macros every
+cycle) and the turnaround (ten macros every cycle in the sweep). A 512x64 macro
+draws about 91 uW/MHz at the typical corner, so fourteen would take 154 mW at
+120 MHz. With about 50 mW of logic the first estimate is 200 mW, 167 mA a rail,
+and 208 mA at 1.25 times. The measured figure comes from the sustained workload
+and replaces this estimate.
+
+8.2 Drop budget
+~~~~~~~~~~~~~~~
+
+The drop limit is 2% at 1.25 times peak power, which is 21.6 mV at 1.08 V and
+equals 1.6% at the measured power, because static drop scales with current. The
+supply enters only through five VDD and five VSS taps on TopMetal2 at the east
+edge, so the whole current crosses the block from east to west. A single 10 um
+strap from a tap across 1,890 um is 2.74 ohm and would drop about 57 mV at 42 mA.
+The TopMetal2 straps therefore cover about half of that layer over the core (a
+quarter for each net) and act as a sheet of 0.0145 / 0.25 = 0.058 ohm per
+square. A load spread evenly over a sheet fed along one edge drops
+R x (W / H) x I / 2 = 0.058 x (1,890 / 2,830) x 0.208 A / 2 = 4.0 mV at the far
+edge. The budget is shared as below.
+
+=================================== ========
+Part                                Budget
+=================================== ========
+east to west transport, TopMetal2   8 mV
+current crowding at the taps        5 mV
+TopMetal1 between straps            2 mV
+via stacks, Metal5, cell rails      6 mV
+total at 1.25 times peak            21 mV
+=================================== ========
+
+A tap of 30 um spreads into the sheet with about (0.058 / pi) x ln(566 / 30) =
+0.054 ohm, 2.3 mV at 42 mA. TopMetal1 runs north to south at about 40% cover
+and joins TopMetal2 at every crossing. Metal5 straps over each macro join its
+Metal4 supply pins (VDD, VDDARRAY, VSS) to TopMetal1, and the cell rails reach
+TopMetal1 through via stacks. TopMetal2 straps wider than 5 um keep 5 um from
+any neighbour that runs beside them for more than 50 um (TM2.bR).
+
+8.3 Electromigration
+~~~~~~~~~~~~~~~~~~~~
+
+Straps and vias are held to 70% of the technology LEF's DC limits at 1.25 times
+peak current, as listed below.
+
+========================= ===============
+Layer or cut              Limit at 70%
+========================= ===============
+TopMetal2                 11.2 mA/um
+TopMetal1                 10.5 mA/um
+Metal2 to Metal5          1.4 mA/um
+TopVia2                   7 mA a cut
+TopVia1                   0.98 mA a cut
+lower vias                0.28 mA a cut
+========================= ===============
+
+A tap carries about 42 mA at 1.25 times peak (46 mA at 1.08 V), 1.5 mA/um on a
+30 um tap, so static drop and not electromigration sizes the grid. The sign-off
+drop is taken at the typical corner, where the macros' current relative to the
+supply is highest, and the project's own script also reports the slow corner.
+
+9. Clock tree and test
+----------------------
+
+clk_core enters at the middle of the west edge. Its tree has a trunk along the
+spine and one branch per channel, and each macro's clock pin leads its register
+rows by 0.3 to 0.5 ns (section 6). clk_ring is a small local tree in the
+north-west corner. Clock gates (sg13g2_slgcp_1, test enable ``scan_en``) sit on
+the lanes' stepping and compare logic, which is idle during the turnaround, the
+engine's merge logic, which is idle during acquisition, and the packer. The
+macro wrappers, with their clocks, read and write registers and address muxes,
+are never behind these gates, since both phases use them.
+
+Scan uses mux-D flops (sg13g2_sdfrbp_1) in eight chains, chains 0 to 6 on
+clk_core and chain 7 on clk_ring, so no chain mixes domains. Chains are stitched
+by placement, and none ends on a synchronizer's first stage. ``scan_en`` is
+distributed by a buffer tree.
+
+10. Verification and sign-off
+-----------------------------
+
+The reference model and the self-checking testbench are written from the
+Interface specification. The bench's sustained workload measures the turnaround
+and the stall count and gives the activity for power. Sign-off is the installed
+``signoff`` command with the configuration in ``signoff/vvp.toml``, which
+includes the locked limits. Checks that it does not make are the project's own
+scripts under ``scripts/``.
+
+11. Risks
+---------
+
+The turnaround reads fourteen macros into one engine, a fan-in of 896 bits. The
+buses, the west streams and the straps that carry current from the east taps
+compete for Metal5 and TopMetal1 over the macro field. The band arrangement
+keeps buses in the channels and streams in the spine, so only straps cross the
+macros. The lane loop has one cycle and no room for a register, and the 6.4 ns
+macro read path leaves little margin at the slow corner without the clock lead.

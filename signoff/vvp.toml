@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# vvp.toml : sign-off configuration of the flat block vvp
+# -----------------------------------------------------------------------------
+
+include = "signoff/vvp.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# -- Modes --------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -- Port budgets beyond the specification's ----------------------------------
+
+# Every port takes the specification's driver and load in both modes.
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# The streams and the ring keep their functional budgets in shift mode.
+[[timing.port]]
+name      = "s_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Test ports take 40% of their clock period in either mode.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name      = "test_mode"
+input_pct = [0, 40]
+
+# -- Macros -------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# -- Scan ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the eight chains are inserted and stitched in the layout flow"
+
+# -- Crossings ----------------------------------------------------------------
+
+# Test mode comes first, since its entry leaves out the main mode.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives every reset pin directly and holds the resets inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_node.config_request", "u_ring.u_node.status_acknowledge",
+          "u_ring.u_core.config_acknowledge", "u_ring.u_core.status_request",
+          "u_ring.u_core.core_running"]
+reason = "request and acknowledge of the configuration and status handshakes, and the core's running flag, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_node.config_law", "u_ring.u_node.config_final",
+          "u_ring.u_node.config_address", "u_ring.u_node.config_data",
+          "u_ring.u_core.status_data"]
+reason = "held configuration and status fields, stable from request to acknowledge and taken under the synchronized request"
