@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------------------
+# check.mk : sign-off, early constraint and equivalence targets
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG ?= signoff/vvp.toml
+CHECK_THREADS  ?= 4
+FIRST_CPU      ?= 0
+FLOW_DIR       ?= build/flow
+
+# Mutants join the CI checks once the testbench passes on the RTL.
+CI_CHECKS ?= lock,design,bench
+
+PLACED_DEF     ?= $(FLOW_DIR)/6_place.def
+PLACED_NETLIST ?= $(FLOW_DIR)/6_place.v
+SYNTH_STAGES   ?= $(FLOW_DIR)/1_synth/stages
+SIGNOFF_FILES  ?= $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+
+EQCHECK_DIR    ?= build/eqcheck
+EQCHECK_BUDGET ?= 1800
+
+CHECK_CPUS   = $(FIRST_CPU)-$(shell echo $$(($(FIRST_CPU) + $(CHECK_THREADS) - 1)))
+CHECK_PINNED = taskset -c $(CHECK_CPUS)
+SIGNOFF_RUN  = $(CHECK_PINNED) signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
+
+.PHONY: ci signoff-ci early eqcheck signoff tools-present
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+ci: tools-present
+	$(MAKE) signoff-ci
+	$(MAKE) flow
+	$(MAKE) check-floorplan
+	$(MAKE) early
+	$(MAKE) eqcheck
+
+tools-present:
+	@for tool in signoff gatesyn laypnr openroad eqcheck python3 taskset; do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+
+signoff-ci:
+	$(SIGNOFF_RUN) --only $(CI_CHECKS) --out build/signoff-ci
+
+early: $(PLACED_DEF)
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out build/signoff-early
+
+# The reference comes from the RTL of design.json, and the scan outputs are
+# taken off both sides, since the RTL ties them low.
+eqcheck: $(PLACED_NETLIST)
+	$(CHECK_PINNED) tools/eqcheck/run.sh design.json $(PLACED_NETLIST) $(SYNTH_STAGES) \
+	    $(EQCHECK_DIR) $(CHECK_THREADS) $(EQCHECK_BUDGET)
+
+# ==============================================================================
+# Sign-off, outside CI
+# ==============================================================================
+
+signoff: $(SIGNOFF_FILES)
+	$(SIGNOFF_RUN)
