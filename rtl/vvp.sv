@@ -39,4 +39,288 @@ module vvp #(
     output logic [7:0]  scan_out
 );
 
+    // -----------------------------------------------------------------------
+    // Resets
+    // -----------------------------------------------------------------------
+    logic core_rst_n;
+    logic ring_rst_n;
+
+    reset_sync u_core_reset_sync (
+        .clk       (clk_core),
+        .rst_in_n  (rst_core_n),
+        .test_mode (test_mode),
+        .rst_out_n (core_rst_n)
+    );
+
+    reset_sync u_ring_reset_sync (
+        .clk       (clk_ring),
+        .rst_in_n  (rst_ring_n),
+        .test_mode (test_mode),
+        .rst_out_n (ring_rst_n)
+    );
+
+    // the layout flow stitches the chains and drives scan_out
+    assign scan_out = 8'd0;
+
+    // -----------------------------------------------------------------------
+    // Configuration and status
+    // -----------------------------------------------------------------------
+    logic        cfg_run;
+    logic [6:0]  cfg_wall;
+    logic [15:0] cfg_origin;
+    logic        cfg_replayed;
+    logic        cmd_clear_views;
+    logic        cmd_dump;
+    logic        law_write;
+    logic [5:0]  law_index;
+    logic [63:0] law_data;
+    logic [37:0] core_status;
+    logic        core_ready;
+
+    logic        clear_done;
+    logic        law_table_valid;
+    logic        scan_in_progress;
+    logic [15:0] scan_count;
+    logic        turnaround_running;
+    logic        clear_running;
+    logic        dump_running;
+    logic [15:0] dropped_count;
+
+    assign core_ready = clear_done & cfg_replayed;
+
+    assign core_status = {
+        clear_running,
+        dump_running,
+        turnaround_running,
+        scan_in_progress,
+        law_table_valid,
+        core_ready,
+        scan_count,
+        dropped_count
+    };
+
+    vvp_ring u_ring (
+        .clk_ring         (clk_ring),
+        .ring_rst_n       (ring_rst_n),
+        .ring_in_data     (ring_in_data),
+        .ring_in_valid    (ring_in_valid),
+        .ring_out_data    (ring_out_data),
+        .ring_out_valid   (ring_out_valid),
+        .clk_core         (clk_core),
+        .core_rst_n       (core_rst_n),
+        .core_status      (core_status),
+        .cfg_run          (cfg_run),
+        .cfg_wall         (cfg_wall),
+        .cfg_origin       (cfg_origin),
+        .cfg_replayed     (cfg_replayed),
+        .cmd_clear_views  (cmd_clear_views),
+        .cmd_dump         (cmd_dump),
+        .law_write        (law_write),
+        .law_index        (law_index),
+        .law_data         (law_data)
+    );
+
+    // -----------------------------------------------------------------------
+    // Sequencer
+    // -----------------------------------------------------------------------
+    logic             sample_valid;
+    logic             law_start;
+    logic             law_active;
+    logic [3:0][63:0] law_entry;
+    logic [3:0][7:0]  amplitude;
+    logic             scan_end;
+    logic [15:0]      scan_position;
+    logic             turnaround_done;
+
+    vvp_seq u_seq (
+        .clk              (clk_core),
+        .rst_n            (core_rst_n),
+        .s_axis_tdata     (s_axis_tdata),
+        .s_axis_tuser     (s_axis_tuser),
+        .s_axis_tlast     (s_axis_tlast),
+        .s_axis_tvalid    (s_axis_tvalid),
+        .s_axis_tready    (s_axis_tready),
+        .core_ready       (core_ready),
+        .cfg_run          (cfg_run),
+        .law_write        (law_write),
+        .law_index        (law_index),
+        .law_data         (law_data),
+        .sample_valid     (sample_valid),
+        .law_start        (law_start),
+        .law_active       (law_active),
+        .law_entry        (law_entry),
+        .amplitude        (amplitude),
+        .scan_end         (scan_end),
+        .scan_position    (scan_position),
+        .turnaround_done  (turnaround_done),
+        .law_table_valid  (law_table_valid),
+        .scan_in_progress (scan_in_progress)
+    );
+
+    // -----------------------------------------------------------------------
+    // Lanes
+    // -----------------------------------------------------------------------
+    logic                 sweep_mode;
+    logic [1:0]           sweep_read;
+    logic [1:0]           sweep_write;
+    logic [1:0][8:0]      sweep_address;
+    logic [3:0][63:0]     slab_data0;
+    logic [3:0][63:0]     slab_data1;
+    logic [3:0]           lane_busy;
+
+    vvp_lane u_lane0 (
+        .clk           (clk_core),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
+        .sample_valid  (sample_valid),
+        .law_start     (law_start),
+        .law_active    (law_active),
+        .law_entry     (law_entry[0]),
+        .amplitude     (amplitude[0]),
+        .wall          (cfg_wall),
+        .sweep_mode    (sweep_mode),
+        .sweep_read    (sweep_read),
+        .sweep_write   (sweep_write),
+        .sweep_address (sweep_address),
+        .slab_data0    (slab_data0[0]),
+        .slab_data1    (slab_data1[0]),
+        .lane_busy     (lane_busy[0])
+    );
+
+    vvp_lane u_lane1 (
+        .clk           (clk_core),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
+        .sample_valid  (sample_valid),
+        .law_start     (law_start),
+        .law_active    (law_active),
+        .law_entry     (law_entry[1]),
+        .amplitude     (amplitude[1]),
+        .wall          (cfg_wall),
+        .sweep_mode    (sweep_mode),
+        .sweep_read    (sweep_read),
+        .sweep_write   (sweep_write),
+        .sweep_address (sweep_address),
+        .slab_data0    (slab_data0[1]),
+        .slab_data1    (slab_data1[1]),
+        .lane_busy     (lane_busy[1])
+    );
+
+    vvp_lane u_lane2 (
+        .clk           (clk_core),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
+        .sample_valid  (sample_valid),
+        .law_start     (law_start),
+        .law_active    (law_active),
+        .law_entry     (law_entry[2]),
+        .amplitude     (amplitude[2]),
+        .wall          (cfg_wall),
+        .sweep_mode    (sweep_mode),
+        .sweep_read    (sweep_read),
+        .sweep_write   (sweep_write),
+        .sweep_address (sweep_address),
+        .slab_data0    (slab_data0[2]),
+        .slab_data1    (slab_data1[2]),
+        .lane_busy     (lane_busy[2])
+    );
+
+    vvp_lane u_lane3 (
+        .clk           (clk_core),
+        .rst_n         (core_rst_n),
+        .scan_en       (scan_en),
+        .sample_valid  (sample_valid),
+        .law_start     (law_start),
+        .law_active    (law_active),
+        .law_entry     (law_entry[3]),
+        .amplitude     (amplitude[3]),
+        .wall          (cfg_wall),
+        .sweep_mode    (sweep_mode),
+        .sweep_read    (sweep_read),
+        .sweep_write   (sweep_write),
+        .sweep_address (sweep_address),
+        .slab_data0    (slab_data0[3]),
+        .slab_data1    (slab_data1[3]),
+        .lane_busy     (lane_busy[3])
+    );
+
+    // -----------------------------------------------------------------------
+    // Projection engine
+    // -----------------------------------------------------------------------
+    logic          rows_valid;
+    logic [1023:0] side_row;
+    logic [511:0]  top_row;
+    logic [15:0]   row_position;
+    logic          row_in_window;
+    logic [15:0]   row_scan_count;
+    logic          dump_row_valid;
+    logic          dump_row_ready;
+    logic [511:0]  dump_row_data;
+    logic [6:0]    dump_row_number;
+    logic [15:0]   dump_row_scan_count;
+
+    vvp_proj #(
+        .MERGE_PIXELS (MERGE_PIXELS)
+    ) u_proj (
+        .clk                 (clk_core),
+        .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
+        .scan_end            (scan_end),
+        .scan_position       (scan_position),
+        .turnaround_done     (turnaround_done),
+        .core_idle_ready     (),
+        .clear_done          (clear_done),
+        .cfg_origin          (cfg_origin),
+        .cmd_clear_views     (cmd_clear_views),
+        .cmd_dump            (cmd_dump),
+        .scan_count          (scan_count),
+        .turnaround_running  (turnaround_running),
+        .clear_running       (clear_running),
+        .dump_running        (dump_running),
+        .lane_busy           (lane_busy),
+        .sweep_mode          (sweep_mode),
+        .sweep_read          (sweep_read),
+        .sweep_write         (sweep_write),
+        .sweep_address       (sweep_address),
+        .slab_data0          (slab_data0),
+        .slab_data1          (slab_data1),
+        .rows_valid          (rows_valid),
+        .side_row            (side_row),
+        .top_row             (top_row),
+        .row_position        (row_position),
+        .row_in_window       (row_in_window),
+        .row_scan_count      (row_scan_count),
+        .dump_row_valid      (dump_row_valid),
+        .dump_row_ready      (dump_row_ready),
+        .dump_row_data       (dump_row_data),
+        .dump_row_number     (dump_row_number),
+        .dump_row_scan_count (dump_row_scan_count)
+    );
+
+    // -----------------------------------------------------------------------
+    // Output packer
+    // -----------------------------------------------------------------------
+    vvp_pack u_pack (
+        .clk                 (clk_core),
+        .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
+        .rows_valid          (rows_valid),
+        .side_row            (side_row),
+        .top_row             (top_row),
+        .row_position        (row_position),
+        .row_in_window       (row_in_window),
+        .row_scan_count      (row_scan_count),
+        .dump_row_valid      (dump_row_valid),
+        .dump_row_ready      (dump_row_ready),
+        .dump_row_data       (dump_row_data),
+        .dump_row_number     (dump_row_number),
+        .dump_row_scan_count (dump_row_scan_count),
+        .m_axis_tdata        (m_axis_tdata),
+        .m_axis_tuser        (m_axis_tuser),
+        .m_axis_tlast        (m_axis_tlast),
+        .m_axis_tvalid       (m_axis_tvalid),
+        .m_axis_tready       (m_axis_tready),
+        .dropped_count       (dropped_count)
+    );
+
 endmodule
