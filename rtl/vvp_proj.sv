@@ -478,17 +478,45 @@ module vvp_proj #(
         end
     end
 
-    for (genvar macro = 0; macro < 4; macro++) begin : g_top
-        sram_512x64 u_top (
-            .clk        (clk),
-            .read       (top_read[macro]),
-            .write      (top_write[macro]),
-            .address    (top_address),
-            .write_data (top_write_data),
-            .write_mask ({64{1'b1}}),
-            .read_data  (top_data[macro])
-        );
-    end
+    sram_512x64 u_top0 (
+        .clk        (clk),
+        .read       (top_read[0]),
+        .write      (top_write[0]),
+        .address    (top_address),
+        .write_data (top_write_data),
+        .write_mask ({64{1'b1}}),
+        .read_data  (top_data[0])
+    );
+
+    sram_512x64 u_top1 (
+        .clk        (clk),
+        .read       (top_read[1]),
+        .write      (top_write[1]),
+        .address    (top_address),
+        .write_data (top_write_data),
+        .write_mask ({64{1'b1}}),
+        .read_data  (top_data[1])
+    );
+
+    sram_512x64 u_top2 (
+        .clk        (clk),
+        .read       (top_read[2]),
+        .write      (top_write[2]),
+        .address    (top_address),
+        .write_data (top_write_data),
+        .write_mask ({64{1'b1}}),
+        .read_data  (top_data[2])
+    );
+
+    sram_512x64 u_top3 (
+        .clk        (clk),
+        .read       (top_read[3]),
+        .write      (top_write[3]),
+        .address    (top_address),
+        .write_data (top_write_data),
+        .write_mask ({64{1'b1}}),
+        .read_data  (top_data[3])
+    );
 
     // -----------------------------------------------------------------------
     // Merge datapath

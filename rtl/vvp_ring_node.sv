@@ -169,7 +169,7 @@ module vvp_ring_node (
     always_ff @(posedge clk) begin
         if (byte_ours && byte_index == 4'd1 && !ring_in_data[7]) begin
             frame_data <= read_value;
-        end else if (byte_live && data_byte) begin
+        end else if (byte_ours && data_byte) begin
             frame_data <= {ring_in_data, frame_data[63:8]};
         end
     end
