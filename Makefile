@@ -1,0 +1,91 @@
+# ------------------------------------------------------------------------------
+# Makefile : vvp implementation flow
+# ------------------------------------------------------------------------------
+# Each stage is redone only when the content of its inputs changes: a stage
+# depends on a stamp that holds the sums of its inputs, and the stamp is
+# rewritten only when those sums differ.
+
+THREADS   ?= 8
+FIRST_CPU ?= 0
+FLOW_DIR  ?= build/flow
+PIN_ORDER ?= doc/west_pin_order.txt
+
+# sources as the design file lists them for sign-off
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SDC = constraints/func.sdc
+SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+include tools/flow.mk
+-include tools/check.mk
+
+.PHONY: flow synth floorplan pins scan pdn place picture check-floorplan clean-flow FORCE
+
+flow: place
+
+# ==============================================================================
+# Input stamps
+# ==============================================================================
+
+define stamp
+	@mkdir -p $(dir $@)
+	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+FLOW_SETUP = flow/setup.tcl
+
+$(FLOW_DIR)/1_synth.md5: tools/synth.tcl $(RTL) $(SDC_FILES) FORCE
+	$(call stamp,rtl=$(RTL) sdc=$(SDC))
+$(FLOW_DIR)/2_floorplan.md5: flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp)
+$(FLOW_DIR)/3_pins.md5: flow/pins.tcl $(FLOW_SETUP) $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(PIN_ORDER))
+$(FLOW_DIR)/4_scan.md5: flow/scan.tcl $(FLOW_SETUP) $(FLOW_DIR)/3_pins.odb FORCE
+	$(call stamp)
+$(FLOW_DIR)/5_pdn.md5: flow/pdn.tcl $(FLOW_SETUP) $(FLOW_DIR)/4_scan.odb FORCE
+	$(call stamp)
+$(FLOW_DIR)/6_place.md5: flow/place.tcl flow/scan.tcl $(FLOW_SETUP) $(FLOW_DIR)/5_pdn.odb $(SDC_FILES) FORCE
+	$(call stamp,sdc=$(SDC))
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.md5
+	$(run_synth)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.md5
+	$(call run_pnr,floorplan,2_floorplan)
+
+$(FLOW_DIR)/3_pins.odb: $(FLOW_DIR)/3_pins.md5
+	$(call run_pnr,pins,3_pins)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.md5
+	$(call run_pnr,scan,4_scan)
+
+$(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/5_pdn.md5
+	$(call run_pnr,pdn,5_pdn)
+
+$(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.md5
+	$(call run_pnr,place,6_place,$(PLACE_CHECKS))
+
+$(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
+	$(run_picture)
+
+synth:     $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pins:      $(FLOW_DIR)/3_pins.odb
+scan:      $(FLOW_DIR)/4_scan.odb
+pdn:       $(FLOW_DIR)/5_pdn.odb
+place:     $(FLOW_DIR)/6_place.odb
+picture:   $(FLOW_DIR)/6_place.png
+
+CHECK_INPUT ?= $(FLOW_DIR)/6_place.odb
+
+check-floorplan: $(FLOW_DIR)/6_place.odb
+	$(call run_check,$(CHECK_INPUT))
+
+clean-flow:
+	rm -f $(FLOW_DIR)/*.md5 $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/1_synth.v
+-include tools/checks.mk

@@ -1,0 +1,163 @@
+# ------------------------------------------------------------------------------
+# setup.tcl : libraries, layers and settings shared by all stages
+# ------------------------------------------------------------------------------
+
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build_dir $::env(FLOW_DIR)
+set sdc_file  $::env(FLOW_SDC)
+set_thread_count $::env(THREADS)
+
+# Physical views are read in place from the flow platform of the kit, whose
+# LEFs sign-off reads back with the DEF; its technology LEF names the via
+# rules differently from the kit's and lacks the wide TopMetal2 spacing rule,
+# which pdn.tcl keeps by construction.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# floorplan settings
+set macro_width        784.48
+set macro_gap          10.0
+set least_spine        220.0
+set target_utilization 0.52
+set aspect             1.5
+set channel_height     150.0
+set edge_gap           10.0
+set halo               10.0
+set mouth_depth        20.0
+set register_rows      2
+set site_width         0.48
+set row_height         3.78
+
+# outline {width height} in um once the RTL is frozen; empty while it follows
+# the netlist
+set frozen_outline     {}
+
+# routing layers
+set signal_layers      Metal1-TopMetal1
+set supply_only_layer  TopMetal2
+
+# masters
+set scan_flop_master   sg13g2_sdfrbp_1
+set clock_gate_master  sg13g2_slgcp_1
+set sram_masters       {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set cells_not_counted  {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
+
+# macro plan: band (1 is north), column, place in the band, instance path
+# The lower macro of a band is mirrored (MX) so its pins face up into the
+# channel; the upper one stays R0 with its pins facing down. A path separator
+# may be . or /, and a top-view macro may also stand in the generate block
+# g_top[N].
+set macro_plan {
+    1 west lower u_lane0/u_slab0/u_macro
+    1 west upper u_lane0/u_slab1/u_macro
+    1 east lower u_lane1/u_slab0/u_macro
+    1 east upper u_lane1/u_slab1/u_macro
+    2 west lower u_lane2/u_slab0/u_macro
+    2 west upper u_lane2/u_slab1/u_macro
+    2 east lower u_lane3/u_slab0/u_macro
+    2 east upper u_lane3/u_slab1/u_macro
+    3 west lower u_proj/u_end0/u_macro
+    3 west upper u_proj/u_end1/u_macro
+    3 east lower u_proj/(u_top0|g_top[0]/u_top)/u_macro
+    3 east upper u_proj/(u_top1|g_top[1]/u_top)/u_macro
+    4 west lower u_proj/(u_top2|g_top[2]/u_top)/u_macro
+    4 west upper u_proj/(u_top3|g_top[3]/u_top)/u_macro
+    4 east lower u_seq/u_law/u_macro
+}
+
+# tracks on the cell grid
+proc make_flow_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# wire values of the kit's flow, slow corner
+proc set_flow_rc {} {
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+    set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+    set_layer_rc -via Via1 -resistance 2.0E-3
+    set_layer_rc -via Via2 -resistance 2.0E-3
+    set_layer_rc -via Via3 -resistance 2.0E-3
+    set_layer_rc -via Via4 -resistance 2.0E-3
+    set_layer_rc -via TopVia1 -resistance 0.4E-3
+    set_layer_rc -via TopVia2 -resistance 0.22E-3
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# macros of the plan, found by master and instance name
+proc plan_macros {} {
+    global macro_plan sram_masters
+    set found {}
+    set srams [lsearch -all -inline -regexp [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[[$inst getMaster] getName] in $sram_masters ? [$inst getName] : ""}
+    }] {.}]
+    foreach {band column place pattern} $macro_plan {
+        set expression "^[string map [list {[} {\\?\[} {]} {\\?\]} / {[./]}] $pattern]\$"
+        set matches [lsearch -all -inline -regexp $srams $expression]
+        if {[llength $matches] != 1} {
+            error "macro pattern $pattern matches [llength $matches] SRAM instances"
+        }
+        lappend found [list $band $column $place [lindex $matches 0]]
+    }
+    if {[llength $found] != [llength $srams]} {
+        error "[llength $srams] SRAM instances in the netlist, [llength $found] in the plan"
+    }
+    return $found
+}
+
+# every supply pin of every instance on a net
+proc check_supply_pins {stage} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "$stage: unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open
+            }
+        }
+    }
+    if {$open} {
+        error "$stage: $open supply pins are unconnected"
+    }
+}
+
+proc stage_done {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+    puts "stage $name written"
+}
+
+proc load_stage {name} {
+    global build_dir
+    read_db $build_dir/$name.odb
+}
+
+# The constraints leave test_mode and scan_en free in the flow, so that shift
+# paths and the reset bypass are timed at the functional clocks.
+proc read_flow_sdc {} {
+    global sdc_file
+    set ::test_ports_free 1
+    read_sdc $sdc_file
+}
