@@ -15,14 +15,14 @@ PLACED_NETLIST ?= $(FLOW_DIR)/6_place.v
 SYNTH_STAGES   ?= $(FLOW_DIR)/1_synth/stages
 SIGNOFF_FILES  ?= $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 
-EQCHECK_DIR    ?= build/eqcheck
+EQCHECK_DIR    ?= build/equivalence
 EQCHECK_BUDGET ?= 1800
 
 CHECK_CPUS   = $(FIRST_CPU)-$(shell echo $$(($(FIRST_CPU) + $(CHECK_THREADS) - 1)))
 CHECK_PINNED = taskset -c $(CHECK_CPUS)
 SIGNOFF_RUN  = $(CHECK_PINNED) signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
 
-.PHONY: ci signoff-ci early eqcheck signoff tools-present
+.PHONY: ci signoff-ci early equivalence signoff tools-present
 
 # ==============================================================================
 # Continuous integration
@@ -33,7 +33,7 @@ ci: tools-present
 	$(MAKE) flow
 	$(MAKE) check-floorplan
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 
 tools-present:
 	@for tool in signoff gatesyn laypnr openroad eqcheck python3 taskset; do \
@@ -48,7 +48,7 @@ early: $(PLACED_DEF)
 
 # The reference comes from the RTL of design.json, and the scan outputs are
 # taken off both sides, since the RTL ties them low.
-eqcheck: $(PLACED_NETLIST)
+equivalence: $(PLACED_NETLIST)
 	$(CHECK_PINNED) tools/eqcheck/run.sh design.json $(PLACED_NETLIST) $(SYNTH_STAGES) \
 	    $(EQCHECK_DIR) $(CHECK_THREADS) $(EQCHECK_BUDGET)
 
