@@ -2,7 +2,7 @@
 // vvp.sv : volumetric view projector, top level
 // ---------------------------------------------------------------------------
 module vvp #(
-    parameter int MERGE_PIXELS = 8
+    parameter int MERGE_PIXELS = 4
 ) (
     // core clock and reset
     input  logic        clk_core,
