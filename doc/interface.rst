@@ -97,11 +97,20 @@ through a two-beat input buffer that the lanes drain on every second cycle, so
 beat in any two consecutive cycles. A faster source is throttled by
 ``s_axis_tready``.
 
-Outside a scan a header beat is accepted only when the core is ready, the run bit
-is set and the law table is valid (section 6). Beats other than a header are then
-accepted and discarded. From the cycle after the ``tlast`` beat is accepted,
-``s_axis_tready`` stays low until the turnaround has ended. Clearing the run bit
-inside a scan takes effect at the end of that scan.
+Each law must span at least three beats (its law start and two more), and a
+header inside a scan must be followed by at least three beats before the next
+law start. The four entries of a group are fetched from the single law table
+macro in six cycles, so a shorter law holds ``s_axis_tready`` low until its
+entries are ready. A law write during a scan makes the sequencer fetch the
+current group again, which can hold the next law start for up to six cycles, so
+the table should be loaded between scans.
+
+Outside a scan ``s_axis_tready`` is high only when the core is ready, the run bit
+is set and the law table is valid (section 6); no beat is accepted before that.
+Beats other than a header are then accepted and discarded. From the cycle after
+the ``tlast`` beat is accepted, ``s_axis_tready`` stays low until the turnaround
+has ended. Clearing the run bit inside a scan takes effect at the end of that
+scan.
 
 3.3 Law table entry
 ~~~~~~~~~~~~~~~~~~~
@@ -268,8 +277,9 @@ no effect.
 6.2 Registers
 ~~~~~~~~~~~~~
 
-The registers are listed below. Writes to read-only or unused addresses are
-taken and have no effect; reads of unused addresses return 0.
+The registers are listed below. Writes to read-only or unused addresses have no
+effect, and are marked taken or not taken by the rule of section 6.3. Reads of
+unused addresses return 0. Counters wrap modulo 65536.
 
 ======= ========== ====== ============== =====================================================
 Addr    Name       Access Reset          Fields
@@ -283,7 +293,8 @@ Addr    Name       Access Reset          Fields
 ======= ========== ====== ============== =====================================================
 
 STATUS is a copy of the core's status that is renewed continuously, so it lags
-the core by a few clk_ring cycles. Its fields are shown below.
+the core by a few clk_ring cycles. It reads 0 while the ring node sees the core
+in reset. Its fields are shown below.
 
 ======== ==================================================================
 Bits     Field
@@ -311,7 +322,9 @@ A write (register, command or law) is not taken while the handshake still
 carries the previous transfer, while the core is in reset, and while the replay
 after a core reset is running. A write that is not taken changes no shadow and
 no core state, sets response bit 1 and increments NOT_TAKEN. No write is lost
-without this mark. Reads are always answered. At ring rate a write in every
+without this mark, except that a command or law write taken just before a core
+reset can be lost with the core state it was meant for. Reads are always
+answered. At ring rate a write in every
 frame is taken when frames are at least 11 bytes apart.
 
 6.4 Core operations started by registers

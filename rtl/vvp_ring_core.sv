@@ -57,10 +57,11 @@ module vvp_ring_core (
 
     // Every field crossing from clk_ring is captured once, on the accept, and
     // decoded from the capture registers in the next cycle.
-    logic       transfer_valid;
-    logic       transfer_law;
-    logic       transfer_final;
-    logic [5:0] transfer_address;
+    logic        transfer_valid;
+    logic        transfer_law;
+    logic        transfer_final;
+    logic [5:0]  transfer_address;
+    logic [63:0] transfer_data;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -75,7 +76,7 @@ module vvp_ring_core (
             transfer_law     <= config_law;
             transfer_final   <= config_final;
             transfer_address <= config_address;
-            law_data         <= config_data;
+            transfer_data    <= config_data;
         end
     end
 
@@ -83,6 +84,7 @@ module vvp_ring_core (
     // which the ring starts only after this one is acknowledged.
     assign law_write = transfer_valid & transfer_law;
     assign law_index = transfer_address;
+    assign law_data  = transfer_data;
 
     // register decode
     logic register_write;
@@ -102,12 +104,12 @@ module vvp_ring_core (
             cmd_dump        <= 1'b0;
             if (register_write) begin
                 case (transfer_address)
-                    6'h00: cfg_run    <= law_data[0];
-                    6'h01: cfg_wall   <= law_data[6:0];
-                    6'h02: cfg_origin <= law_data[15:0];
+                    6'h00: cfg_run    <= transfer_data[0];
+                    6'h01: cfg_wall   <= transfer_data[6:0];
+                    6'h02: cfg_origin <= transfer_data[15:0];
                     6'h03: begin
-                        cmd_clear_views <= law_data[0];
-                        cmd_dump        <= law_data[1];
+                        cmd_clear_views <= transfer_data[0];
+                        cmd_dump        <= transfer_data[1];
                     end
                     default: ;
                 endcase

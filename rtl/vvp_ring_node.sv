@@ -275,7 +275,9 @@ module vvp_ring_node (
 
     assign transfer_load = replay_start | (write_taken & register_transfer);
 
-    // Request held until acknowledged, or dropped when the core is in reset.
+    // The request is dropped at most four clk_ring edges after a core reset
+    // starts, inside the 160 ns minimum reset, so clk_core never takes a
+    // request that was raised before its reset.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             config_request <= 1'b0;
