@@ -268,7 +268,6 @@ module vvp #(
         .scan_end            (scan_end),
         .scan_position       (scan_position),
         .turnaround_done     (turnaround_done),
-        .core_idle_ready     (),
         .clear_done          (clear_done),
         .cfg_origin          (cfg_origin),
         .cmd_clear_views     (cmd_clear_views),

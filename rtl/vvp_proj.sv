@@ -13,7 +13,6 @@ module vvp_proj #(
     input  logic                 scan_end,
     input  logic [15:0]          scan_position,
     output logic                 turnaround_done,
-    output logic                 core_idle_ready,
     output logic                 clear_done,
 
     // configuration and commands
@@ -252,7 +251,6 @@ module vvp_proj #(
     assign row_scan_count     = scan_count;
     assign turnaround_running = scan_pending;
     assign clear_running      = clear_pending || (state == VIEW_CLEAR) || clear_tail || !window_idle;
-    assign core_idle_ready    = clear_done && !clear_pending && (state != VIEW_CLEAR);
 
     // -----------------------------------------------------------------------
     // Issue decode
