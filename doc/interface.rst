@@ -83,19 +83,21 @@ A scan starts with a header beat and ends with the beat that has ``tlast`` high.
 The law starts of a scan are numbered from 0 (group g). In group g, lane i
 follows law table entry ``4g+i``; g counts modulo 16, so a scan holds at most 64
 distinct laws. Sample beats that arrive in a scan before its first law start are
-accepted and discarded. A header beat inside a scan latches the new position and
-restarts the group count at the next law start; the slab contents are kept, so
-both parts belong to the same scan. A header beat with ``tlast`` high is an empty
+accepted and discarded. A header beat inside a scan latches the new position,
+ends the running laws and restarts the group count at the next law start. Sample
+beats between it and that law start are discarded. The slab contents are kept,
+so both parts belong to the same scan. A header beat with ``tlast`` high is an empty
 scan, which still runs a turnaround and sends its packets.
 
 3.2 Flow control
 ~~~~~~~~~~~~~~~~
 
 Inside a scan the block takes one beat every two cycles. Accepted beats pass
-through a two-beat input buffer that the lanes drain on every second cycle, so
-``s_axis_tready`` is high inside a scan for a source that presents at most one
-beat in any two consecutive cycles. A faster source is throttled by
-``s_axis_tready``.
+through a two-beat input buffer that the lanes drain on every second cycle, so a
+source that presents at most one beat in any two consecutive cycles is never
+stalled inside a scan: ``s_axis_tready`` is high in every cycle in which such a
+source presents a beat. In cycles without a beat it may be low. A faster source
+is throttled by ``s_axis_tready``.
 
 Each law must span at least three beats (its law start and two more), and a
 header inside a scan must be followed by at least three beats before the next
@@ -268,8 +270,9 @@ Byte    Content
 10      response: the node sets [0] taken or [1] not taken
 ======= ===============================================================
 
-Frames with another address pass unchanged. For a read the node replaces bytes
-2 to 9 with the register value and sets response bit 0. A write takes effect
+Frames with another address pass unchanged. The node ORs its response bits into
+byte 10, so a master sends that byte as 0. For a read the node replaces bytes 2
+to 9 with the register value and sets response bit 0. A write takes effect
 when byte 10 passes: the node then sets response bit 0 (taken) or bit 1 (not
 taken). Bytes after byte 10 pass unchanged. A frame that ends before byte 10 has
 no effect.
@@ -279,7 +282,8 @@ no effect.
 
 The registers are listed below. Writes to read-only or unused addresses have no
 effect, and are marked taken or not taken by the rule of section 6.3. Reads of
-unused addresses return 0. Counters wrap modulo 65536.
+unused addresses return 0. Bits outside a register's fields are not stored and
+read 0, and COMMAND reads 0. Counters wrap modulo 65536.
 
 ======= ========== ====== ============== =====================================================
 Addr    Name       Access Reset          Fields

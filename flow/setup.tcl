@@ -17,9 +17,24 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+# Timing corners: the slow one up to placement, slow and fast from the clock
+# tree on (FLOW_CORNERS). The SRAM's fast view is characterized at -55 C.
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set corner_libraries {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    lassign [dict get $corner_libraries $corner] cell_suffix macro_suffix
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$corner_option $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
+    read_liberty {*}$corner_option $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$macro_suffix.lib
+    read_liberty {*}$corner_option $kit/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$macro_suffix.lib
+}
 
 # floorplan settings
 set macro_width        784.48
