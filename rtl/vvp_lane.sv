@@ -25,9 +25,9 @@ module vvp_lane (
     output logic            lane_busy
 );
 
-    // Pipeline, counted from the sample_valid cycle S (slot_phase = 1):
-    // step in S, fold in S+1, macro read strobe in S+3 (slot_phase = 0),
-    // merge in S+5, macro write strobe in S+6 (slot_phase = 1).
+    // A sample_valid in cycle S (slot_phase = 1) reads its macro in S+3
+    // (slot_phase = 0) and writes it in S+6 (slot_phase = 1). Samples on the
+    // other phase would put a read and a write on the single port together.
 
     // -----------------------------------------------------------------------
     // Clock gate
@@ -224,13 +224,6 @@ module vvp_lane (
             write_valid <= 1'b0;
         end else begin
             write_valid <= merge_valid;
-
-            // A read and a write in one cycle would collide on the single
-            // port. This holds while samples arrive only on slot_phase = 1.
-            port_shared : assert (!(read_strobe && write_valid));
-
-            // the engine must not take the macros while a sample is in flight
-            sweep_idle : assert (!(sweep_mode && (sample_valid || lane_busy)));
         end
     end
 

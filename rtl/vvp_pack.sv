@@ -58,7 +58,7 @@ module vvp_pack (
     logic pack_enable;
     logic buffer_load;
 
-    assign pack_enable = m_axis_tvalid | rows_valid | (buffer_state != BUFFER_EMPTY) | dump_row_valid | dump_row_ready;
+    assign pack_enable = m_axis_tvalid | rows_valid | (buffer_state != BUFFER_EMPTY) | dump_row_valid;
 
     clock_gate u_gate (
         .clk         (clk),
@@ -178,9 +178,11 @@ module vvp_pack (
             m_axis_tdata  <= 64'd0;
         end else if (beat_load) begin
             m_axis_tvalid <= next_valid;
-            m_axis_tuser  <= next_user;
-            m_axis_tlast  <= next_last;
-            m_axis_tdata  <= next_data;
+            if (next_valid) begin
+                m_axis_tuser <= next_user;
+                m_axis_tlast <= next_last;
+                m_axis_tdata <= next_data;
+            end
         end
     end
 
