@@ -232,8 +232,9 @@ At the end of each turnaround the scan's side column and top row are copied
 into a one-scan output buffer, and are sent as a side column packet followed by
 a top row packet. If the buffer still holds rows not fully sent when the next
 turnaround ends, that scan's rows are dropped and the dropped-rows count in
-STATUS increments by one. The buffer is free once the last beat of the top row
-packet has been accepted. The DMA never stalls acquisition. Once a packet has
+STATUS increments by one. The buffer is free from the cycle in which the last
+beat of the top row packet is accepted, so rows that arrive in that very cycle
+are taken. The DMA never stalls acquisition. Once a packet has
 started it is sent to its end, and ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and
 ``m_axis_tready`` low. Between packets, scan rows go ahead of end-view rows.
@@ -309,7 +310,7 @@ Bits     Field
 [33]     law table valid: all 64 entries written since the last core reset
 [34]     scan in progress
 [35]     turnaround running
-[36]     dump running
+[36]     dump running, until row 127 has been handed to the packer
 [37]     view or window clear running
 ======== ==================================================================
 
