@@ -199,7 +199,7 @@ module vvp_seq (
             scan_in_progress <= 1'b0;
         end else begin
             scan_end <= issue_last;
-            if (issue_last) begin
+            if (issue_last || issue_header) begin
                 law_active <= 1'b0;
             end else if (issue_law_start) begin
                 law_active <= 1'b1;

@@ -1,0 +1,2302 @@
+// ---------------------------------------------------------------------------
+// vvp_tb.sv : self-checking top-level testbench
+// ---------------------------------------------------------------------------
+module vvp_tb;
+    import vvp_model_pkg::*;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // =======================================================================
+    // Clocks and ports
+    // =======================================================================
+    localparam real RING_PERIOD_NS = 40.0;
+
+    real         core_period_ns = 8.333;
+    logic        clk_core       = 1'b0;
+    logic        clk_ring       = 1'b0;
+    logic        rst_core_n     = 1'b1;
+    logic        rst_ring_n     = 1'b1;
+
+    logic [63:0] s_axis_tdata   = '0;
+    logic        s_axis_tvalid  = 1'b0;
+    logic [1:0]  s_axis_tuser   = '0;
+    logic        s_axis_tlast   = 1'b0;
+    logic        s_axis_tready;
+
+    logic [63:0] m_axis_tdata;
+    logic        m_axis_tvalid;
+    logic [1:0]  m_axis_tuser;
+    logic        m_axis_tlast;
+    logic        m_axis_tready  = 1'b1;
+
+    logic [7:0]  ring_in_data   = '0;
+    logic        ring_in_valid  = 1'b0;
+    logic [7:0]  ring_out_data;
+    logic        ring_out_valid;
+
+    logic [7:0]  scan_out;
+
+    vvp dut (
+        .clk_core      (clk_core),
+        .rst_core_n    (rst_core_n),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tuser  (s_axis_tuser),
+        .s_axis_tlast  (s_axis_tlast),
+        .s_axis_tready (s_axis_tready),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tuser  (m_axis_tuser),
+        .m_axis_tlast  (m_axis_tlast),
+        .m_axis_tready (m_axis_tready),
+        .clk_ring      (clk_ring),
+        .rst_ring_n    (rst_ring_n),
+        .ring_in_data  (ring_in_data),
+        .ring_in_valid (ring_in_valid),
+        .ring_out_data (ring_out_data),
+        .ring_out_valid(ring_out_valid),
+        .test_mode     (1'b0),
+        .scan_en       (1'b0),
+        .scan_in       (8'd0),
+        .scan_out      (scan_out)
+    );
+
+    longint core_cycle = 0;
+    longint ring_cycle = 0;
+
+    always @(posedge clk_core) core_cycle <= core_cycle + 1;
+    always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
+
+    // =======================================================================
+    // Verdict
+    // =======================================================================
+    string  test_name   = "workload";
+    bit     verbose     = 1'b0;
+    longint trace_from  = -1;
+    int     errors      = 0;
+    bit     finishing   = 1'b0;
+    real    watchdog_ns = 6.0e6;
+
+    function automatic void fail(string message);
+        errors++;
+        $display("%12.1f ns  ERROR  %s", $realtime, message);
+    endfunction
+
+    function automatic void note(string message);
+        $display("%12.1f ns  %s", $realtime, message);
+    endfunction
+
+    task automatic finish_run();
+        if (finishing) return;
+        finishing = 1'b1;
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d errors", errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    always @(posedge clk_core) begin
+        if (errors >= 20) finish_run();
+    end
+
+    // The run picks its limit at time zero, before this wakes.
+    initial begin
+        #(1.0);
+        #(watchdog_ns - 1.0);
+        fail($sformatf("watchdog expired after %0.0f ns", watchdog_ns));
+        finish_run();
+    end
+
+    // =======================================================================
+    // Stimulus random numbers
+    // =======================================================================
+    // A local generator keeps each run reproducible from +seed, while a
+    // reseeded simulator still changes the draw.
+    longint unsigned random_state = 64'h9E3779B97F4A7C15;
+
+    function automatic int unsigned random_word();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 7;
+        random_state ^= random_state << 17;
+        return random_state[47:16];
+    endfunction
+
+    function automatic int random_range(int low, int high);
+        if (high <= low) return low;
+        return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function automatic bit random_chance(int percent);
+        return random_range(0, 99) < percent;
+    endfunction
+
+    // =======================================================================
+    // Model
+    // =======================================================================
+    // The alternative model follows a write whose outcome the bench cannot
+    // know, until a packet tells the two apart.
+    vvp_model model     = new;
+    vvp_model model_alt = null;
+
+    // =======================================================================
+    // Beamformer stream driver
+    // =======================================================================
+    typedef struct packed {
+        logic [63:0] data;
+        logic [1:0]  kind;
+        logic        last;
+        logic [7:0]  gap;
+    } beat_t;
+
+    bit     fast_source  = 1'b0;
+    bit     abort_stream = 1'b0;
+    longint offer_cycle  = 0;
+
+    function automatic logic [63:0] sample_word(logic [7:0] a0, logic [7:0] a1,
+                                                logic [7:0] a2, logic [7:0] a3);
+        return {a3, 8'(random_word()), a2, 8'(random_word()),
+                a1, 8'(random_word()), a0, 8'(random_word())};
+    endfunction
+
+    function automatic logic [7:0] noise_amplitude();
+        int pick;
+        pick = random_range(0, 99);
+        if (pick < 75) return 8'(random_range(0, 40));
+        if (pick < 96) return 8'(random_range(41, 150));
+        return 8'(random_range(151, 255));
+    endfunction
+
+    function automatic logic [63:0] noise_word();
+        return sample_word(noise_amplitude(), noise_amplitude(),
+                           noise_amplitude(), noise_amplitude());
+    endfunction
+
+    function automatic beat_t make_beat(logic [63:0] data, logic [1:0] kind,
+                                        bit last = 1'b0, int gap = 0);
+        beat_t beat;
+        beat.data = data;
+        beat.kind = kind;
+        beat.last = last;
+        beat.gap  = 8'(gap);
+        return beat;
+    endfunction
+
+    function automatic beat_t header_beat(logic [15:0] position, bit last = 1'b0);
+        return make_beat({48'(random_word()), position}, 2'b10 | 2'(random_range(0, 1)), last);
+    endfunction
+
+    // Inputs change one nanosecond after the edge, since Verilator lets a
+    // process woken by an edge update what the design samples at that edge.
+    localparam real DRIVE_DELAY_NS = 1.0;
+
+    task automatic drive_beat(beat_t beat);
+        s_axis_tdata  = beat.data;
+        s_axis_tuser  = beat.kind;
+        s_axis_tlast  = beat.last;
+        s_axis_tvalid = 1'b1;
+        offer_cycle   = core_cycle;
+    endtask
+
+    // Returns just after the accepting edge for a last beat, else one
+    // cycle later, so a compliant source offers one beat in two cycles.
+    task automatic send_beat(beat_t beat, output bit accepted);
+        int waited;
+        accepted = 1'b0;
+        if (abort_stream) return;
+        repeat (beat.gap) @(posedge clk_core);
+        #(DRIVE_DELAY_NS);
+        drive_beat(beat);
+        waited = 0;
+        forever begin
+            @(posedge clk_core);
+            if (s_axis_tready && rst_core_n) break;
+            waited++;
+            if (abort_stream) begin
+                #(DRIVE_DELAY_NS);
+                s_axis_tvalid = 1'b0;
+                return;
+            end
+            if (waited > 40000) begin
+                fail("beat not accepted within 40000 cycles");
+                finish_run();
+            end
+        end
+        accepted = 1'b1;
+        if (fast_source || beat.last) begin
+            #(DRIVE_DELAY_NS / 2.0);
+            s_axis_tvalid = 1'b0;
+        end else begin
+            #(DRIVE_DELAY_NS);
+            s_axis_tvalid = 1'b0;
+            @(posedge clk_core);
+        end
+    endtask
+
+    task automatic send_beats(beat_t beats[$]);
+        bit accepted;
+        foreach (beats[i]) begin
+            send_beat(beats[i], accepted);
+            if (!accepted) return;
+        end
+    endtask
+
+    // Offers a beat that must not be taken for the given number of cycles.
+    // When keep is set it stays offered, and is withdrawn at the edge that
+    // takes it, whatever the test is doing meanwhile.
+    bit offer_taken = 1'b0;
+
+    task automatic offer_refused(beat_t beat, int cycles, bit keep);
+        #(DRIVE_DELAY_NS);
+        drive_beat(beat);
+        repeat (cycles) begin
+            @(posedge clk_core);
+            if (s_axis_tready) begin
+                fail("beat taken while acquisition must be off");
+                break;
+            end
+        end
+        if (!keep) begin
+            #(DRIVE_DELAY_NS);
+            s_axis_tvalid = 1'b0;
+            return;
+        end
+        offer_taken = 1'b0;
+        fork
+            begin
+                forever begin
+                    @(posedge clk_core);
+                    if (s_axis_tready && s_axis_tvalid && rst_core_n) break;
+                end
+                offer_taken = 1'b1;
+                #(DRIVE_DELAY_NS);
+                s_axis_tvalid = 1'b0;
+            end
+        join_none
+    endtask
+
+    task automatic wait_offer_taken(int limit);
+        int waited;
+        waited = 0;
+        while (!offer_taken) begin
+            @(posedge clk_core);
+            waited++;
+            if (waited > limit) begin
+                fail($sformatf("offered header not taken within %0d cycles", limit));
+                finish_run();
+            end
+        end
+        @(posedge clk_core);
+    endtask
+
+    // =======================================================================
+    // Scan builders
+    // =======================================================================
+    function automatic void add_law(ref beat_t beats[$], input int samples, input bit noise_gaps);
+        beats.push_back(make_beat(noise_word(), BEAT_LAW_START));
+        for (int n = 1; n < samples; n++) begin
+            beats.push_back(make_beat(noise_word(), BEAT_SAMPLE, 1'b0,
+                                      (noise_gaps && random_chance(2)) ? random_range(1, 4) : 0));
+        end
+    endfunction
+
+    function automatic void close_scan(ref beat_t beats[$]);
+        beats[beats.size() - 1].last = 1'b1;
+    endfunction
+
+    task automatic send_scan(logic [15:0] position, int laws, int samples);
+        beat_t beats[$];
+        beats.push_back(header_beat(position));
+        for (int g = 0; g < laws; g++) begin
+            add_law(beats, samples, 1'b1);
+        end
+        close_scan(beats);
+        send_beats(beats);
+    endtask
+
+    // =======================================================================
+    // Beamformer stream monitor
+    // =======================================================================
+    bit             header_forbidden  = 1'b1;
+    bit             stall_allowed     = 1'b0;
+    bit             scan_open         = 1'b0;
+    bit             tready_low_seen   = 1'b0;
+    longint         scan_open_cycle   = -1;
+    longint         scan_close_cycle  = -1;
+    bit             turnaround_wait   = 1'b0;
+    vvp_scan_result last_result       = null;
+    vvp_scan_result last_result_alt   = null;
+    longint         release_cycles    = 0;
+    longint         stall_cycles      = 0;
+    longint         turnaround_worst  = 0;
+    int             turnaround_limit  = 2200;
+    bit             limit_known       = 1'b0;
+    longint         view_op_cycle     = -100000;
+    int             scans_accepted    = 0;
+    real            open_times[$];
+    real            close_times[$];
+
+    function automatic bit model_accept(logic [63:0] data, logic [1:0] kind, bit last);
+        bit ended;
+        ended = model.accept_beat(data, kind, last);
+        if (model_alt != null) void'(model_alt.accept_beat(data, kind, last));
+        return ended;
+    endfunction
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            if (s_axis_tready) fail("s_axis_tready high in core reset");
+            if (m_axis_tvalid) fail("m_axis_tvalid high in core reset");
+            release_cycles  = 0;
+            scan_open       = 1'b0;
+            turnaround_wait = 1'b0;
+            last_result     = null;
+            scan_close_cycle = -1;
+        end else begin
+            release_cycles++;
+            if (release_cycles <= 512) begin
+                if (s_axis_tready) fail($sformatf("s_axis_tready high %0d cycles after core reset", release_cycles));
+                if (m_axis_tvalid) fail($sformatf("m_axis_tvalid high %0d cycles after core reset", release_cycles));
+            end
+
+            if (trace_from >= 0 && core_cycle >= trace_from && core_cycle < trace_from + 40) begin
+                note($sformatf("cycle %0d tvalid %b tready %b tuser %b tlast %b", core_cycle,
+                               s_axis_tvalid, s_axis_tready, s_axis_tuser, s_axis_tlast));
+            end
+
+            // a stall inside a scan, reported once a scan so one fault leaves
+            // room for others; tready may be low in cycles without a beat
+            if (scan_open && s_axis_tvalid && !s_axis_tready && !stall_allowed && !tready_low_seen) begin
+                tready_low_seen = 1'b1;
+                fail($sformatf("s_axis_tready low for a beat inside a scan, %0d cycles after its header at cycle %0d",
+                               core_cycle - scan_open_cycle, scan_open_cycle));
+            end
+            if (scan_open && s_axis_tvalid && !s_axis_tready && !stall_allowed) begin
+                stall_cycles++;
+            end
+
+            if (turnaround_wait && s_axis_tready) begin
+                turnaround_wait = 1'b0;
+                if (last_result != null) last_result.next_header_cycle = core_cycle;
+                if (last_result_alt != null) last_result_alt.next_header_cycle = core_cycle;
+            end
+
+            if (s_axis_tvalid && s_axis_tready) begin
+                if (!scan_open && s_axis_tuser[1]) begin
+                    if (header_forbidden) fail("scan header taken while acquisition is off");
+                    if (scan_close_cycle >= 0 && offer_cycle <= scan_close_cycle + 1) begin
+                        check_turnaround(core_cycle - scan_close_cycle);
+                    end
+                    scan_open       = 1'b1;
+                    scan_open_cycle = core_cycle;
+                    tready_low_seen = 1'b0;
+                    open_times.push_back($realtime);
+                    scans_accepted++;
+                    if (verbose) note($sformatf("scan at position %0d opens", s_axis_tdata[15:0]));
+                end
+                if (model_accept(s_axis_tdata, s_axis_tuser, s_axis_tlast)) begin
+                    scan_open        = 1'b0;
+                    scan_close_cycle = core_cycle;
+                    close_times.push_back($realtime);
+                    last_result      = model.results[$];
+                    last_result.tlast_cycle = core_cycle;
+                    last_result_alt  = null;
+                    if (model_alt != null) begin
+                        last_result_alt = model_alt.results[$];
+                        last_result_alt.tlast_cycle = core_cycle;
+                    end
+                    turnaround_wait  = 1'b1;
+                    if (verbose) note($sformatf("scan %0d closes", last_result.scan_count));
+                end
+            end
+        end
+    end
+
+    // The merge width follows from the first clean turnaround: 1,024 sweep
+    // cycles at 8 pixels against 2,048 at 4. A view or window clear in
+    // the last 1,200 cycles may add its remaining time.
+    function automatic void check_turnaround(longint cycles);
+        bit clean;
+        clean = view_op_cycle < scan_close_cycle - 1200;
+        if (!clean) begin
+            if (cycles > 2200 + 600) fail($sformatf("turnaround of %0d cycles behind a view clear", cycles));
+            return;
+        end
+        if (cycles > turnaround_worst) turnaround_worst = cycles;
+        if (!limit_known) begin
+            limit_known      = 1'b1;
+            turnaround_limit = (cycles < 1536) ? 1100 : 2200;
+        end
+        if (cycles > turnaround_limit) begin
+            fail($sformatf("turnaround of %0d cycles, limit %0d", cycles, turnaround_limit));
+        end
+    endfunction
+
+    // =======================================================================
+    // Frame DMA sink
+    // =======================================================================
+    localparam int READY_ALWAYS = 0;
+    localparam int READY_RANDOM = 1;
+    localparam int READY_LOW    = 2;
+    localparam int READY_HOLD   = 3;
+
+    int             ready_mode        = READY_ALWAYS;
+    int             ready_percent     = 50;
+
+    logic [63:0]    packet_words[$];
+    logic [1:0]     packet_kind       = '0;
+    bit             packet_open       = 1'b0;
+    longint         packet_start      = 0;
+    bit             beat_pending      = 1'b0;
+    longint         beat_start        = 0;
+    bit             held_beat         = 1'b0;
+    logic [63:0]    held_data         = '0;
+    logic [1:0]     held_user         = '0;
+    logic           held_last         = 1'b0;
+
+    vvp_scan_result top_due           = null;
+    longint         buffer_free_cycle = -1;
+    int             dropped_count     = 0;
+    int             scans_received    = 0;
+    longint         last_dump_start   = -1;
+    int             dumps_due         = 0;
+    int             dump_next_row     = 128;
+    int             dump_floor        = 0;
+    int             dumps_done        = 0;
+    int             dump_rows_seen    = 0;
+    longint         sink_idle_cycles  = 0;
+
+    // Ready pattern. The hold mode stops a dump packet after its third beat.
+    always @(posedge clk_core) begin
+        case (ready_mode)
+            READY_ALWAYS: m_axis_tready <= 1'b1;
+            READY_RANDOM: m_axis_tready <= random_chance(ready_percent);
+            READY_HOLD: begin
+                if (packet_open && packet_kind == PACKET_END && packet_words.size() >= 3
+                    && dump_next_row >= 4) begin
+                    ready_mode     = READY_LOW;
+                    m_axis_tready <= 1'b0;
+                end
+            end
+            default:      m_axis_tready <= 1'b0;
+        endcase
+    end
+
+    always @(posedge clk_core) begin
+        if (!rst_core_n) begin
+            packet_open  = 1'b0;
+            beat_pending = 1'b0;
+            held_beat    = 1'b0;
+            packet_words.delete();
+        end else begin
+            if (held_beat) begin
+                if (!m_axis_tvalid) begin
+                    fail("m_axis_tvalid fell before the beat was taken");
+                end else if (m_axis_tdata !== held_data || m_axis_tuser !== held_user
+                             || m_axis_tlast !== held_last) begin
+                    fail("m_axis beat changed while waiting for m_axis_tready");
+                end
+            end
+            if (m_axis_tvalid && !beat_pending) begin
+                beat_pending = 1'b1;
+                beat_start   = core_cycle;
+            end
+            if (m_axis_tvalid && m_axis_tready) begin
+                beat_pending = 1'b0;
+                sink_beat(m_axis_tdata, m_axis_tuser, m_axis_tlast);
+            end
+            held_beat = m_axis_tvalid && !m_axis_tready;
+            held_data = m_axis_tdata;
+            held_user = m_axis_tuser;
+            held_last = m_axis_tlast;
+            sink_idle_cycles = m_axis_tvalid ? 0 : sink_idle_cycles + 1;
+        end
+        if (scan_out !== 8'd0) fail("scan_out not 0 in functional mode");
+    end
+
+    function automatic void sink_beat(logic [63:0] data, logic [1:0] user, logic last);
+        int length;
+        if (!packet_open) begin
+            packet_open  = 1'b1;
+            packet_kind  = user;
+            packet_start = beat_start;
+            packet_words.delete();
+            packet_words.push_back(data);
+            if (user == 2'b11) fail("packet of type 2'b11");
+            if (user == PACKET_END) last_dump_start = beat_start;
+            if (last) begin
+                fail("packet with a header beat only");
+                packet_open = 1'b0;
+            end
+            return;
+        end
+
+        if (user !== packet_kind) fail("m_axis_tuser changed inside a packet");
+        packet_words.push_back(data);
+        length = (packet_kind == PACKET_SIDE) ? 17 : 9;
+        if (last && packet_words.size() != length) begin
+            fail($sformatf("tlast on beat %0d of a %0d-beat packet", packet_words.size(), length));
+            packet_open = 1'b0;
+        end else if (!last && packet_words.size() == length) begin
+            fail($sformatf("no tlast on beat %0d of a packet of type %0d", length, packet_kind));
+        end else if (last) begin
+            packet_open = 1'b0;
+            if (verbose) begin
+                string text;
+                text = "";
+                foreach (packet_words[j]) text = {text, $sformatf(" %h", packet_words[j])};
+                note($sformatf("packet type %0d%s", packet_kind, text));
+            end
+            case (packet_kind)
+                PACKET_SIDE: check_side();
+                PACKET_TOP:  check_top();
+                PACKET_END:  check_end_row();
+                default: ;
+            endcase
+        end
+    endfunction
+
+    // A dropped scan must have met an occupied output buffer.
+    function automatic void scan_dropped(vvp_scan_result result);
+        dropped_count++;
+        if (buffer_free_cycle < result.tlast_cycle) begin
+            fail($sformatf("rows of scan %0d dropped although the output buffer was free at cycle %0d (tlast %0d)",
+                           result.scan_count, buffer_free_cycle, result.tlast_cycle));
+        end
+    endfunction
+
+    function automatic bit scan_words_match(vvp_scan_result result, bit side);
+        logic [63:0] word;
+        if (packet_words[0] !== result.header_word()) return 1'b0;
+        for (int j = 1; j < packet_words.size(); j++) begin
+            word = side ? result.side_word(j - 1) : result.top_word(j - 1);
+            if (packet_words[j] !== word) return 1'b0;
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic void report_scan_mismatch(vvp_scan_result result, bit side);
+        logic [63:0] word;
+        string       what;
+        what = side ? "side column" : "top row";
+        if (packet_words[0] !== result.header_word()) begin
+            fail($sformatf("%s header %h, expected %h", what, packet_words[0], result.header_word()));
+        end
+        for (int j = 1; j < packet_words.size(); j++) begin
+            word = side ? result.side_word(j - 1) : result.top_word(j - 1);
+            if (packet_words[j] !== word) begin
+                fail($sformatf("%s of scan %0d beat %0d is %h, expected %h",
+                               what, result.scan_count, j, packet_words[j], word));
+            end
+        end
+    endfunction
+
+    function automatic void check_side();
+        logic [15:0]    count;
+        int             found;
+        vvp_scan_result result;
+        bit             main_ok;
+        bit             alt_ok;
+
+        count = packet_words[0][31:16];
+        if (top_due != null) fail("side column packet where a top row packet was due");
+        found = -1;
+        foreach (model.results[i]) begin
+            if (found < 0 && model.results[i].scan_count == count) found = i;
+        end
+        if (found < 0) begin
+            fail($sformatf("side column packet with unexpected scan count %0d", count));
+            return;
+        end
+        for (int i = 0; i < found; i++) begin
+            scan_dropped(model.results.pop_front());
+            if (model_alt != null) void'(model_alt.results.pop_front());
+        end
+        result = model.results[0];
+
+        if (result.next_header_cycle >= 0 && buffer_free_cycle > result.next_header_cycle + 2) begin
+            fail($sformatf("rows of scan %0d sent although the output buffer was busy until cycle %0d",
+                           count, buffer_free_cycle));
+        end
+        if (result.next_header_cycle >= 0 && last_dump_start > result.next_header_cycle + 16
+            && last_dump_start < packet_start) begin
+            fail($sformatf("end-view row started at cycle %0d ahead of the rows of scan %0d",
+                           last_dump_start, count));
+        end
+
+        main_ok = scan_words_match(result, 1'b1);
+        alt_ok  = (model_alt != null) && scan_words_match(model_alt.results[0], 1'b1);
+        if (!main_ok && alt_ok) begin
+            note("side column follows the alternative outcome");
+            model     = model_alt;
+            model_alt = null;
+            result    = model.results[0];
+        end else if (main_ok && model_alt != null && !alt_ok) begin
+            model_alt = null;
+        end else if (!main_ok) begin
+            report_scan_mismatch(result, 1'b1);
+        end
+        top_due = result;
+    endfunction
+
+    function automatic void check_top();
+        bit main_ok;
+        bit alt_ok;
+        if (top_due == null) begin
+            fail("top row packet without its side column packet");
+            return;
+        end
+        main_ok = scan_words_match(model.results[0], 1'b0);
+        alt_ok  = (model_alt != null) && scan_words_match(model_alt.results[0], 1'b0);
+        if (!main_ok && alt_ok) begin
+            note("top row follows the alternative outcome");
+            model     = model_alt;
+            model_alt = null;
+        end else if (main_ok && model_alt != null && !alt_ok) begin
+            model_alt = null;
+        end else if (!main_ok) begin
+            report_scan_mismatch(model.results[0], 1'b0);
+        end
+        void'(model.results.pop_front());
+        if (model_alt != null) void'(model_alt.results.pop_front());
+        top_due           = null;
+        buffer_free_cycle = core_cycle;
+        scans_received++;
+    endfunction
+
+    function automatic void check_end_row();
+        logic [63:0] header;
+        logic [63:0] words[8];
+        int          row;
+        int          version;
+
+        header = packet_words[0];
+        row    = int'(header[15:0]);
+        if (top_due != null) fail("end-view row packet where a top row packet was due");
+        if (header[63:32] != 0 || header[15:0] > 127) begin
+            fail($sformatf("end-view header %h has reserved bits set", header));
+        end
+        dump_rows_seen++;
+        if (dump_next_row == 128) begin
+            if (dumps_due == 0) begin
+                fail($sformatf("end-view row %0d without a dump request", row));
+                return;
+            end
+            dump_next_row = 0;
+        end
+        if (row != dump_next_row) begin
+            fail($sformatf("end-view row %0d where row %0d was due", row, dump_next_row));
+        end
+        for (int w = 0; w < 8; w++) words[w] = packet_words[w + 1];
+        version = model.find_version(dump_floor, header[31:16], row & 127, words);
+        if (version < 0) begin
+            fail($sformatf("end-view row %0d does not match the end view at scan count %0d",
+                           row, header[31:16]));
+        end else begin
+            dump_floor = version;
+        end
+        dump_next_row = row + 1;
+        if (dump_next_row >= 128) begin
+            dump_next_row = 128;
+            dumps_due--;
+            dumps_done++;
+        end
+    endfunction
+
+    // =======================================================================
+    // Register ring
+    // =======================================================================
+    localparam int EXPECT_TAKEN     = 0;
+    localparam int EXPECT_NOT_TAKEN = 1;
+    localparam int EXPECT_EITHER    = 2;
+
+    bit     ring_busy        = 1'b0;
+    bit     enables_headers  = 1'b0;
+    int     ring_gap         = 1;
+    bit     core_ready_known = 1'b0;
+
+    // Bytes are driven on the falling edge, so each is sampled by the next
+    // rising edge, and the node output for byte i is read at the edge that
+    // samples byte i + 1.
+    task automatic ring_send(logic [7:0] frame[$], output logic [7:0] returned[$],
+                             output bit returned_valid[$]);
+        while (ring_busy) @(negedge clk_ring);
+        ring_busy = 1'b1;
+        returned.delete();
+        returned_valid.delete();
+        @(negedge clk_ring);
+        foreach (frame[i]) begin
+            ring_in_valid = 1'b1;
+            ring_in_data  = frame[i];
+            @(posedge clk_ring);
+            if (i == 10 && enables_headers) header_forbidden = 1'b0;
+            if (i > 0) begin
+                returned.push_back(ring_out_data);
+                returned_valid.push_back(ring_out_valid);
+            end
+            @(negedge clk_ring);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data  = 8'(random_word());
+        @(posedge clk_ring);
+        returned.push_back(ring_out_data);
+        returned_valid.push_back(ring_out_valid);
+        repeat (ring_gap - 1) @(posedge clk_ring);
+        ring_busy = 1'b0;
+    endtask
+
+    function automatic void frame_for(ref logic [7:0] frame[$], input logic [7:0] address,
+                                      logic [7:0] control, logic [63:0] data);
+        frame.delete();
+        frame.push_back(address);
+        frame.push_back(control);
+        for (int b = 0; b < 8; b++) frame.push_back(data[8*b +: 8]);
+        frame.push_back(8'h00);
+    endfunction
+
+    // The outcome is 1 when taken, 0 when not taken and -1 when a ring reset
+    // cut the response.
+    task automatic ring_write(bit law, logic [5:0] address, logic [63:0] data,
+                              int expectation, output int outcome);
+        logic [7:0] frame[$];
+        logic [7:0] returned[$];
+        bit         returned_valid[$];
+
+        frame_for(frame, NODE_ADDRESS, {1'b1, law, address}, data);
+        ring_send(frame, returned, returned_valid);
+        if (!returned_valid[10]) begin
+            outcome = -1;
+        end else if (returned[10] == 8'h01) begin
+            outcome = 1;
+        end else if (returned[10] == 8'h02) begin
+            outcome = 0;
+        end else begin
+            fail($sformatf("write response byte %h", returned[10]));
+            outcome = 0;
+        end
+        if (expectation == EXPECT_TAKEN && outcome != 1) begin
+            fail($sformatf("write to %s %0d not taken (response %h)", law ? "law" : "register",
+                           address, returned[10]));
+        end
+        if (expectation == EXPECT_NOT_TAKEN && outcome != 0) begin
+            fail($sformatf("write to %s %0d taken while it must not be (response %h)",
+                           law ? "law" : "register", address, returned[10]));
+        end
+
+        if (enables_headers && outcome != 1) header_forbidden = 1'b1;
+        enables_headers = 1'b0;
+        if (outcome == 1) begin
+            apply_write(law, address, data);
+        end else if (outcome == 0) begin
+            model.not_taken++;
+            if (model_alt != null) model_alt.not_taken++;
+        end
+    endtask
+
+    function automatic void apply_write(bit law, logic [5:0] address, logic [63:0] data);
+        if (law) begin
+            model.write_law(address, data);
+            if (model_alt != null) model_alt.write_law(address, data);
+            return;
+        end
+        model.write_register(address, data);
+        if (model_alt != null) model_alt.write_register(address, data);
+        if (address == REG_COMMAND && data[0]) view_op_cycle = core_cycle;
+        if (address == REG_ORIGIN) view_op_cycle = core_cycle;
+        // Rows of a new dump can be no older than the end view at its
+        // request, unless a turnaround may still be ahead of the sweep.
+        if (address == REG_COMMAND && data[1] && dumps_due == 0) begin
+            dumps_due = 1;
+            if (!turnaround_wait) dump_floor = model.version_base + model.versions.size() - 1;
+        end
+    endfunction
+
+    // Valid falls when a ring reset cut the frame.
+    task automatic ring_read(bit law, logic [5:0] address, output logic [63:0] data,
+                             output bit valid);
+        logic [7:0] frame[$];
+        logic [7:0] returned[$];
+        bit         returned_valid[$];
+
+        frame_for(frame, NODE_ADDRESS, {1'b0, law, address}, {random_word(), random_word()});
+        ring_send(frame, returned, returned_valid);
+        valid = 1'b1;
+        foreach (returned_valid[i]) valid &= returned_valid[i];
+        for (int b = 0; b < 8; b++) data[8*b +: 8] = returned[b + 2];
+        if (valid && returned[10] != 8'h01) fail($sformatf("read response byte %h", returned[10]));
+    endtask
+
+    task automatic write_taken(logic [5:0] address, logic [63:0] data);
+        int outcome;
+        ring_write(1'b0, address, data, EXPECT_TAKEN, outcome);
+    endtask
+
+    task automatic check_register(logic [5:0] address, logic [63:0] expected);
+        logic [63:0] data;
+        bit          valid;
+        ring_read(1'b0, address, data, valid);
+        if (!valid) fail($sformatf("read of register %0d cut", address));
+        else if (data !== expected) begin
+            fail($sformatf("register %0d reads %h, expected %h", address, data, expected));
+        end
+    endtask
+
+    task automatic read_status(output logic [63:0] status);
+        bit valid;
+        ring_read(1'b0, REG_STATUS, status, valid);
+        if (!valid) fail("STATUS read cut");
+        if (status[63:38] != 0) fail($sformatf("STATUS %h has reserved bits set", status));
+    endtask
+
+    task automatic wait_ring(int cycles);
+        repeat (cycles) @(posedge clk_ring);
+    endtask
+
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(posedge clk_core);
+    endtask
+
+    // =======================================================================
+    // Ring monitor
+    // =======================================================================
+    int          ring_edges_out   = 0;
+    bit          frame_handled    = 1'b0;
+    bit          frame_ours       = 1'b0;
+    bit          frame_read       = 1'b0;
+    int          frame_position   = 0;
+    bit          in_valid_before  = 1'b0;
+    bit          expect_out_valid = 1'b0;
+    bit          expect_pass      = 1'b0;
+    logic [7:0]  expect_out_data  = '0;
+    int          frames_handled   = 0;
+    int          frames_dropped   = 0;
+
+    always @(posedge clk_ring) begin
+        if (!rst_ring_n) begin
+            if (ring_out_valid) fail("ring_out_valid high in ring reset");
+            ring_edges_out = 0;
+            frame_handled  = 1'b0;
+            expect_out_valid = 1'b0;
+        end else begin
+            if (ring_edges_out < 1000) ring_edges_out++;
+            if (ring_out_valid !== expect_out_valid) begin
+                fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, expect_out_valid));
+            end else if (expect_out_valid && expect_pass && ring_out_data !== expect_out_data) begin
+                fail($sformatf("ring byte %0d passed as %h, expected %h", frame_position,
+                               ring_out_data, expect_out_data));
+            end
+        end
+
+        if (ring_in_valid) begin
+            if (!in_valid_before) begin
+                frame_position = 0;
+                frame_handled  = rst_ring_n && ring_edges_out >= 3;
+                frame_ours     = ring_in_data == NODE_ADDRESS;
+                frame_read     = 1'b0;
+                if (frame_handled) frames_handled++;
+                else frames_dropped++;
+            end else begin
+                frame_position++;
+            end
+            if (frame_position == 1) frame_read = !ring_in_data[7];
+        end
+        if (!rst_ring_n) frame_handled = 1'b0;
+
+        expect_out_valid = ring_in_valid && frame_handled;
+        expect_out_data  = ring_in_data;
+        expect_pass      = !(frame_ours && (frame_position == 10
+                                            || (frame_read && frame_position >= 2 && frame_position <= 9)));
+        in_valid_before  = ring_in_valid;
+    end
+
+    // =======================================================================
+    // Bring-up and bookkeeping
+    // =======================================================================
+    logic [63:0] law_set[LAWS];
+
+    function automatic void sink_core_reset();
+        top_due           = null;
+        buffer_free_cycle = -1;
+        dropped_count     = 0;
+        last_dump_start   = -1;
+        dumps_due         = 0;
+        dump_next_row     = 128;
+        dump_floor        = model.version_base;
+        scan_close_cycle  = -1;
+        last_result       = null;
+        last_result_alt   = null;
+    endfunction
+
+    // Asserts rst_core_n now and releases it after length_ns.
+    task automatic pulse_core_reset(real length_ns);
+        rst_core_n = 1'b0;
+        model.core_reset();
+        model_alt        = null;
+        header_forbidden = 1'b1;
+        core_ready_known = 1'b0;
+        sink_core_reset();
+        #(length_ns);
+        rst_core_n = 1'b1;
+    endtask
+
+    task automatic pulse_ring_reset(real length_ns);
+        rst_ring_n = 1'b0;
+        #(length_ns);
+        rst_ring_n = 1'b1;
+        model.ring_reset();
+        if (model_alt != null) model_alt.ring_reset();
+        wait_ring(3);
+    endtask
+
+    // Both resets start together at time zero, so no output is judged
+    // before they have acted.
+    task automatic power_on();
+        #1;
+        rst_core_n = 1'b0;
+        rst_ring_n = 1'b0;
+        model.core_reset();
+        model.ring_reset();
+        #(200.0);
+        rst_core_n = 1'b1;
+        rst_ring_n = 1'b1;
+        wait_ring(3);
+    endtask
+
+    // Polls STATUS until the core reports ready, then checks its fields.
+    task automatic wait_core_ready();
+        logic [63:0] status;
+        longint      start;
+        start = ring_cycle;
+        forever begin
+            read_status(status);
+            if (status[32]) break;
+            if (ring_cycle - start > 2000) begin
+                fail("core not ready 2000 ring cycles after reset");
+                finish_run();
+            end
+        end
+        if (release_cycles < 512) fail($sformatf("core ready %0d cycles after reset", release_cycles));
+        core_ready_known = 1'b1;
+        wait_ring(4);
+        check_status_quiet();
+    endtask
+
+    function automatic logic [63:0] quiet_status();
+        return {26'd0, 4'b0000, model.law_valid(), 1'b1, model.scan_count, 16'(dropped_count)};
+    endfunction
+
+    task automatic check_status_quiet();
+        logic [63:0] status;
+        read_status(status);
+        if (status !== quiet_status()) begin
+            fail($sformatf("STATUS %h, expected %h", status, quiet_status()));
+        end
+    endtask
+
+    // The header check opens at byte 10 of the write that completes the
+    // conditions for acquisition, before the core can act on it.
+    task automatic load_laws();
+        int outcome;
+        for (int e = 0; e < LAWS; e++) begin
+            do begin
+                enables_headers = model.shadow_run && e == LAWS - 1;
+                ring_write(1'b1, 6'(e), law_set[e],
+                           core_ready_known ? EXPECT_TAKEN : EXPECT_EITHER, outcome);
+            end while (outcome != 1);
+        end
+    endtask
+
+    task automatic set_run(bit run);
+        int outcome;
+        enables_headers = run && model.law_valid();
+        ring_write(1'b0, REG_CONTROL, {63'd0, run}, EXPECT_TAKEN, outcome);
+        if (!run) begin
+            wait_ring(16);
+            header_forbidden = 1'b1;
+        end
+    endtask
+
+    task automatic set_register(logic [5:0] address, logic [63:0] data);
+        write_taken(address, data);
+        wait_ring(16);
+    endtask
+
+    task automatic bring_up();
+        wait_core_ready();
+        load_laws();
+        set_run(1'b1);
+        wait_ring(4);
+    endtask
+
+    // Waits until every scan has left, then takes the rest as dropped.
+    task automatic settle_outputs();
+        longint start;
+        start      = core_cycle;
+        ready_mode = READY_ALWAYS;
+        while (scan_open || core_cycle - scan_close_cycle < 3000 || sink_idle_cycles < 64
+               || dumps_due != 0 || packet_open) begin
+            @(posedge clk_core);
+            if (core_cycle - start > 200000) begin
+                fail("outputs did not settle");
+                finish_run();
+            end
+        end
+        while (model.results.size() != 0) begin
+            scan_dropped(model.results.pop_front());
+            if (model_alt != null) void'(model_alt.results.pop_front());
+        end
+        if (top_due != null) fail("top row packet never sent");
+    endtask
+
+    // =======================================================================
+    // Law tables
+    // =======================================================================
+    function automatic logic [63:0] law_word(int index_start, int depth_start,
+                                             int index_step, int depth_step);
+        return {16'(depth_step), 16'(index_step), 16'(depth_start), 16'(index_start)};
+    endfunction
+
+    // Sectorial scan from one probe position, laws steered across the sector.
+    function automatic void sector_laws();
+        int steer;
+        for (int e = 0; e < LAWS; e++) begin
+            steer = e - 32;
+            law_set[e] = law_word(((16 + e / 2) << 10) + random_range(0, 1023),
+                                  random_range(0, 300),
+                                  steer * 8 + random_range(-16, 16),
+                                  300 - (steer < 0 ? -steer : steer) * 2 + random_range(-20, 20));
+        end
+    endfunction
+
+    function automatic void random_laws();
+        for (int e = 0; e < LAWS; e++) begin
+            law_set[e] = law_word(random_range(0, 65535), random_range(0, 40000),
+                                  random_range(-2048, 2048), random_range(-200, 600));
+        end
+    endfunction
+
+    // =======================================================================
+    // Status reads during activity
+    // =======================================================================
+    // Only the flag byte is judged, since the counters may change while
+    // the frame passes. The read waits out the lag of the STATUS copy and
+    // of a transfer that started the operation.
+    task automatic check_status_flags(logic [5:0] mask, logic [5:0] expected, string when);
+        logic [63:0] status;
+        wait_ring(16);
+        read_status(status);
+        if ((status[37:32] & mask) !== (expected & mask)) begin
+            fail($sformatf("STATUS flags %b %s, expected %b under mask %b",
+                           status[37:32], when, expected, mask));
+        end
+    endtask
+
+    // =======================================================================
+    // Test: workload
+    // =======================================================================
+    task automatic test_workload();
+        int  scans;
+        real         acquire_from;
+        real         acquire_to;
+        real         turnaround_from;
+        real         turnaround_to;
+        logic [15:0] positions[8] = '{16'd1200, 16'd1201, 16'd1202, 16'd1203,
+                                      16'd1202, 16'd1201, 16'd1202, 16'd1203};
+
+        sector_laws();
+        bring_up();
+        set_register(REG_ORIGIN, 64'd1100);
+        scans = 8;
+
+        @(posedge clk_core);
+        repeat (random_range(0, 3)) @(posedge clk_core);
+        for (int s = 0; s < scans; s++) begin
+            send_scan(positions[s], 16, 128);
+        end
+        settle_outputs();
+        check_status_quiet();
+
+        // the fourth scan and its turnaround stand for the power windows
+        acquire_from    = open_times[3];
+        acquire_to      = close_times[3];
+        turnaround_from = close_times[3];
+        turnaround_to   = open_times[4];
+
+        if (scans_received != scans) fail($sformatf("%0d scans received of %0d", scans_received, scans));
+        if (stall_cycles != 0) fail($sformatf("%0d acquisition stall cycles", stall_cycles));
+        $display("FIGURE turnaround_cycles %0d", turnaround_worst);
+        $display("FIGURE merge_pixels %0d", turnaround_worst < 1536 ? 8 : 4);
+        $display("FIGURE acquire_stall_cycles %0d", stall_cycles);
+        $display("FIGURE acquire_from_ns %0d", longint'(acquire_from));
+        $display("FIGURE acquire_to_ns %0d", longint'(acquire_to));
+        $display("FIGURE turnaround_from_ns %0d", longint'(turnaround_from));
+        $display("FIGURE turnaround_to_ns %0d", longint'(turnaround_to));
+    endtask
+
+    // =======================================================================
+    // Test: rasterization
+    // =======================================================================
+    // One law per lane with the given amplitudes. A lane whose list runs
+    // out carries amplitude 0.
+    task automatic directed_scan(logic [15:0] position, int samples,
+                                 ref logic [7:0] amplitudes[LANES][$]);
+        beat_t beats[$];
+        logic [7:0] a[LANES];
+        beats.push_back(header_beat(position));
+        for (int n = 0; n < samples; n++) begin
+            for (int l = 0; l < LANES; l++) begin
+                a[l] = (n < amplitudes[l].size()) ? amplitudes[l][n] : 8'd0;
+            end
+            beats.push_back(make_beat(sample_word(a[0], a[1], a[2], a[3]),
+                                      n == 0 ? BEAT_LAW_START : BEAT_SAMPLE));
+        end
+        close_scan(beats);
+        send_beats(beats);
+    endtask
+
+    task automatic write_law_now(int index, logic [63:0] data);
+        int outcome;
+        ring_write(1'b1, 6'(index), data, EXPECT_TAKEN, outcome);
+    endtask
+
+    function automatic void fill_amplitudes(ref logic [7:0] amplitudes[LANES][$], input int samples);
+        for (int l = 0; l < LANES; l++) begin
+            amplitudes[l].delete();
+            for (int n = 0; n < samples; n++) amplitudes[l].push_back(8'(random_range(1, 255)));
+        end
+    endfunction
+
+    task automatic test_raster();
+        logic [7:0] amplitudes[LANES][$];
+        beat_t      beats[$];
+        int         walls[4] = '{127, 0, 63, 100};
+
+        random_laws();
+        bring_up();
+        @(posedge clk_core);
+
+        // fold through both skips and beyond, at several wall depths
+        foreach (walls[w]) begin
+            set_register(REG_WALL, 64'(walls[w]));
+            write_law_now(0, law_word(5 << 10, 0, 0, 128));
+            write_law_now(1, law_word((20 << 10) + 512, 64, 1024 / 8, 200));
+            write_law_now(2, law_word(63 << 10, 127 * 128, 0, 64));
+            write_law_now(3, law_word(40 << 10, 3 * 128 * 128 - 300, -30, 7));
+            wait_ring(8);
+            fill_amplitudes(amplitudes, 420);
+            @(posedge clk_core);
+            directed_scan(16'd10 + 16'(w), 420, amplitudes);
+        end
+        set_register(REG_WALL, 64'd127);
+
+        // columns 0 and 63, out of range, and 24-bit wrap of both sums
+        write_law_now(0, law_word(0, 1000, -1, 3));
+        write_law_now(1, law_word(65535, 2000, 1, 5));
+        write_law_now(2, law_word(0, 0, 32767, 12000));
+        write_law_now(3, law_word(30000, 65535, -32768, -32768));
+        wait_ring(8);
+        fill_amplitudes(amplitudes, 700);
+        @(posedge clk_core);
+        directed_scan(16'd20, 700, amplitudes);
+
+        // same pixel back to back in one lane and across lanes
+        for (int l = 0; l < LANES; l++) write_law_now(l, law_word((33 << 10) + 100 * l, 50 * 128 + l, 0, 0));
+        wait_ring(8);
+        fill_amplitudes(amplitudes, 64);
+        @(posedge clk_core);
+        directed_scan(16'd21, 64, amplitudes);
+
+        // neighbouring bytes of one word, and rising then falling amplitudes
+        for (int l = 0; l < LANES; l++) write_law_now(l, law_word(l * 1024 * 8, 90 * 128, 1024, l == 3 ? 64 : 0));
+        wait_ring(8);
+        for (int l = 0; l < LANES; l++) begin
+            amplitudes[l].delete();
+            for (int n = 0; n < 48; n++) amplitudes[l].push_back(8'(l == 1 ? 255 - 5 * n : 5 * n + l));
+        end
+        @(posedge clk_core);
+        directed_scan(16'd22, 48, amplitudes);
+
+        // D1: flaw of 200 at word 402 byte 4 (row 50, column 20), then a clean scan
+        for (int l = 0; l < LANES; l++) write_law_now(l, law_word((20 << 10) + 5, 50 * 128 + 3, 0, 0));
+        wait_ring(8);
+        @(posedge clk_core);
+        beats.delete();
+        beats.push_back(header_beat(16'd30));
+        beats.push_back(make_beat(sample_word(8'd200, 8'd3, 8'd0, 8'd0), BEAT_LAW_START));
+        beats.push_back(make_beat(sample_word(8'd7, 8'd0, 8'd0, 8'd0), BEAT_SAMPLE, 1'b1));
+        send_beats(beats);
+        beats.delete();
+        beats.push_back(header_beat(16'd31));
+        beats.push_back(make_beat(sample_word(8'd9, 8'd4, 8'd2, 8'd1), BEAT_LAW_START));
+        beats.push_back(make_beat(sample_word(8'd3, 8'd0, 8'd0, 8'd0), BEAT_SAMPLE, 1'b1));
+        send_beats(beats);
+
+        // D11: last sample of a scan and first of the next on one byte, lower amplitude
+        beats.delete();
+        beats.push_back(header_beat(16'd32));
+        beats.push_back(make_beat(sample_word(8'd5, 8'd5, 8'd5, 8'd5), BEAT_LAW_START));
+        beats.push_back(make_beat(sample_word(8'd180, 8'd181, 8'd182, 8'd183), BEAT_SAMPLE, 1'b1));
+        send_beats(beats);
+        beats.delete();
+        beats.push_back(header_beat(16'd33));
+        beats.push_back(make_beat(sample_word(8'd60, 8'd61, 8'd62, 8'd63), BEAT_LAW_START, 1'b1));
+        send_beats(beats);
+
+        // group count modulo 16, samples before the first law start, a
+        // header inside the scan, an empty scan, a law start as last beat
+        random_laws();
+        for (int e = 0; e < LAWS; e++) begin
+            law_set[e][31:16] = 16'(random_range(0, 12000));
+            write_law_now(e, law_set[e]);
+        end
+        wait_ring(8);
+        @(posedge clk_core);
+        beats.delete();
+        beats.push_back(header_beat(16'd40));
+        for (int n = 0; n < 6; n++) beats.push_back(make_beat(sample_word(8'd250, 8'd250, 8'd250, 8'd250), BEAT_SAMPLE));
+        for (int g = 0; g < 19; g++) add_law(beats, random_range(3, 40), 1'b1);
+        beats.push_back(header_beat(16'd41));
+        for (int n = 0; n < 3; n++) beats.push_back(make_beat(sample_word(8'd240, 8'd240, 8'd240, 8'd240), BEAT_SAMPLE));
+        for (int g = 0; g < 3; g++) add_law(beats, random_range(3, 40), 1'b1);
+        beats.push_back(make_beat(noise_word(), BEAT_LAW_START, 1'b1));
+        send_beats(beats);
+        beats.delete();
+        beats.push_back(header_beat(16'd41, 1'b1));
+        send_beats(beats);
+        beats.delete();
+        beats.push_back(header_beat(16'd42, 1'b1));
+        send_beats(beats);
+
+        // stray beats between scans are taken and dropped
+        wait_core(3000);
+        beats.delete();
+        beats.push_back(make_beat(sample_word(8'd255, 8'd255, 8'd255, 8'd255), BEAT_SAMPLE));
+        beats.push_back(make_beat(sample_word(8'd254, 8'd254, 8'd254, 8'd254), BEAT_LAW_START));
+        send_beats(beats);
+        send_scan(16'd43, 4, 30);
+
+        // WALL changes take effect at the next law start only
+        write_law_now(0, law_word(8 << 10, 0, 0, 128));
+        write_law_now(4, law_word(9 << 10, 0, 0, 128));
+        wait_ring(8);
+        @(posedge clk_core);
+        beats.delete();
+        beats.push_back(header_beat(16'd44));
+        beats.push_back(make_beat(sample_word(8'd1, 8'd0, 8'd0, 8'd0), BEAT_LAW_START));
+        for (int n = 1; n < 100; n++) beats.push_back(make_beat(sample_word(8'(n + 1), 8'd0, 8'd0, 8'd0), BEAT_SAMPLE));
+        send_beats(beats);
+        write_taken(REG_WALL, 64'd30);
+        wait_ring(20);
+        @(posedge clk_core);
+        beats.delete();
+        for (int n = 100; n < 200; n++) beats.push_back(make_beat(sample_word(8'(n + 1), 8'd0, 8'd0, 8'd0), BEAT_SAMPLE));
+        beats.push_back(make_beat(sample_word(8'd3, 8'd0, 8'd0, 8'd0), BEAT_LAW_START));
+        for (int n = 1; n < 150; n++) beats.push_back(make_beat(sample_word(8'(n + 50), 8'd0, 8'd0, 8'd0), BEAT_SAMPLE));
+        close_scan(beats);
+        send_beats(beats);
+        set_register(REG_WALL, 64'd127);
+
+        // a source at one beat a cycle is throttled
+        stall_allowed = 1'b1;
+        fast_source   = 1'b1;
+        @(posedge clk_core);
+        send_scan(16'd45, 6, 50);
+        wait_core(2);
+        fast_source   = 1'b0;
+        @(posedge clk_core);
+        send_scan(16'd46, 2, 10);
+        stall_allowed = 1'b0;
+
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Test: top-view window
+    // =======================================================================
+    task automatic window_scan(logic [15:0] position);
+        @(posedge clk_core);
+        send_scan(position, 2, 30);
+    endtask
+
+    // Lanes 0 to 3 of group 0 hit one pixel each, so every scan leaves a
+    // known top row. High and low amplitudes make a stale slot visible.
+    function automatic void pixel_laws();
+        for (int l = 0; l < LANES; l++) begin
+            law_set[l] = law_word((random_range(0, 15) + 16 * l) << 10, random_range(0, 127) * 128, 0, 0);
+        end
+    endfunction
+
+    task automatic slot_scan(logic [15:0] position, bit high);
+        beat_t      beats[$];
+        logic [7:0] a[LANES];
+        for (int l = 0; l < LANES; l++) a[l] = 8'(high ? random_range(200, 255) : random_range(1, 100));
+        beats.push_back(header_beat(position));
+        beats.push_back(make_beat(sample_word(a[0], a[1], a[2], a[3]), BEAT_LAW_START, 1'b1));
+        @(posedge clk_core);
+        send_beats(beats);
+    endtask
+
+    // Fills the slots at both ends of the arc that a move keeps and of the
+    // arc that it brings in, then moves the origin and scans the same ends
+    // in the new window.
+    task automatic window_move_check(logic [15:0] from, logic [15:0] to);
+        logic [15:0] filled[$];
+        logic [15:0] checked[$];
+        logic [15:0] ahead;
+        ahead = to - from;
+        if (ahead < 16'd256) begin
+            filled  = '{from, from + ahead - 16'd1, to, from + 16'd255};
+            checked = '{from + 16'd256, to + 16'd255, to, from + 16'd255};
+        end else begin
+            filled  = '{to + 16'd256, from + 16'd255, from, to + 16'd255};
+            checked = '{to, from - 16'd1, from, to + 16'd255};
+        end
+        if (model.shadow_origin != from) set_register(REG_ORIGIN, 64'(from));
+        foreach (filled[i]) slot_scan(filled[i], 1'b1);
+        settle_outputs();
+        set_register(REG_ORIGIN, 64'(to));
+        foreach (checked[i]) slot_scan(checked[i], 1'b0);
+        settle_outputs();
+    endtask
+
+    task automatic test_window();
+        logic [15:0] first[$]  = '{16'd0, 16'd1, 16'd255, 16'd256, 16'd65535, 16'd1, 16'd10, 16'd100,
+                                   16'd100, 16'd99, 16'd100};
+        logic [15:0] second[$] = '{16'd266, 16'd10, 16'd300, 16'd301, 16'd45, 16'd44, 16'd266, 16'd10, 16'd100};
+        logic [15:0] third[$]  = '{16'd65535, 16'd0, 16'd219, 16'd220, 16'd65499, 16'd65500, 16'd100};
+        logic [15:0] fourth[$] = '{16'd220, 16'd255, 16'd0, 16'd219, 16'd65500, 16'd300};
+
+        random_laws();
+        bring_up();
+
+        // window at 0, scanning back over stored positions
+        foreach (first[i]) window_scan(first[i]);
+        settle_outputs();
+
+        // move to 45: 256 to 300 enter, 0 to 44 leave
+        set_register(REG_ORIGIN, 64'd45);
+        foreach (second[i]) window_scan(second[i]);
+
+        // window across the wrap of the encoder count
+        set_register(REG_ORIGIN, 64'd65500);
+        foreach (third[i]) window_scan(third[i]);
+
+        // back to 0, and the same origin written again
+        set_register(REG_ORIGIN, 64'd0);
+        set_register(REG_ORIGIN, 64'd0);
+        foreach (fourth[i]) window_scan(fourth[i]);
+        settle_outputs();
+
+        // ends of the kept and entering arcs for moves of several lengths
+        pixel_laws();
+        for (int l = 0; l < LANES; l++) write_law_now(l, law_set[l]);
+        window_move_check(16'd1000, 16'd919);
+        window_move_check(16'd919, 16'd1000);
+        window_move_check(16'd1000, 16'd999);
+        window_move_check(16'd999, 16'd1199);
+        window_move_check(16'd1199, 16'd944);
+        random_laws();
+        for (int l = 0; l < LANES; l++) write_law_now(l, law_set[l]);
+        set_register(REG_ORIGIN, 64'd0);
+
+        // origin moved while a scan is acquired applies to that scan
+        fork
+            begin
+                @(posedge clk_core);
+                send_scan(16'd350, 16, 60);
+            end
+            begin
+                wait_core(400);
+                write_taken(REG_ORIGIN, 64'd200);
+            end
+        join
+        window_scan(16'd100);
+        window_scan(16'd455);
+
+        // clear views, idle and during a scan, with the flag in STATUS
+        settle_outputs();
+        write_taken(REG_COMMAND, 64'd1);
+        check_status_flags(6'b100000, 6'b100000, "during a view clear");
+        wait_core(600);
+        window_scan(16'd350);
+        fork
+            begin
+                @(posedge clk_core);
+                send_scan(16'd351, 16, 60);
+            end
+            begin
+                wait_core(300);
+                write_taken(REG_COMMAND, 64'd1);
+            end
+        join
+        window_scan(16'd350);
+        window_scan(16'd351);
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Test: frame DMA backpressure
+    // =======================================================================
+    task automatic test_dma();
+        longint      stalls_before;
+        logic [63:0] status;
+        int          drops_before;
+
+        random_laws();
+        bring_up();
+
+        // random ready
+        ready_mode    = READY_RANDOM;
+        ready_percent = 30;
+        for (int s = 0; s < 6; s++) begin
+            @(posedge clk_core);
+            send_scan(16'(500 + s), random_range(1, 4), random_range(5, 40));
+        end
+        ready_percent = 3;
+        for (int s = 0; s < 6; s++) begin
+            @(posedge clk_core);
+            send_scan(16'(510 + s), random_range(0, 2) == 0 ? 0 : 1, random_range(1, 20));
+        end
+        ready_mode = READY_ALWAYS;
+        settle_outputs();
+        check_status_quiet();
+
+        // D6: ready held low across two whole scans
+        drops_before  = dropped_count;
+        stalls_before = stall_cycles;
+        @(posedge clk_core);
+        ready_mode = READY_LOW;
+        send_scan(16'd600, 4, 60);
+        send_scan(16'd601, 4, 60);
+        send_scan(16'd602, 4, 60);
+        wait_core(2500);
+        read_status(status);
+        if (status[15:0] !== 16'(drops_before + 2)) begin
+            fail($sformatf("dropped-rows count %0d after two scans behind a stalled DMA, expected %0d",
+                           status[15:0], drops_before + 2));
+        end
+        ready_mode = READY_ALWAYS;
+        wait_core(200);
+        @(posedge clk_core);
+        send_scan(16'd603, 4, 60);
+        settle_outputs();
+        if (dropped_count != drops_before + 2) begin
+            fail($sformatf("%0d scans dropped behind a stalled DMA, expected 2", dropped_count - drops_before));
+        end
+        if (stall_cycles != stalls_before) fail("acquisition stalled behind the DMA");
+        check_status_quiet();
+
+        // long random holds that drop some scans
+        ready_mode = READY_RANDOM;
+        for (int s = 0; s < 8; s++) begin
+            ready_percent = random_chance(50) ? 0 : 60;
+            @(posedge clk_core);
+            send_scan(16'(700 + s), 1, random_range(1, 30));
+        end
+        ready_mode = READY_ALWAYS;
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Test: end-view dump
+    // =======================================================================
+    task automatic request_dump();
+        write_taken(REG_COMMAND, 64'd2);
+    endtask
+
+    task automatic wait_dumps_done(int count);
+        longint start;
+        start = core_cycle;
+        while (dumps_done < count) begin
+            @(posedge clk_core);
+            if (core_cycle - start > 100000) begin
+                fail("dump did not complete");
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic test_dump();
+        beat_t beats[$];
+        int    accepted_before;
+        int    rows_before;
+
+        random_laws();
+        bring_up();
+        for (int s = 0; s < 3; s++) begin
+            @(posedge clk_core);
+            send_scan(16'(800 + s), 4, 40);
+        end
+        settle_outputs();
+
+        // idle dump with the flag in STATUS, and a second request ignored
+        rows_before = dump_rows_seen;
+        request_dump();
+        check_status_flags(6'b010000, 6'b010000, "during a dump");
+        while (dump_rows_seen < rows_before + 3) @(posedge clk_core);
+        request_dump();
+        wait_dumps_done(1);
+        settle_outputs();
+        check_status_quiet();
+
+        // dump after a view clear shows an empty end view
+        write_taken(REG_COMMAND, 64'd1);
+        wait_core(600);
+        request_dump();
+        wait_dumps_done(2);
+        settle_outputs();
+
+        // D5: dump requested 300 beats before the end of a scan
+        beats.delete();
+        beats.push_back(header_beat(16'd810));
+        for (int g = 0; g < 8; g++) add_law(beats, 100, 1'b0);
+        close_scan(beats);
+        accepted_before = scans_accepted;
+        @(posedge clk_core);
+        fork
+            send_beats(beats);
+            begin
+                while (scans_accepted == accepted_before) @(posedge clk_core);
+                wait_core((beats.size() - 300) * 2);
+                request_dump();
+            end
+        join
+        @(posedge clk_core);
+        send_scan(16'd811, 4, 40);
+        wait_dumps_done(3);
+        settle_outputs();
+
+        // dump packet held after three beats while the next scan ends
+        request_dump();
+        ready_mode = READY_HOLD;
+        while (ready_mode != READY_LOW) @(posedge clk_core);
+        @(posedge clk_core);
+        send_scan(16'd812, 4, 40);
+        wait_core(2600);
+        ready_mode = READY_ALWAYS;
+        @(posedge clk_core);
+        send_scan(16'd813, 2, 20);
+        wait_dumps_done(4);
+
+        // dump under random ready, over several scans
+        ready_mode    = READY_RANDOM;
+        ready_percent = 40;
+        request_dump();
+        for (int s = 0; s < 4; s++) begin
+            @(posedge clk_core);
+            send_scan(16'(820 + s), 2, random_range(20, 200));
+        end
+        ready_mode = READY_ALWAYS;
+        wait_dumps_done(5);
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Test: registers
+    // =======================================================================
+    task automatic send_foreign(int length, logic [7:0] address);
+        logic [7:0] frame[$];
+        logic [7:0] returned[$];
+        bit         returned_valid[$];
+        frame.push_back(address);
+        frame.push_back(8'h80 | 8'(REG_WALL));
+        for (int b = 2; b < length; b++) frame.push_back(8'(random_word()));
+        ring_send(frame, returned, returned_valid);
+    endtask
+
+    task automatic test_registers();
+        logic [63:0] data;
+        logic [63:0] status;
+        logic [7:0]  frame[$];
+        logic [7:0]  returned[$];
+        bit          returned_valid[$];
+        bit          valid;
+        int          outcome;
+
+        wait_core_ready();
+
+        // reset values of every register
+        check_register(REG_CONTROL, 64'd0);
+        check_register(REG_WALL, 64'd127);
+        check_register(REG_ORIGIN, 64'd0);
+        check_register(REG_COMMAND, 64'd0);
+        check_register(REG_NOT_TAKEN, 64'd0);
+        for (int a = 6; a < 64; a += random_range(1, 9)) check_register(6'(a), 64'd0);
+        check_register(6'h3F, 64'd0);
+
+        // law table load, valid only with all 64 entries
+        random_laws();
+        for (int e = 0; e < LAWS - 1; e++) write_law_now(e, law_set[e]);
+        wait_ring(12);
+        check_status_quiet();
+        write_law_now(LAWS - 1, law_set[LAWS - 1]);
+        wait_ring(12);
+        check_status_quiet();
+        for (int i = 0; i < 4; i++) begin
+            ring_read(1'b1, 6'(random_range(0, 63)), data, valid);
+            if (data !== 64'd0) fail($sformatf("law entry read returned %h", data));
+        end
+
+        // register fields, with bits outside them written as ones
+        for (int i = 0; i < 4; i++) begin
+            write_taken(REG_WALL, {random_word(), random_word()});
+            check_register(REG_WALL, model.read_register(REG_WALL));
+            write_taken(REG_ORIGIN, {random_word(), random_word()});
+            check_register(REG_ORIGIN, model.read_register(REG_ORIGIN));
+            write_taken(REG_CONTROL, {random_word(), random_word()} & ~64'd1);
+            check_register(REG_CONTROL, 64'd0);
+        end
+        write_taken(REG_WALL, 64'd127);
+        write_taken(REG_ORIGIN, 64'd0);
+        set_run(1'b1);
+        check_register(REG_CONTROL, 64'd1);
+
+        // read-only and unused addresses take writes without effect
+        write_taken(REG_STATUS, ~64'd0);
+        write_taken(REG_NOT_TAKEN, ~64'd0);
+        write_taken(6'h07, ~64'd0);
+        write_taken(6'h3F, ~64'd0);
+        write_taken(REG_COMMAND, 64'd0);
+        check_register(REG_NOT_TAKEN, 64'd0);
+        check_register(6'h07, 64'd0);
+        check_register(REG_COMMAND, 64'd0);
+        wait_ring(12);
+        check_status_quiet();
+
+        // frames for other nodes, long frames and short frames
+        send_foreign(11, 8'h57);
+        send_foreign(11, 8'hD6);
+        send_foreign(3, 8'h55);
+        send_foreign(20, 8'h00);
+        frame_for(frame, NODE_ADDRESS, 8'h80 | 8'(REG_WALL), 64'd9);
+        frame.pop_back();
+        ring_send(frame, returned, returned_valid);
+        frame_for(frame, NODE_ADDRESS, 8'h80 | 8'(REG_ORIGIN), 64'd77);
+        repeat (6) void'(frame.pop_back());
+        ring_send(frame, returned, returned_valid);
+        frame_for(frame, NODE_ADDRESS, 8'h80 | 8'(REG_WALL), 64'd44);
+        for (int i = 0; i < 5; i++) frame.push_back(8'(random_word()));
+        ring_send(frame, returned, returned_valid);
+        if (returned[10] !== 8'h01) fail($sformatf("long frame response %h", returned[10]));
+        else model.write_register(REG_WALL, 64'd44);
+        frame_for(frame, NODE_ADDRESS, 8'(REG_ORIGIN), 64'd0);
+        for (int i = 0; i < 3; i++) frame.push_back(8'(random_word()));
+        ring_send(frame, returned, returned_valid);
+        check_register(REG_WALL, 64'd44);
+        check_register(REG_ORIGIN, 64'd0);
+        for (int b = 0; b < 8; b++) data[8*b +: 8] = returned[b + 2];
+        if (data !== 64'd0) fail($sformatf("ORIGIN read in a long frame returned %h", data));
+
+        // back-to-back writes at ring rate, each taken
+        ring_gap = 1;
+        for (int i = 0; i < 12; i++) begin
+            write_taken(REG_WALL, 64'(random_range(0, 127)));
+            write_taken(REG_ORIGIN, 64'(random_range(0, 65535)));
+        end
+        for (int e = 0; e < 8; e++) write_law_now(e, law_set[e]);
+        check_register(REG_WALL, model.read_register(REG_WALL));
+        check_register(REG_ORIGIN, model.read_register(REG_ORIGIN));
+
+        // writes while the core is in reset are not taken and counted
+        @(posedge clk_core);
+        #(3.0);
+        fork
+            pulse_core_reset(3000.0);
+            begin
+                wait_ring(6);
+                ring_write(1'b0, REG_WALL, 64'd5, EXPECT_NOT_TAKEN, outcome);
+                ring_write(1'b1, 6'd9, 64'd5, EXPECT_NOT_TAKEN, outcome);
+                ring_write(1'b0, REG_ORIGIN, 64'd999, EXPECT_NOT_TAKEN, outcome);
+                ring_write(1'b0, REG_COMMAND, 64'd2, EXPECT_NOT_TAKEN, outcome);
+                read_status(status);
+                if (status[32] !== 1'b0) fail("STATUS reports the core ready in core reset");
+                check_register(REG_CONTROL, 64'd0);
+            end
+        join
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+        check_register(REG_WALL, model.read_register(REG_WALL));
+        check_register(REG_ORIGIN, model.read_register(REG_ORIGIN));
+        wait_core_ready();
+        check_register(REG_CONTROL, 64'd0);
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+        set_register(REG_WALL, 64'd127);
+        set_register(REG_ORIGIN, 64'd0);
+
+        // status flags while scanning and in the turnaround
+        load_laws();
+        set_run(1'b1);
+        fork
+            begin
+                @(posedge clk_core);
+                send_scan(16'd3, 16, 40);
+            end
+            begin
+                wait (scan_open);
+                wait_core(100);
+                check_status_flags(6'b001111, 6'b000111, "during a scan");
+                wait (!scan_open);
+                check_status_flags(6'b001111, 6'b001011, "in a turnaround");
+            end
+        join
+        settle_outputs();
+        check_status_quiet();
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+
+        // NOT_TAKEN returns to 0 with the ring reset
+        @(posedge clk_ring);
+        #(7.0);
+        pulse_ring_reset(160.0);
+        wait_ring(4);
+        check_register(REG_NOT_TAKEN, 64'd0);
+        check_register(REG_CONTROL, 64'd0);
+        wait_ring(40);
+        check_status_quiet();
+
+        // writes at ring rate straight after a ring reset are each taken or
+        // marked, and the core ends with the last WALL taken
+        write_law_now(0, law_word(12 << 10, 0, 0, 128));
+        @(posedge clk_ring);
+        #(9.0);
+        pulse_ring_reset(160.0);
+        for (int i = 0; i < 6; i++) begin
+            ring_write(1'b0, REG_WALL, 64'(random_range(0, 127)), EXPECT_EITHER, outcome);
+        end
+        check_register(REG_WALL, model.read_register(REG_WALL));
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+        wait_ring(20);
+        set_run(1'b1);
+        probe_scan(16'd7);
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Test: core reset
+    // =======================================================================
+    // Scan whose packets show WALL by the fold of lane 0 and ORIGIN by the
+    // window flag.
+    task automatic probe_scan(logic [15:0] position);
+        logic [7:0] amplitudes[LANES][$];
+        fill_amplitudes(amplitudes, 400);
+        @(posedge clk_core);
+        directed_scan(position, 400, amplitudes);
+    endtask
+
+    function automatic void probe_laws();
+        random_laws();
+        law_set[0] = law_word(12 << 10, 0, 0, 128);
+        law_set[1] = law_word(13 << 10, 64, 0, 129);
+    endfunction
+
+    task automatic test_core_reset();
+        beat_t       beats[$];
+        int          outcome;
+        logic [63:0] status;
+        int          rows_before;
+
+        probe_laws();
+        bring_up();
+
+        // mid-acquisition, with a header offered as the reset ends
+        @(posedge clk_core);
+        fork
+            send_scan(16'd5, 16, 80);
+            begin
+                wait_core(1500);
+                #(2.0);
+                abort_stream = 1'b1;
+                pulse_core_reset(160.0);
+            end
+        join
+        abort_stream = 1'b0;
+        @(posedge clk_core);
+        offer_refused(header_beat(16'd6), 600, 1'b1);
+        bring_up();
+        wait_offer_taken(2000);
+        beats.delete();
+        add_law(beats, 30, 1'b0);
+        close_scan(beats);
+        send_beats(beats);
+        settle_outputs();
+        check_status_quiet();
+
+        // D2: mid-sweep, then a scan with no stale data
+        for (int i = 0; i < 3; i++) begin
+            @(posedge clk_core);
+            send_scan(16'(7 + i), 16, 60);
+            wait_core(random_range(1, 1000));
+            #(1.0);
+            pulse_core_reset(160.0 + random_range(0, 200));
+            bring_up();
+            @(posedge clk_core);
+            send_scan(16'(7 + i), 4, 30);
+            settle_outputs();
+        end
+
+        // mid-packet and mid-dump
+        @(posedge clk_core);
+        send_scan(16'd12, 4, 30);
+        wait (packet_open);
+        wait_core(random_range(1, 8));
+        #(3.0);
+        pulse_core_reset(160.0);
+        bring_up();
+        rows_before = dump_rows_seen;
+        request_dump();
+        while (dump_rows_seen < rows_before + 40) @(posedge clk_core);
+        #(1.0);
+        pulse_core_reset(160.0);
+        bring_up();
+        request_dump();
+        wait_dumps_done(1);
+        settle_outputs();
+
+        // each cycle of a ring-to-core transfer of WALL or ORIGIN
+        // Byte 10 is sampled 80 ns after the reset branch starts its delay,
+        // so a reset that comes later cannot stop the write being taken.
+        for (int step = 0; step < 28; step++) begin
+            logic [63:0] wall_value;
+            logic [63:0] origin_value;
+            real         delay;
+            int          expectation;
+            wall_value   = 64'(random_range(10, 100));
+            origin_value = 64'(random_range(300, 60000));
+            delay        = step * 12.0 + random_range(0, 9);
+            expectation  = (delay > 81.0) ? EXPECT_TAKEN : EXPECT_EITHER;
+            @(posedge clk_ring);
+            fork
+                begin
+                    if (step % 2 == 0) ring_write(1'b0, REG_WALL, wall_value, expectation, outcome);
+                    else ring_write(1'b0, REG_ORIGIN, origin_value, expectation, outcome);
+                end
+                begin
+                    wait_ring(9);
+                    #(delay);
+                    pulse_core_reset(160.0);
+                end
+            join
+            check_register(REG_WALL, model.read_register(REG_WALL));
+            check_register(REG_ORIGIN, model.read_register(REG_ORIGIN));
+            check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+            bring_up();
+            probe_scan(model.shadow_origin + 16'(random_range(0, 1) * 200));
+            settle_outputs();
+        end
+        set_register(REG_WALL, 64'd127);
+        set_register(REG_ORIGIN, 64'd0);
+
+        // access in the first cycle after the reset, with byte 10 of a WALL
+        // write and a scan header at the first edges after the release
+        @(posedge clk_ring);
+        fork
+            ring_write(1'b0, REG_WALL, 64'd33, EXPECT_EITHER, outcome);
+            begin
+                #(RING_PERIOD_NS + 1.0);
+                pulse_core_reset(RING_PERIOD_NS * 10 - 3.0);
+                offer_refused(header_beat(16'd40), 600, 1'b1);
+            end
+        join
+        check_register(REG_WALL, model.read_register(REG_WALL));
+        bring_up();
+        wait_offer_taken(2000);
+        beats.delete();
+        add_law(beats, 30, 1'b0);
+        close_scan(beats);
+        send_beats(beats);
+        settle_outputs();
+
+        // law write across a core reset leaves the table invalid
+        for (int step = 0; step < 4; step++) begin
+            @(posedge clk_ring);
+            fork
+                ring_write(1'b1, 6'd5, law_set[5], EXPECT_EITHER, outcome);
+                begin
+                    wait_ring(10);
+                    #(step * 40.0 + random_range(0, 30));
+                    pulse_core_reset(160.0);
+                end
+            join
+            wait_core_ready();
+            check_register(REG_CONTROL, 64'd0);
+            read_status(status);
+            if (status[33] !== 1'b0) fail("law table valid after a core reset");
+        end
+        @(posedge clk_core);
+        offer_refused(header_beat(16'd50), 200, 1'b1);
+        for (int e = 0; e < LAWS; e++) begin
+            if (e != 17) write_law_now(e, law_set[e]);
+        end
+        set_run(1'b1);
+        header_forbidden = 1'b1;
+        @(posedge clk_core);
+        offer_refused(header_beat(16'd50), 1500, 1'b1);
+        read_status(status);
+        if (status[33] !== 1'b0) fail("law table valid with one entry missing");
+        enables_headers = 1'b1;
+        write_law_now(17, law_set[17]);
+        wait_offer_taken(2000);
+        beats.delete();
+        add_law(beats, 30, 1'b0);
+        close_scan(beats);
+        send_beats(beats);
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Test: ring reset and both resets
+    // =======================================================================
+    task automatic test_ring_reset();
+        int          outcome;
+        logic [7:0]  frame[$];
+        logic [7:0]  returned[$];
+        bit          returned_valid[$];
+        logic [63:0] data;
+        logic [63:0] old_entry;
+        logic [63:0] new_entry;
+        bit          valid;
+
+        probe_laws();
+        bring_up();
+
+        // mid-scan and mid-frame, after which the scan completes and run is clear
+        fork
+            begin
+                @(posedge clk_core);
+                send_scan(16'd60, 16, 80);
+            end
+            begin
+                wait_core(1200);
+                fork
+                    ring_read(1'b0, REG_WALL, data, valid);
+                    begin
+                        wait_ring(5);
+                        #(3.0);
+                        pulse_ring_reset(160.0);
+                    end
+                join
+                if (valid) fail("frame not cut by the ring reset");
+            end
+        join
+        wait_ring(80);
+        header_forbidden = 1'b1;
+        settle_outputs();
+        check_register(REG_CONTROL, 64'd0);
+        check_register(REG_NOT_TAKEN, 64'd0);
+        check_status_quiet();
+        @(posedge clk_core);
+        offer_refused(header_beat(16'd61), 800, 1'b0);
+        set_run(1'b1);
+
+        // frames starting at the first three edges after the release, of
+        // which the first two are dropped whole and the third is handled
+        for (int i = 0; i < 5; i++) begin
+            int start;
+            bit write;
+            start = (i < 4) ? i % 2 + 1 : 3;
+            write = i < 2;
+            @(posedge clk_ring);
+            #(5.0);
+            rst_ring_n = 1'b0;
+            #(160.0);
+            @(posedge clk_ring);
+            #(10.0);
+            rst_ring_n = 1'b1;
+            model.ring_reset();
+            frame_for(frame, NODE_ADDRESS, {write, 1'b0, REG_WALL}, 64'd21);
+            repeat (start - 1) @(posedge clk_ring);
+            ring_send(frame, returned, returned_valid);
+            if (start == 3) begin
+                for (int b = 0; b < 8; b++) data[8*b +: 8] = returned[b + 2];
+                if (returned[10] !== 8'h01 || !returned_valid[10]) fail("frame at the third edge not handled");
+                else if (data !== 64'd127) fail($sformatf("WALL read at the third edge returned %h", data));
+            end else if (returned_valid[10]) begin
+                fail($sformatf("frame at edge %0d after ring reset handled", start));
+            end
+            wait_ring(40);
+            check_register(REG_WALL, 64'd127);
+        end
+        set_register(REG_WALL, 64'd127);
+
+        // shadows away from their reset values are replayed as reset values
+        set_register(REG_WALL, 64'd20);
+        set_register(REG_ORIGIN, 64'd300);
+        set_run(1'b1);
+        probe_scan(16'd310);
+        probe_scan(16'd100);
+        settle_outputs();
+        @(posedge clk_ring);
+        #(13.0);
+        pulse_ring_reset(160.0);
+        wait_ring(80);
+        header_forbidden = 1'b1;
+        check_register(REG_WALL, 64'd127);
+        check_register(REG_ORIGIN, 64'd0);
+        set_run(1'b1);
+        probe_scan(16'd100);
+        probe_scan(16'd310);
+        settle_outputs();
+
+        // ring reset around a law transfer leaves the old or the new entry
+        write_taken(REG_COMMAND, 64'd1);
+        wait_core(700);
+        // A reset before byte 10 leaves no trace. After it, the entry is
+        // either the old one or the new one.
+        for (int step = 0; step < 24; step++) begin
+            real delay;
+            old_entry = model.law_table[0];
+            new_entry = law_word(random_range(40, 60) << 10, random_range(0, 4000), 0,
+                                 random_range(60, 200));
+            delay     = step * 12.0 + random_range(1, 11);
+            model_alt = model.copy();
+            @(posedge clk_ring);
+            fork
+                ring_write(1'b1, 6'd0, new_entry, EXPECT_EITHER, outcome);
+                begin
+                    wait_ring(9);
+                    #(delay);
+                    pulse_ring_reset(160.0);
+                end
+            join
+            if (delay < 79.0 && outcome != -1) begin
+                fail($sformatf("law write answered although the ring reset came %0.1f ns before byte 10",
+                               80.0 - delay));
+            end
+            if (outcome == 0 || delay < 79.0) begin
+                model_alt = null;
+                model.law_table[0] = old_entry;
+            end else begin
+                model_alt.write_law(0, new_entry);
+                model.law_table[0] = old_entry;
+            end
+            wait_ring(80);
+            header_forbidden = 1'b1;
+            set_run(1'b1);
+            probe_scan(16'(1000 + step));
+            settle_outputs();
+            model_alt = null;
+        end
+
+        // WALL and ORIGIN transfers cut by a ring reset end at reset values
+        for (int step = 0; step < 6; step++) begin
+            @(posedge clk_ring);
+            fork
+                begin
+                    if (step % 2 == 0) ring_write(1'b0, REG_WALL, 64'd9, EXPECT_EITHER, outcome);
+                    else ring_write(1'b0, REG_ORIGIN, 64'd2000, EXPECT_EITHER, outcome);
+                end
+                begin
+                    wait_ring(9);
+                    #(step * 40.0 + random_range(1, 30));
+                    pulse_ring_reset(160.0);
+                end
+            join
+            model.ring_reset();
+            wait_ring(80);
+            header_forbidden = 1'b1;
+            set_run(1'b1);
+            probe_scan(16'(1100 + step));
+            settle_outputs();
+        end
+
+        // both resets at their minimum length, in either order
+        for (int order = 0; order < 3; order++) begin
+            @(posedge clk_core);
+            send_scan(16'(1200 + order), 4, 40);
+            wait_core(random_range(10, 800));
+            #(1.5);
+            fork
+                begin
+                    if (order == 2) #(60.0);
+                    pulse_core_reset(160.0);
+                end
+                begin
+                    if (order == 1) #(60.0);
+                    pulse_ring_reset(160.0);
+                end
+            join
+            wait_core_ready();
+            check_register(REG_WALL, 64'd127);
+            check_register(REG_ORIGIN, 64'd0);
+            check_register(REG_CONTROL, 64'd0);
+            check_register(REG_NOT_TAKEN, 64'd0);
+            load_laws();
+            set_run(1'b1);
+            probe_scan(16'd5);
+            settle_outputs();
+            check_status_quiet();
+        end
+    endtask
+
+    // =======================================================================
+    // Test: every top-view slot
+    // =======================================================================
+    // Every slot is filled, the window moves by its full length, and every
+    // slot is scanned again in ascending order. Each must read zero before
+    // its own fill, whatever the fills of other slots did.
+    task automatic test_slots();
+        random_laws();
+        pixel_laws();
+        bring_up();
+        for (int p = 0; p < SLOTS; p++) slot_scan(16'(p), 1'b1);
+        settle_outputs();
+        set_register(REG_ORIGIN, 64'd256);
+        for (int p = SLOTS; p < 2 * SLOTS; p++) slot_scan(16'(p), 1'b0);
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Test: law table validity
+    // =======================================================================
+    // Each entry in turn is left out after a core reset, and the table
+    // must stay invalid until that entry arrives.
+    task automatic test_law_valid();
+        logic [63:0] status;
+        int          missing;
+        random_laws();
+        bring_up();
+        for (int i = 0; i < LAWS; i++) begin
+            missing = (i * 37) % LAWS;
+            @(posedge clk_core);
+            #(2.0);
+            pulse_core_reset(160.0);
+            wait_core_ready();
+            for (int e = 0; e < LAWS; e++) begin
+                if (e != missing) write_law_now(e, law_set[e]);
+            end
+            wait_ring(12);
+            read_status(status);
+            if (status[33] !== 1'b0) fail($sformatf("law table valid without entry %0d", missing));
+            write_law_now(missing, law_set[missing]);
+            wait_ring(12);
+            read_status(status);
+            if (status[33] !== 1'b1) fail($sformatf("law table invalid after entry %0d arrived last", missing));
+        end
+        set_run(1'b1);
+        @(posedge clk_core);
+        send_scan(16'd77, 16, 20);
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Test: random traffic
+    // =======================================================================
+    task automatic test_random();
+        int          action;
+        logic [15:0] position;
+        beat_t       beats[$];
+
+        random_laws();
+        bring_up();
+        position = 16'(random_range(0, 65535));
+        set_register(REG_ORIGIN, 64'(position - 16'(random_range(0, 255))));
+
+        for (int round = 0; round < 40; round++) begin
+            action = random_range(0, 99);
+            if (action < 55) begin
+                position = position + 16'(random_range(-2, 3));
+                @(posedge clk_core);
+                send_scan(position, random_range(0, 20), random_range(1, 120));
+            end else if (action < 62) begin
+                settle_outputs();
+                set_register(REG_WALL, 64'(random_range(0, 127)));
+            end else if (action < 68) begin
+                settle_outputs();
+                set_register(REG_ORIGIN, 64'(position - 16'(random_range(-20, 300))));
+            end else if (action < 74) begin
+                if (dumps_due == 0) request_dump();
+            end else if (action < 78) begin
+                settle_outputs();
+                write_taken(REG_COMMAND, 64'd1);
+                wait_core(600);
+            end else if (action < 86) begin
+                ready_mode    = random_range(0, 1);
+                ready_percent = random_range(1, 90);
+            end else if (action < 90) begin
+                settle_outputs();
+                write_law_now(random_range(0, 63), law_word(random_range(0, 65535), random_range(0, 40000),
+                                                            random_range(-2048, 2048), random_range(-200, 600)));
+                wait_ring(8);
+            end else if (action < 94) begin
+                beats.delete();
+                beats.push_back(header_beat(position));
+                add_law(beats, random_range(3, 50), 1'b1);
+                position = position + 16'd1;
+                beats.push_back(header_beat(position));
+                // three beats after a header inside a scan before the next law start
+                for (int n = 0; n < 3; n++) beats.push_back(make_beat(noise_word(), BEAT_SAMPLE));
+                add_law(beats, random_range(3, 50), 1'b1);
+                close_scan(beats);
+                @(posedge clk_core);
+                send_beats(beats);
+            end else begin
+                @(posedge clk_core);
+                beats.delete();
+                beats.push_back(header_beat(position, 1'b1));
+                send_beats(beats);
+            end
+        end
+        ready_mode = READY_ALWAYS;
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // =======================================================================
+    // Run
+    // =======================================================================
+    initial begin
+        int seed;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        verbose = $test$plusargs("verbose");
+        if (!$value$plusargs("trace=%d", trace_from)) trace_from = -1;
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.333;
+        if (test_name == "slots") watchdog_ns = 14.0e6;
+        random_state ^= {32'(seed), $urandom};
+        if (random_state == 0) random_state = 64'd1;
+
+        fork
+            forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+            begin
+                #(random_range(1, 39) * 0.5);
+                forever #(RING_PERIOD_NS / 2.0) clk_ring = ~clk_ring;
+            end
+        join_none
+
+        note($sformatf("test %s, clk_core period %0.3f ns", test_name, core_period_ns));
+        power_on();
+
+        case (test_name)
+            "workload":   test_workload();
+            "raster":     test_raster();
+            "window":     test_window();
+            "dma":        test_dma();
+            "dump":       test_dump();
+            "registers":  test_registers();
+            "core_reset": test_core_reset();
+            "ring_reset": test_ring_reset();
+            "random":     test_random();
+            "slots":      test_slots();
+            "law_valid":  test_law_valid();
+            default:      fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        if (model.results.size() != 0) fail("scans left without packets");
+        if (dumps_due != 0) fail("dump left unfinished");
+        if (stall_cycles != 0) fail($sformatf("%0d acquisition stall cycles", stall_cycles));
+        note($sformatf("%0d scans accepted, %0d received, %0d dropped, %0d dump rows, %0d ring frames, %0d cut",
+                       scans_accepted, scans_received, dropped_count, dump_rows_seen, frames_handled,
+                       frames_dropped));
+        finish_run();
+    end
+
+endmodule
