@@ -24,10 +24,10 @@ The findings of the first review are listed below.
 ===== ======== ============================================================ ============================================================== ==========================================
 Row   Severity Failing case                                                 Fix                                                            Covered by
 ===== ======== ============================================================ ============================================================== ==========================================
-D1    high     A flaw of 200 in scan N (word 402, byte 4) reappears in      Side and top accumulators take the four-way slab maximum;      bench ``test=review``
+D1    high     A flaw of 200 in scan N (word 402, byte 4) reappears in      Side and top accumulators take the four-way slab maximum;      bench ``test=raster``
                every later side column and top row, because the             only the end-view write-back takes the five-way maximum.
                accumulators took the five-way maximum with the end view.
-D2    high     Macros power up random, a lane's first max-hold keeps a      512-cycle clear of all fourteen 512x64 macros after every      bench ``test=resets``; sign-off gatesim
+D2    high     Macros power up random, a lane's first max-hold keeps a      512-cycle clear of all fourteen 512x64 macros after every      bench ``test=core_reset``; sign-off gatesim
                random 0xFF, a core reset in mid-sweep leaves half a slab    core reset release with ``s_axis_tready`` low, a clear-views   from random starts; four-state reset
                uncleared, and the law table can be stepped before it is     command, and a run bit that gates acquisition.                 simulation
                loaded.
@@ -39,20 +39,20 @@ D4    medium   Slab wrappers inside the gated lanes miss word 0 of the      Macr
                serve a dump during acquisition.
 D5    medium   A dump running when a scan ends either tears the frame or    The dump reads only outside sweeps, pauses for a sweep and     bench ``test=dump``
                pushes the turnaround to about 2,080 cycles.                 resumes, and every dump packet carries the scan count.
-D6    medium   With ``m_axis_tready`` low for longer than a scan, scan N's  One-scan output buffer; rows that find it occupied are         bench ``test=backpressure``
+D6    medium   With ``m_axis_tready`` low for longer than a scan, scan N's  One-scan output buffer; rows that find it occupied are         bench ``test=dma``
                rows are overwritten by scan N+1's sweep unless              dropped and counted in STATUS; acquisition never stalls.
                acquisition stalls.
-D7    medium   Slot from position minus origin: moving the origin from 0    Slot is the position's low eight bits, the origin only tests   bench ``test=window``
+D7    medium   Slot from position minus origin: moving the origin from 0    Slot is the position's low eight bits, the origin only tests   bench ``test=window``, ``test=slots``
                to 45 relabels every row and merges position 256 into        the window, and slots brought into the window are cleared
                position 211's row.                                          before use.
-D8    medium   After a core reset alone the ring's shadow keeps origin      The ring replays its shadows after a core reset before         bench ``test=resets``,
-               100 while the core uses 0; two law writes sent during the    ``s_axis_tready`` can rise, and marks a write not taken        ``test=ring``
+D8    medium   After a core reset alone the ring's shadow keeps origin      The ring replays its shadows after a core reset before         bench ``test=core_reset``,
+               100 while the core uses 0; two law writes sent during the    ``s_axis_tready`` can rise, and marks a write not taken        ``test=ring_reset``, ``test=registers``
                reset lose one.                                              while the handshake is busy or the core is in reset.
 D9    medium   Spine 300 um plus two 784.48 um columns leave 21 um for      Columns take fixed 10 um gaps and the spine the rest, at       floorplan check in CI
                all gaps and halos.                                          least 220 um, or the outline widens.
 D10   low      Macro input hold at the slow corner (about 0.9 ns on         Each macro's clock pin leads its register rows by 0.3 to       clock tree stage and the project's skew
                ``A_ADDR`` and ``A_DIN``) costs about 4,200 delay cells.     0.5 ns by design.                                              script (not built yet)
-D11   low      The lane's write register still holds a byte of the last     Forward only when the previous sample used the immediately     bench ``test=review``
+D11   low      The lane's write register still holds a byte of the last     Forward only when the previous sample used the immediately     bench ``test=raster``
                scan, and forwards it past the clear into the next scan.     preceding slot; disabled at each turnaround.
 D12   low      At 6 pixels a cycle the word-based sweep still takes two     ``MERGE_PIXELS`` takes only 8 and 4, checked at elaboration.   bench ``test=workload`` prints
                cycles a word, about 12,600 pixel-cycles against 8,800.                                                                     ``merge_pixels``
@@ -71,10 +71,10 @@ Row   Severity Failing case                                                 Fix 
 R1    medium   A dump packet with scan count N stalls after three beats,    Each row is read whole, with its scan count, into a packet     bench ``test=dump``
                the next sweep merges scan N+1, and the rest of the packet   buffer before its first beat is sent, and read again if a
                carries scan N+1 under count N.                              sweep or clear starts during the fill.
-R2    medium   A core reset just after a law-table write edge can corrupt   The law table is treated as lost after every core reset:       bench ``test=resets``
+R2    medium   A core reset just after a law-table write edge can corrupt   The law table is treated as lost after every core reset:       bench ``test=core_reset``, ``test=law_valid``
                the entry inside the macro's hold window, and only shadows   STATUS reports it invalid, the ring clears its run shadow,
                are replayed, so acquisition may use a wrong law.            and acquisition waits for a full reload and a new run bit.
-R3    medium   A ring reset just before the core captures an accepted       The held address and data of both handshake directions are     bench ``test=resets``
+R3    medium   A ring reset just before the core captures an accepted       The held address and data of both handshake directions are     bench ``test=ring_reset``
                transfer clears the held bits at different times, so the     outside the functional reset and stable through the minimum
                core writes a mixture. Status to the ring has the same       reset length.
                fault under a core reset.
@@ -91,4 +91,12 @@ Row   Severity Failing case                                                 Fix 
 I1    medium   At 8 pixels a cycle slab half 0 reads word 2a while half 1   The engine drives one sweep address for each slab half.        every turnaround in the bench
                clears word 2a-1 in the same cycle, so one shared sweep
                address cannot serve both halves.
+I2    low      A law of one or two beats arrives before the single-port     None in the design. The minimum law length of three beats,     bench ``test=raster``,
+               law table has delivered its group's four entries (six        and three beats after a header inside a scan, are stated in    ``test=random``
+               cycles), so the source is stalled.                           the Interface specification, section 3.2.
+I3    low      A header inside a scan left the running laws active, so      The sequencer ends the running laws at a header.               bench ``test=raster``
+               samples up to the next law start landed at the old laws'
+               next positions.
+I4    low      Scan chains that end on a data flop without reset leave      Chains are stitched to end on a flop with a functional         own reset-X simulation on the placed
+               ``scan_out`` unknown after reset in functional mode.         reset.                                                         netlist
 ===== ======== ============================================================ ============================================================== ==========================================

@@ -2,9 +2,9 @@
 .. 01_first_placement.rst : first placement of the full RTL
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 Run 1: first placement of the full RTL
-=====================================
+======================================
 
 1. Setup
 ========
