@@ -14,12 +14,18 @@ PIN_ORDER ?= doc/west_pin_order.txt
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SDC = constraints/func.sdc
+
+# timing corners from the clock tree on, and of the hand-off views
+CORNERS      ?= slow fast
+VIEW_CORNERS ?= slow typ fast
 SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 include tools/flow.mk
 -include tools/check.mk
 
-.PHONY: flow synth floorplan pins scan pdn place picture check-floorplan clean-flow FORCE
+.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views picture check-floorplan clean-flow FORCE
+
+all: gds
 
 flow: place
 
@@ -47,6 +53,16 @@ $(FLOW_DIR)/5_pdn.md5: flow/pdn.tcl $(FLOW_SETUP) $(FLOW_DIR)/4_scan.odb FORCE
 	$(call stamp)
 $(FLOW_DIR)/6_place.md5: flow/place.tcl flow/scan.tcl $(FLOW_SETUP) $(FLOW_DIR)/5_pdn.odb $(SDC_FILES) FORCE
 	$(call stamp,sdc=$(SDC))
+$(FLOW_DIR)/7_cts.md5: flow/cts.tcl $(FLOW_SETUP) $(FLOW_DIR)/6_place.odb $(SDC_FILES) FORCE
+	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
+$(FLOW_DIR)/8_route.md5: flow/route.tcl $(FLOW_SETUP) $(FLOW_DIR)/7_cts.odb $(SDC_FILES) FORCE
+	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
+$(FLOW_DIR)/8_eco.md5: flow/eco.tcl $(FLOW_SETUP) $(FLOW_DIR)/8_route.odb $(SDC_FILES) FORCE
+	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
+$(FLOW_DIR)/9_gds.md5: flow/gds.py $(FLOW_DIR)/final.def FORCE
+	$(call stamp)
+$(FLOW_DIR)/views.md5: flow/views.tcl $(FLOW_SETUP) $(FLOW_DIR)/final.odb $(SDC_FILES) FORCE
+	$(call stamp,corners=$(VIEW_CORNERS))
 
 # ==============================================================================
 # Stages
@@ -70,8 +86,30 @@ $(FLOW_DIR)/5_pdn.odb: $(FLOW_DIR)/5_pdn.md5
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.md5
 	$(call run_pnr,place,6_place,$(PLACE_CHECKS))
 
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/7_cts.md5
+	$(call run_pnr,cts,7_cts,$(CTS_CHECKS),$(CORNERS))
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/8_route.md5
+	$(call run_pnr,route,8_route,$(ROUTE_CHECKS),$(CORNERS))
+
+$(FLOW_DIR)/8_eco.odb: $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_eco.md5
+	$(call run_pnr,eco,8_eco,$(ECO_CHECKS),$(CORNERS))
+
+# the ECO round writes the final database, DEF and netlist
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/8_eco.odb
+	@test -f $@
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.md5
+	$(run_gds)
+
+$(FLOW_DIR)/views/vvp.gds: $(FLOW_DIR)/views.md5 $(FLOW_DIR)/final.gds
+	$(run_views)
+
 $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
 	$(run_picture)
+
+runs/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	$(call run_picture,final,$@)
 
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -79,6 +117,12 @@ pins:      $(FLOW_DIR)/3_pins.odb
 scan:      $(FLOW_DIR)/4_scan.odb
 pdn:       $(FLOW_DIR)/5_pdn.odb
 place:     $(FLOW_DIR)/6_place.odb
+cts:       $(FLOW_DIR)/7_cts.odb
+route:     $(FLOW_DIR)/8_route.odb
+eco:       $(FLOW_DIR)/8_eco.odb
+final:     $(FLOW_DIR)/final.def
+gds:       $(FLOW_DIR)/final.gds
+views:     $(FLOW_DIR)/views/vvp.gds
 picture:   $(FLOW_DIR)/6_place.png
 
 CHECK_INPUT ?= $(FLOW_DIR)/6_place.odb
@@ -87,5 +131,6 @@ check-floorplan: $(FLOW_DIR)/6_place.odb
 	$(call run_check,$(CHECK_INPUT))
 
 clean-flow:
-	rm -f $(FLOW_DIR)/*.md5 $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/1_synth.v
+	rm -f $(FLOW_DIR)/*.md5 $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/final.gds
+	rm -rf $(FLOW_DIR)/views
 -include tools/checks.mk

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# picture.tcl : image of the placed layout
+# picture.tcl : image of a placed or routed layout
 # ------------------------------------------------------------------------------
 
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -9,8 +9,10 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_def $build_dir/6_place.def
+set stage   [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "6_place"}]
+set image     [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build_dir/$stage.png"}]
+read_def $build_dir/$stage.def
 
 # cells, macros and pins, without the supply straps
 save_image -resolution 3.5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    [file normalize $build_dir/6_place.png]
+    [file normalize $image]

@@ -183,6 +183,29 @@ if {$scan_step eq "swap"} {
     }
     lappend chains [serpentine $ring_flops [dbu 60]]
 
+    # A core strip without any flop that may end a chain takes the last good
+    # one of the strip below it, or above it for the lowest strip.
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set members [lindex $chains $chain]
+        set has_end 0
+        foreach inst $members {
+            if {[good_end $inst clk_core $roots]} {
+                set has_end 1
+                break
+            }
+        }
+        if {$has_end} continue
+        set donor [expr {$chain + 1 < $core_chains ? $chain + 1 : $chain - 1}]
+        set given [lindex $chains $donor]
+        for {set index [expr {[llength $given] - 1}]} {$index >= 0} {incr index -1} {
+            if {[good_end [lindex $given $index] clk_core $roots]} break
+        }
+        if {$index < 0} continue
+        lset chains $chain [linsert $members end [lindex $given $index]]
+        lset chains $donor [lreplace $given $index $index]
+        puts "scan: chain $chain takes [[lindex $given $index] getName] from chain $donor to end on"
+    }
+
     # no chain ends on a synchronizer's first stage or on a flop without reset:
     # move such an end to the front
     set ordered {}

@@ -19,7 +19,10 @@ read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # Timing corners: the slow one up to placement, slow and fast from the clock
 # tree on (FLOW_CORNERS). The SRAM's fast view is characterized at -55 C.
-set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set corners slow
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    set corners $::env(FLOW_CORNERS)
+}
 set corner_libraries {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typ  {typ_1p20V_25C   typ_1p20V_25C}
@@ -111,6 +114,31 @@ proc set_flow_rc {} {
     set_layer_rc -via Via4 -resistance 2.0E-3
     set_layer_rc -via TopVia1 -resistance 0.4E-3
     set_layer_rc -via TopVia2 -resistance 0.22E-3
+}
+
+# Extraction as sign-off makes it: the kit's pattern rules, and the cut
+# resistance of the technology LEF, which the estimates above overwrite in the
+# database.
+set extraction_rules $platform/IHP_rcx_patterns.rules
+
+proc extraction_setup {} {
+    global platform
+    set stream [open $platform/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut   0
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut   0
+        }
+        if {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    close $stream
 }
 
 proc microns {dbu} {

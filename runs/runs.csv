@@ -6,9 +6,9 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 5,,rtl 27839 cells,place,-0.225,-2.273,0.319,-0.645,0.0996,not routed,36035,758844,placed; func worst path u_lane0.index_position stepping at 0.319 ns
 6,05_merge_pixels.rst,rtl 27839 cells (MERGE_PIXELS 8),place,0.146,0.000,0.500,-0.649,,not routed,36211,760549,placed; scan chains end on reset flops
 7,05_merge_pixels.rst,rtl 27184 cells (MERGE_PIXELS 4),place,0.286,0.000,0.286,-0.697,,not routed,35121,742543,placed; MERGE_PIXELS 4 chosen as nearer 31000 placed cells
-6,05_clock_tree.rst,rtl 27839 cells,cts,-0.501,-43.993,0.640,0.050,,not routed,38542,791494,own trunk and branches; lead 0.38 to 0.46 ns on 15 macros; 887 hold cells
-7,06_global_route.rst,rtl 27839 cells,global route,-2.446,-98.844,-2.446,-0.202,95,not routed,,,capacity reserve 0.15/0.15/0.05/0/0 chosen; 13106 tracks over at the stock reserve
-8,07_first_route.rst,rtl 27839 cells,eco,,,0.503,0.089,150,0,,,routed clean; ECO round took setup from -1.100 to +0.503 ns
-9,08_routed_gds.rst,rtl 27155 cells,route,-0.881,-141.906,-0.881,-0.278,1217,61,,,1 ns slew limit from global route on; 280 antenna nets; limit taken out
-10,08_routed_gds.rst,rtl 27155 cells,gds,0.071,0.000,0.071,0.098,899,0,44096,838151,sign-off slack and clocks PASS; electrical 5 slew and 1 load pins over
 8,,rtl 27203 cells (MERGE_PIXELS 4; commit 7d8516c),place,-0.422,-1.562,0.511,-0.669,,not routed,35248,743748,placed; flow view misses are test_mode recovery paths only
+9,06_clock_tree.rst,rtl 27839 cells,cts,-0.501,-43.993,0.640,0.050,,not routed,38542,791494,own trunk and branches; lead 0.38 to 0.46 ns on 15 macros; 887 hold cells
+10,07_global_route.rst,rtl 27839 cells,global route,-2.446,-98.844,-2.446,-0.202,95,not routed,,,capacity reserve 0.15/0.15/0.05/0/0 chosen; 13106 tracks over at the stock reserve
+11,08_first_route.rst,rtl 27839 cells,eco,,,0.503,0.089,150,0,,,routed clean; ECO round took setup from -1.100 to +0.503 ns
+12,09_routed_gds.rst,rtl 27155 cells,route,-0.881,-141.906,-0.881,-0.278,1217,61,,,1 ns slew limit from global route on; 280 antenna nets; limit taken out
+13,09_routed_gds.rst,rtl 27155 cells,gds,0.071,0.000,0.071,0.098,899,0,44096,838151,sign-off slack and clocks PASS; electrical 5 slew and 1 load pins over

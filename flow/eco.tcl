@@ -1,0 +1,197 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : repair round on the routed database
+# ------------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+load_stage 8_route
+set ::clock_tree_built 1
+read_flow_sdc
+set_flow_rc
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_dont_use {sg13g2_lgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set_max_fanout 8 [current_design]
+set_dont_touch [get_cells -quiet {clock_* clkbuf_* clkload*}]
+
+set setup_margin 0.1
+set hold_margin  0.03
+set slew_margin  30
+set cap_margin   20
+set clock_slew   0.20
+set clock_sizes  {
+    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+proc figure {stream key value} {
+    puts $stream "$key $value"
+    puts "eco: $key $value"
+}
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+# The routed wires are extracted as sign-off extracts them, and written to a
+# file and read back, so that they stay with the nets that a round leaves
+# alone.
+
+proc read_routed_parasitics {} {
+    global build_dir extraction_rules
+    extraction_setup
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $build_dir/8_eco.spef
+    read_spef $build_dir/8_eco.spef
+}
+
+# ==============================================================================
+# What is left to fix
+# ==============================================================================
+# Functional mode as sign-off reads it decides; shift mode runs at 50 ns.
+
+proc misses {} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set setup [expr {[sta::worst_slack_cmd max] < $::setup_margin * 1e-9 / 2}]
+    set hold  [expr {[sta::worst_slack_cmd min] < 0}]
+    puts [format "eco: func mode setup %.3f ns, hold %.3f ns" \
+        [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    list $setup $hold $limits [dict size [slow_clock_drivers]]
+}
+
+# Register clock pins whose slew at the slow corner exceeds the aim, which
+# keeps sign-off's 150 ps at the typical corner, and their drivers.
+proc slow_clock_drivers {} {
+    global clock_slew clock_sizes
+    set drivers {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew] || $slew <= $clock_slew} continue
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+        set net  [[$inst findITerm [get_name [get_property $pin liberty_port]]] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict set drivers [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]
+    }
+    return $drivers
+}
+
+# the next size of a clock buffer or inverter, or the same at the largest
+proc next_size {master} {
+    global clock_sizes
+    foreach family $clock_sizes {
+        set index [lsearch $family $master]
+        if {$index >= 0 && $index < [llength $family] - 1} {
+            return [lindex $family [expr {$index + 1}]]
+        }
+    }
+    return $master
+}
+
+# ==============================================================================
+# Rounds
+# ==============================================================================
+# Cells that stand are locked, so only new and resized cells move. The wires of
+# every net on a new, resized or moved cell are removed and routed again. A
+# round can leave new long nets of its own, so up to three rounds are made.
+# Slew and load keep a wide margin, because sign-off's extraction reads some
+# nets about 10% heavier than the estimate of a new net.
+
+proc eco_round {summary round} {
+    global block report_dir fill_masters slew_margin cap_margin setup_margin hold_margin
+    remove_fillers
+
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    global_route -start_incremental
+    dict for {name master} [slow_clock_drivers] {
+        set inst [$block findInst $name]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster [next_size $master]]
+        $inst setDoNotTouch 1
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $standing $name] && [lindex [dict get $standing $name] 0] ne [[$inst getMaster] getName]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    detailed_placement
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+            continue
+        }
+        if {[dict exists $standing $name] && [dict get $standing $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    figure $summary round_${round}_rerouted_nets [dict size $touched]
+
+    global_route -end_incremental -allow_congestion
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    filler_placement $fill_masters
+    global_connect
+    check_supply_pins eco
+}
+
+set summary [open $report_dir/eco_summary.txt w]
+read_routed_parasitics
+set found [misses]
+figure $summary before [join $found /]
+for {set round 1} {$round <= 3 && [tcl::mathop::+ {*}$found] > 0} {incr round} {
+    eco_round $summary $round
+    read_routed_parasitics
+    set found [misses]
+    figure $summary round_$round [join $found /]
+}
+figure $summary misses_setup_hold_limits_clocks [join $found /]
+
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+figure $summary cells [llength [lsearch -all -inline -not -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_fill_*]]
+figure $summary cell_area_um2 [format %.0f $area]
+close $summary
+
+stage_done 8_eco
+write_def $build_dir/8_eco.def
+
+# final views of the layout for sign-off, the GDS merge and the hand-off
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
