@@ -17,6 +17,7 @@ PNR_OPTIONS = -threads $(THREADS) --no-guess $(if $(PNR_ALLOW),--allow $(PNR_ALL
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(SDC) FLOW_NETLIST=$(FLOW_DIR)/1_synth.v \
            THREADS=$(THREADS) PIN_ORDER_FILE=$(PIN_ORDER)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # synthesis: netlist, reports and the stages for the equivalence check
 define run_synth
@@ -27,22 +28,60 @@ define run_synth
 	@grep -E "FLOW-040|PROOF-001" $(FLOW_DIR)/logs/1_synth.log
 endef
 
-# end checks of the placement stage; the earlier stages keep laypnr's own choice
+# end checks of the layout stages; the earlier stages keep laypnr's own choice
 PLACE_CHECKS = placement power_grid clocked timed
+CTS_CHECKS   = placement power_grid clocked timed hold
+ROUTE_CHECKS = placement power_grid routed clocked timed
+ECO_CHECKS   = placement power_grid routed route_violations antennas clocked timed hold
 
-# one layout stage: $(1) is the script in flow/, $(2) the stage name, $(3) its checks
+# The stages from the clock tree on time the slow and fast corners in one
+# session, where commands without a scene take the first (STA-1556) on purpose.
+# The router names the LEF rules that it leaves to others (DRT-9890): density
+# goes to the DRC deck and current density to the grid's own check.
+$(FLOW_DIR)/7_cts.odb: PNR_ALLOW = STA-1556
+$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_eco.odb: PNR_ALLOW = STA-1556,DRT-9890
+
+# one layout stage: $(1) is the script in flow/, $(2) the stage name, $(3) its
+# checks and $(4) its timing corners (the slow one if none)
 define run_pnr
 	@mkdir -p $(FLOW_DIR)/logs
-	$(FLOW_ENV) PNR_SCRIPT=flow/$(1).tcl PNR_CHECKS="$(3)" \
+	$(FLOW_ENV) PNR_SCRIPT=flow/$(1).tcl PNR_CHECKS="$(3)" FLOW_CORNERS="$(4)" \
 	$(PINNED) $(PNR) --run-record $(FLOW_DIR)/logs/$(2).json $(PNR_OPTIONS) tools/pnr_stage.tcl \
 	    > $(FLOW_DIR)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1; }
-	@grep -E "^(floorplan|pdn|scan|place|pins):" $(FLOW_DIR)/logs/$(2).log | tail -12 || true
+	@grep -E "^(floorplan|pdn|scan|place|pins|cts|route|eco):" $(FLOW_DIR)/logs/$(2).log | tail -24 || true
 endef
 
-# layout picture; laypnr draws none
+# layout picture, of the stage $(1) into the file $(2) where given; laypnr draws none
 define run_picture
-	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) $(PINNED) $(VIEWER) -threads $(THREADS) -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) PICTURE_STAGE=$(or $(1),6_place) PICTURE_FILE=$(2) \
+	$(PINNED) $(VIEWER) -threads $(THREADS) -exit flow/picture.tcl \
 	    > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+endef
+
+# GDS merge of the final DEF with the kit's cell layouts, in KLayout
+define run_gds
+	GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$(FLOW_DIR)/final.gds $(PINNED) $(KLAYOUT_PYTHON) flow/gds.py \
+	    > $(FLOW_DIR)/logs/9_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/9_gds.log; exit 1; }
+	@grep "^gds:" $(FLOW_DIR)/logs/9_gds.log
+endef
+
+# Hand-off views: a timing model and SPEF for each corner, each in a session
+# of its own and from constraints without set_driving_cell, then the abstract,
+# netlist and constraints.
+VIEW_DIR = $(FLOW_DIR)/views
+define run_views
+	@mkdir -p $(VIEW_DIR)/sdc $(FLOW_DIR)/logs
+	sed '/set_driving_cell/d' constraints/vvp.sdc > $(VIEW_DIR)/sdc/vvp.sdc
+	cp constraints/func.sdc $(VIEW_DIR)/sdc/func.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    $(FLOW_ENV) FLOW_CORNERS=$$corner VIEW=timing VIEW_SDC=$(VIEW_DIR)/sdc/func.sdc \
+	    $(PINNED) $(PNR) -threads $(THREADS) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	$(FLOW_ENV) VIEW=abstract $(PINNED) $(PNR) -threads $(THREADS) -exit flow/views.tcl \
+	    > $(FLOW_DIR)/logs/views_abstract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1; }
+	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/vvp.gds
+	@grep -h "^views:" $(FLOW_DIR)/logs/views_*.log
 endef
 
 # floorplan check on the placed database
