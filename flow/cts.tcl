@@ -71,11 +71,13 @@ proc center {inst} {
     list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# a clock buffer driven from a net, placed at x y; returns its output net
+# a clock buffer driven from a net, placed at x y; returns its output net. The
+# net takes a name of its own, since a netlist reader refuses a cell and a net
+# of one name.
 proc clock_buffer {name master input x y} {
     set block [ord::get_db_block]
     set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net   [odb::dbNet_create $block $name]
+    set net   [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $net
@@ -129,7 +131,7 @@ proc delay_to {load_pin group_pins target tolerance name} {
         set inst [$load_pin getInst]
         lassign [center $inst] x y
         set cell [insert_buffer -buffer_cell $chosen -load_pins [list [get_full_name [sta_pin $inst [[$load_pin getMTerm] getName]]]] \
-            -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delay]
+            -location [list $x $y] -buffer_name ${name}_delay -net_name ${name}_delay_net]
         set after [mean_arrival $group_pins]
         dict set ::delay_of $chosen [expr {$after - $before}]
         if {$after - $target > $tolerance} {
@@ -148,7 +150,7 @@ proc calibrate {load_pin group_pins} {
     set pin  [get_full_name [sta_pin $inst [[$load_pin getMTerm] getName]]]
     foreach master $delay_masters {
         set before [mean_arrival $group_pins]
-        set cell   [insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name clock_trial -net_name clock_trial]
+        set cell   [insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name clock_trial -net_name clock_trial_net]
         dict set ::delay_of $master [expr {[mean_arrival $group_pins] - $before}]
         remove_buffers [list [get_name $cell]]
     }
@@ -457,7 +459,7 @@ foreach entry $macros {
     # delay cell, which the leaf size then evens out; it stays if that is closer.
     if {[lindex $best 2] > $lead_step / 2} {
         set cell [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [get_full_name [sta_pin $leaf A]]] \
-            -location [center $leaf] -buffer_name clock_lead_${name}_delay -net_name clock_lead_${name}_delay]
+            -location [center $leaf] -buffer_name clock_lead_${name}_delay -net_name clock_lead_${name}_delay_net]
         set other [best_leaf $leaf $inst $clock_pin]
         if {[lindex $other 0] < [lindex $best 0]} {
             set best $other

@@ -5,10 +5,13 @@
 include = "signoff/vvp.limits.toml"
 design  = "design.json"
 
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$flow_dir/1_synth.v"
+def   = "$flow_dir/final.def"
+gds   = "$flow_dir/final.gds"
 
 # -- Modes --------------------------------------------------------------------
 
