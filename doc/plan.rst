@@ -45,7 +45,10 @@ Ring           u_ring              ring node, shadows, handshakes to clk_core   
 
 ``MERGE_PIXELS`` takes 8 or 4 and sets the engine's width. The sweep reads whole
 64-bit words, so a width between the two would cost the area of the wider
-engine at the speed of the narrower one, and elaboration rejects it.
+engine at the speed of the narrower one, and elaboration rejects it. The block
+is built at 4, which came nearer the planned 31,000 placed cells (35,121 against
+36,211 at 8 in the same flow) and gives a turnaround of 2,092 cycles, 8,368
+pixel-cycles against the bound of 8,800.
 
 3. Clocks, resets and modes
 ---------------------------
@@ -129,8 +132,8 @@ hand-over to the packer, header acceptance            about 4
 total, against a bound of 1,100                      about 1,064
 ==================================================== =========
 
-At 4 pixels a cycle the sweep takes two cycles a word, about 2,110 cycles in
-all. The bound is held as at most 8,800 pixel-cycles (turnaround cycles times
+At 4 pixels a cycle the sweep takes two cycles a word, 2,092 cycles in all as
+measured by the bench. The bound is held as at most 8,800 pixel-cycles (turnaround cycles times
 ``MERGE_PIXELS``), which 4 pixels a cycle meets only with under 90 cycles of
 overhead.
 
@@ -164,8 +167,25 @@ scan-inserted netlist, without tap, fill or decap, over the core area, and is
 um2, 2.152 mm2 in all. With the plan's estimate of 0.63 mm2 of cells the core is
 (2.152 + 0.63) / 0.52 = 5.35 mm2, or about 1,890 um by 2,830 um. A utilization
 that counts cells alone would not fit, because the two macro columns need more
-than the width it gives. The outline is computed from the netlist by the
-floorplan script until RTL freeze, and fixed then.
+than the width it gives. The outline was computed from the netlist by the
+floorplan script until RTL freeze, and is fixed since then.
+
+At RTL freeze the scan-inserted netlist holds 682,024 um2 of standard cells
+(every flip-flop counted as sg13g2_sdfrbp_1, without tap, fill or decap), so
+macros and cells take 2,833,947 um2. At 52% the core needs 5,449,898 um2, and
+at 1.5:1 a width of 1,906.1 um. The width is rounded up to the site pitch of
+0.48 um and the height, 1.5 times the width, up to the row height of 3.78 um,
+which gives the outline in the table below. Die and core coincide.
+
+=================================== =======================
+Item                                Value at RTL freeze
+=================================== =======================
+Width (north and south edges)       1,906.56 um
+Height (west and east edges)        2,861.46 um (757 rows)
+Die area                            5,455,545 um2
+Starting utilization                51.9%
+Spine width                         307.6 um
+=================================== =======================
 
 7.2 Macro columns and channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +321,16 @@ and the stall count and gives the activity for power. Sign-off is the installed
 includes the locked limits. Checks that it does not make are the project's own
 scripts under ``scripts/``.
 
-11. Risks
+11. RTL freeze
+--------------
+
+The RTL is frozen from the commit that declares it in this section and in the
+README. From then on an RTL change needs a reason from a report, a review row or
+a failing test, named in its commit, and coverage runs in CI with the other
+function checks. The outline of section 7.1 is fixed in the floorplan script at
+the same commit.
+
+12. Risks
 ---------
 
 The turnaround reads fourteen macros into one engine, a fan-in of 896 bits. The

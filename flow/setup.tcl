@@ -53,9 +53,9 @@ set register_rows      2
 set site_width         0.48
 set row_height         3.78
 
-# outline {width height} in um once the RTL is frozen; empty while it follows
-# the netlist
-set frozen_outline     {}
+# outline {width height} in um, fixed at RTL freeze from 52% starting
+# utilization (block specification, section 7.1)
+set frozen_outline     {1906.56 2861.46}
 
 # routing layers
 set signal_layers      Metal1-TopMetal1
