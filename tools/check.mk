@@ -8,7 +8,7 @@ FIRST_CPU      ?= 0
 FLOW_DIR       ?= build/flow
 
 # Mutants join the CI checks once the testbench passes on the RTL.
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,mutants,coverage
 
 PLACED_DEF     ?= $(FLOW_DIR)/6_place.def
 PLACED_NETLIST ?= $(FLOW_DIR)/6_place.v
