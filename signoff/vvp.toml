@@ -104,3 +104,20 @@ from   = ["u_ring.u_node.config_law", "u_ring.u_node.config_final",
           "u_ring.u_node.config_address", "u_ring.u_node.config_data",
           "u_ring.u_core.status_data"]
 reason = "held configuration and status fields, stable from request to acknowledge and taken under the synchronized request"
+
+# -- Coverage exclusions ------------------------------------------------------
+
+[[coverage.exclude]]
+module = "reset_sync"
+text   = ["test_mode ? rst_in_n : stage2"]
+reason = "test_mode is 0 in functional mode; the synchronizer bypass serves only the tester in scan mode"
+
+[[coverage.exclude]]
+module = "vvp_proj"
+text   = ["default: begin"]
+reason = "state is only ever loaded with the nine named codes, so no input reaches the default of the engine state decode"
+
+[[coverage.exclude]]
+module = "vvp_ring_core"
+text   = ["default: ;"]
+reason = "the ring node starts a register transfer only for addresses 0 to 3 (its replay uses 0 to 2), so the core's register decode never sees another address"

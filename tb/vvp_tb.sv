@@ -189,6 +189,9 @@ module vvp_tb;
         return make_beat({48'(random_word()), position}, 2'b10 | 2'(random_range(0, 1)), last);
     endfunction
 
+    // a law start held six cycles, seen behind the two-beat buffer
+    localparam int LAW_WRITE_WAIT = 6;
+
     // Inputs change one nanosecond after the edge, since Verilator lets a
     // process woken by an edge update what the design samples at that edge.
     localparam real DRIVE_DELAY_NS = 1.0;
@@ -331,6 +334,8 @@ module vvp_tb;
     vvp_scan_result last_result_alt   = null;
     longint         release_cycles    = 0;
     longint         stall_cycles      = 0;
+    int             wait_run          = 0;
+    int             longest_wait      = 0;
     longint         turnaround_worst  = 0;
     int             turnaround_limit  = 2200;
     bit             limit_known       = 1'b0;
@@ -377,6 +382,8 @@ module vvp_tb;
             if (scan_open && s_axis_tvalid && !s_axis_tready && !stall_allowed) begin
                 stall_cycles++;
             end
+            wait_run = (scan_open && s_axis_tvalid && !s_axis_tready) ? wait_run + 1 : 0;
+            if (wait_run > longest_wait) longest_wait = wait_run;
 
             if (turnaround_wait && s_axis_tready) begin
                 turnaround_wait = 1'b0;
@@ -1097,6 +1104,10 @@ module vvp_tb;
     // =======================================================================
     // Test: workload
     // =======================================================================
+    // A sweep address of slab macro 1 that loads in every cycle without a
+    // read of that macro, instead of with one, cannot be seen. It holds the
+    // same word through the macro's read and clear, and in other cycles the
+    // macro is idle.
     task automatic test_workload();
         int  scans;
         real         acquire_from;
@@ -1169,6 +1180,73 @@ module vvp_tb;
         end
     endfunction
 
+    // Laws of exactly three beats at full rate, while entries are written
+    // again with their own values. Each write restages the current group, so
+    // a law start may wait, but no lane may start on the previous group.
+    // Lane l of group g lights column 16l + g, and amplitudes rise with g, so
+    // a lane left on group g - 1 raises that group's pixels.
+    //
+    // A law write may also land a few cycles later in the core than usual,
+    // while the table idles. Nothing here can see that, because the
+    // interface gives no latency from byte 10 to the core.
+    task automatic law_write_scan(logic [15:0] position, int rounds);
+        beat_t      beats[$];
+        logic [7:0] a[LANES];
+        bit         sent;
+        int         writes;
+        int         entry;
+
+        for (int g = 0; g < GROUPS; g++) begin
+            for (int l = 0; l < LANES; l++) begin
+                law_set[4*g + l] = law_word(((16*l + g) << 10) + 512, (8 + 6*g) * 128 + 64, 0, 128);
+                write_law_now(4*g + l, law_set[4*g + l]);
+            end
+        end
+        wait_ring(8);
+
+        beats.push_back(header_beat(position));
+        for (int law = 0; law < GROUPS * rounds; law++) begin
+            for (int n = 0; n < 3; n++) begin
+                for (int l = 0; l < LANES; l++) a[l] = 8'(40 + 12 * (law % GROUPS) + 3*n + l);
+                beats.push_back(make_beat(sample_word(a[0], a[1], a[2], a[3]),
+                                          n == 0 ? BEAT_LAW_START : BEAT_SAMPLE));
+            end
+        end
+        close_scan(beats);
+
+        stall_allowed = 1'b1;
+        longest_wait  = 0;
+        sent          = 1'b0;
+        writes        = 0;
+        @(posedge clk_core);
+        fork
+            begin
+                send_beats(beats);
+                sent = 1'b1;
+            end
+            begin
+                wait (scan_open);
+                while (!sent) begin
+                    entry = random_range(0, LAWS - 1);
+                    write_law_now(entry, law_set[entry]);
+                    writes++;
+                end
+            end
+        join
+        stall_allowed = 1'b0;
+
+        // a six-cycle hold of the law start, behind the two-beat buffer
+        if (longest_wait > LAW_WRITE_WAIT) begin
+            fail($sformatf("beat waited %0d cycles behind a law write, limit %0d", longest_wait, LAW_WRITE_WAIT));
+        end
+        note($sformatf("%0d law writes inside scan %0d, longest wait %0d cycles", writes, position, longest_wait));
+    endtask
+
+    // Two lane faults leave every output unchanged, so no test aims at them.
+    // A merge amplitude flop whose output is inverted also inverts its hold
+    // path, and the one lane clock edge between load and use turns the bit
+    // back. A read of the other slab macro as well is never used, because
+    // the next read of that macro replaces its read register first.
     task automatic test_raster();
         logic [7:0] amplitudes[LANES][$];
         beat_t      beats[$];
@@ -1310,6 +1388,12 @@ module vvp_tb;
         send_scan(16'd46, 2, 10);
         stall_allowed = 1'b0;
 
+        // law writes inside a full-rate scan, then the whole end view
+        settle_outputs();
+        law_write_scan(16'd47, 12);
+        request_dump();
+        wait_dumps_done(1);
+
         settle_outputs();
         check_status_quiet();
     endtask
@@ -1363,6 +1447,35 @@ module vvp_tb;
         settle_outputs();
     endtask
 
+    // An ORIGIN move that lands late in a sweep holds the row update until
+    // the walk has cleared the entering slots. The scan at 1300 enters the
+    // window with the move from 1000 to 1250, and its slot 20 still holds a
+    // high row from position 1044, so an update ahead of the walk would merge
+    // with it. The move lands before the row update or after it, and the two
+    // outcomes differ only in the window flag and in the stored slot.
+    task automatic late_origin_move(int delay);
+        vvp_scan_result result;
+
+        set_register(REG_ORIGIN, 64'd1000);
+        slot_scan(16'd1044, 1'b1);
+        settle_outputs();
+        slot_scan(16'd1300, 1'b0);
+        while (core_cycle < scan_close_cycle + delay) @(posedge clk_core);
+
+        model_alt = model.copy();
+        result    = new model.results[0];
+        result.in_window = 1'b1;
+        model_alt.results[0] = result;
+        model_alt.set_origin(16'd1250);
+        for (int c = 0; c < COLUMNS; c++) model_alt.top_view[20][c] = result.top[c];
+        write_taken(REG_ORIGIN, 64'd1250);
+        settle_outputs();
+        model_alt = null;
+
+        slot_scan(16'd1300, 1'b0);
+        settle_outputs();
+    endtask
+
     task automatic test_window();
         logic [15:0] first[$]  = '{16'd0, 16'd1, 16'd255, 16'd256, 16'd65535, 16'd1, 16'd10, 16'd100,
                                    16'd100, 16'd99, 16'd100};
@@ -1399,6 +1512,7 @@ module vvp_tb;
         window_move_check(16'd1000, 16'd999);
         window_move_check(16'd999, 16'd1199);
         window_move_check(16'd1199, 16'd944);
+        for (int delay = 1780; delay <= 1980; delay += 50) late_origin_move(delay);
         random_laws();
         for (int l = 0; l < LANES; l++) write_law_now(l, law_set[l]);
         set_register(REG_ORIGIN, 64'd0);
@@ -1522,6 +1636,9 @@ module vvp_tb;
         end
     endtask
 
+    // An end-view read register that loads in every cycle cannot be seen,
+    // since the macro output changes only on a read and the engine takes
+    // the word exactly two cycles after its read.
     task automatic test_dump();
         beat_t beats[$];
         int    accepted_before;
