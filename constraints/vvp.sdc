@@ -120,3 +120,14 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Core to ring: hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+
+# -- Flow view of the test ports ----------------------------------------------
+
+if {[info exists ::test_ports_free] && $::test_ports_free} {
+    # Flow view only: scan_en gates every scan_out and reaches it through the
+    # whole scan_en buffer tree, and scan_out[7] belongs to clk_ring. The tester
+    # changes scan_en only with the clocks held, and sign-off holds scan_en
+    # constant in both modes, where these paths do not exist. Left in, they
+    # would have the flow's repair buffer the tree for a path that never runs.
+    set_false_path -from [get_ports scan_en] -to [get_ports {scan_out*}]
+}

@@ -234,7 +234,10 @@ if {$scan_step eq "swap"} {
         return $net
     }
 
-    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    # scan_out is gated by scan_en, so that it reads 0 in functional mode as the
+    # interface specification states
+    set gate_master   [[ord::get_db] findMaster sg13g2_and2_2]
+    set enable_net    [port_net scan_en]
     set list_file     [open $build_dir/scan_chains.txt w]
     puts $list_file "# scan chains of vvp, written by flow/scan.tcl: chain, position, scan flop (scan_in\[chain\] first)"
 
@@ -268,8 +271,9 @@ if {$scan_step eq "swap"} {
             incr position
         }
 
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+        set buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
         [$buffer findITerm A] connect $previous
+        [$buffer findITerm B] connect $enable_net
         [$buffer findITerm X] connect $out_net
         lassign [location [lindex $members end]] x y
         $buffer setLocation $x $y
