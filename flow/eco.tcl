@@ -93,6 +93,36 @@ proc next_size {master} {
     return $master
 }
 
+# Macro inputs whose slew at the slow corner lies above a share of the macro's
+# own limit get a buffer beside the pin. A long net that ends on a macro pin
+# keeps a slow edge there even after repair_design has met its margin, because
+# sign-off's extraction reads such nets about 10% heavier.
+
+set macro_pin_slew    0.30
+set macro_pin_buffers 0
+
+proc buffer_slow_macro_inputs {} {
+    global macro_pin_slew macro_pin_buffers
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin  [get_pins [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            set slew [get_property $pin slew_max]
+            if {![string is double -strict $slew] || $slew <= $macro_pin_slew} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} continue
+            incr count
+            set name "macro_input_[incr macro_pin_buffers]"
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [get_full_name $pin]] \
+                -location [list [microns $x] [microns $y]] -buffer_name ${name} -net_name ${name}_net
+        }
+    }
+    puts "eco: $count macro inputs buffered at the pin"
+}
+
 # ==============================================================================
 # Rounds
 # ==============================================================================
@@ -122,6 +152,7 @@ proc eco_round {summary round} {
         $inst setDoNotTouch 1
     }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    buffer_slow_macro_inputs
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
