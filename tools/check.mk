@@ -56,5 +56,11 @@ equivalence: $(PLACED_NETLIST)
 # Sign-off, outside CI
 # ==============================================================================
 
+# The whole run, then the project's own checks on the final layout with the
+# power that the run measured on the workload. Both always run; either failing
+# fails the target.
 signoff: $(SIGNOFF_FILES)
-	$(SIGNOFF_RUN)
+	@status=0; \
+	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) --out build/signoff/vvp || status=1; \
+	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR) POWER_ACTIVITY=build/signoff/vvp/power/instances.tsv || status=1; \
+	exit $$status
