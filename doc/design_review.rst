@@ -99,4 +99,10 @@ I3    low      A header inside a scan left the running laws active, so      The 
                next positions.
 I4    low      Scan chains that end on a data flop without reset leave      Chains are stitched to end on a flop with a functional         own reset-X simulation on the placed
                ``scan_out`` unknown after reset in functional mode.         reset.                                                         netlist
+I5    medium   On the routed netlist ``scan_out`` shows each chain's last   The scan stage gates every ``scan_out`` with ``scan_en``.      sign-off gatesim, bench check of
+               flop in functional mode, where the Interface specification                                                                  ``scan_out`` in every run
+               promises 0, so every gate-level run failed.
+I6    low      Long nets into macro inputs kept slow edges after repair     Each ECO round buffers every macro input over 0.30 ns of      sign-off electrical check
+               (1.24 ns against 0.60 ns at ``A_DIN[28]`` of a top-view      slew at the slow corner beside the pin.
+               macro), since sign-off reads them heavier than the flow.
 ===== ======== ============================================================ ============================================================== ==========================================
