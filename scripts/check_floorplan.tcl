@@ -209,7 +209,7 @@ item "supply pins" [expr {$supply_ok && [llength $supply_pins] == 40}] \
 # Scan chains
 # ==============================================================================
 # Each chain is traced from scan_in[i] through scan data pins and buffers to
-# scan_out[i].
+# scan_out[i], which is gated by scan_en at the end of the chain.
 
 proc clock_root {iterm} {
     set net [$iterm getNet]
@@ -225,6 +225,7 @@ proc clock_root {iterm} {
                 if {$input ne "NULL" && [$input getNet] ne "NULL"} { set next [$input getNet]; break }
             }
         }
+        if {$next eq ""} { return "" }
         set net $next
     }
     return ""
@@ -247,6 +248,9 @@ proc scan_loads {net} {
             if {$pin eq "SCD"} {
                 lappend found $iterm
             } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $pin eq "A"} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_and2_* [[$inst getMaster] getName]] && $pin eq "A"
+                      && [clock_root [$inst findITerm B]] eq "scan_en"} {
                 lappend queue [[$inst findITerm X] getNet]
             }
         }

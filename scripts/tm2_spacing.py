@@ -116,9 +116,32 @@ def via_shapes(vias_body):
     return shapes
 
 
+def lef_via_shapes(lef_text, dbu):
+    """TopMetal2 rectangles of the fixed vias of a technology LEF, in DEF units."""
+    shapes = {}
+    name = None
+    layer = None
+    for line in lef_text.splitlines():
+        tokens = line.replace(";", " ; ").split()
+        if not tokens:
+            continue
+        if tokens[0].upper() == "VIA" and len(tokens) >= 2 and name is None:
+            name = tokens[1]
+            layer = None
+            shapes[name] = []
+        elif name is not None and tokens[0].upper() == "END" and len(tokens) >= 2 and tokens[1] == name:
+            name = None
+        elif name is not None and tokens[0].upper() == "LAYER":
+            layer = tokens[1]
+        elif name is not None and tokens[0].upper() == "RECT" and layer == LAYER:
+            x1, y1, x2, y2 = (round(float(value) * dbu) for value in tokens[1:5])
+            shapes[name].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    return shapes
+
+
 def place_via(shapes, name, point):
     if name not in shapes:
-        raise Unparsed(f"via {name} is not defined in the DEF (a LEF via is not read)")
+        raise Unparsed(f"via {name} is defined neither in the DEF nor in a LEF given")
     return [(x1 + point[0], y1 + point[1], x2 + point[0], y2 + point[1]) for x1, y1, x2, y2 in shapes[name]]
 
 
@@ -167,11 +190,14 @@ def wire_shapes(body, vias, default_width, special):
                         last = point
                         previous = None
                     elif tokens[index] == "RECT":
-                        corner_a, _, index = read_point(tokens, index + 1, (0, 0))
-                        corner_b, _, index = read_point(tokens, index, (0, 0))
+                        # RECT ( dx1 dy1 dx2 dy2 ), relative to the last point
+                        if tokens[index + 1] != "(" or tokens[index + 6] != ")":
+                            raise Unparsed(f"RECT in net {net}: {' '.join(tokens[index:index + 7])}")
+                        dx1, dy1, dx2, dy2 = (int(value) for value in tokens[index + 2:index + 6])
+                        index += 7
                         if layer == LAYER:
-                            found.append((net, (last[0] + corner_a[0], last[1] + corner_a[1],
-                                                last[0] + corner_b[0], last[1] + corner_b[1])))
+                            found.append((net, (last[0] + min(dx1, dx2), last[1] + min(dy1, dy2),
+                                                last[0] + max(dx1, dx2), last[1] + max(dy1, dy2))))
                     else:
                         # a via at the last point
                         for rect in place_via(vias, tokens[index], last):
@@ -284,6 +310,8 @@ def components(shapes):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="technology LEF whose fixed vias the DEF may place")
     parser.add_argument("--default-width", type=float, default=2.0,
                         help=f"width of a routed {LAYER} wire of a signal net, in um")
     args = parser.parse_args()
@@ -299,7 +327,11 @@ def main():
             raise Unparsed("no UNITS DISTANCE MICRONS")
         dbu = int(units.group(1))
         parts = sections(text)
-        vias = via_shapes(parts["VIAS"])
+        vias = {}
+        for lef in args.lef:
+            with open(lef) as handle:
+                vias.update(lef_via_shapes(handle.read(), dbu))
+        vias.update(via_shapes(parts["VIAS"]))
         shapes = pin_shapes(parts["PINS"])
         pins = len(shapes)
         shapes += wire_shapes(parts["SPECIALNETS"], vias, args.default_width * dbu, True)
