@@ -63,7 +63,7 @@ $(OWN_CHECK_DIR)/%.def: $(FLOW_DIR)/%.odb
 
 check-tm2: $(TM2_DEF)
 	@mkdir -p $(OWN_CHECK_DIR)
-	python3 scripts/tm2_spacing.py $(TM2_DEF) > $(OWN_CHECK_DIR)/tm2_spacing.rpt; \
+	python3 scripts/tm2_spacing.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(TM2_DEF) > $(OWN_CHECK_DIR)/tm2_spacing.rpt; \
 	status=$$?; cat $(OWN_CHECK_DIR)/tm2_spacing.rpt; exit $$status
 
 # ==============================================================================
