@@ -18,8 +18,8 @@ set_dont_touch [get_cells -quiet {clock_* clkbuf_* clkload*}]
 
 set setup_margin 0.1
 set hold_margin  0.03
-set slew_margin  30
-set cap_margin   20
+set slew_margin  40
+set cap_margin   35
 set clock_slew   0.20
 set clock_sizes  {
     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

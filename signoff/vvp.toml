@@ -128,3 +128,14 @@ reason = "the ring node starts a register transfer only for addresses 0 to 3 (it
 what   = "unread_input"
 names  = ["s_axis_tdata[16]", "s_axis_tdata[17]", "s_axis_tdata[18]", "s_axis_tdata[19]", "s_axis_tdata[20]", "s_axis_tdata[21]", "s_axis_tdata[22]", "s_axis_tdata[23]", "s_axis_tdata[32]", "s_axis_tdata[33]", "s_axis_tdata[34]", "s_axis_tdata[35]", "s_axis_tdata[36]", "s_axis_tdata[37]", "s_axis_tdata[38]", "s_axis_tdata[39]", "s_axis_tdata[48]", "s_axis_tdata[49]", "s_axis_tdata[50]", "s_axis_tdata[51]", "s_axis_tdata[52]", "s_axis_tdata[53]", "s_axis_tdata[54]", "s_axis_tdata[55]"]
 reason = "the amplitude is the upper byte of each 16-bit sample, so the lower bytes of lanes 1 to 3 carry no function; lane 0's lower byte holds the header's encoder position"
+
+# -- Power --------------------------------------------------------------------
+
+# The turnaround is the heavier of the two peak cases: each pair of cycles
+# reads four slab words and one end-view word and writes the four slab clears
+# and one end-view word back, against four slab reads and writes in the same
+# time during acquisition.
+[power]
+workload = "test=workload"
+from_ns  = "turnaround_from_ns"
+to_ns    = "turnaround_to_ns"
