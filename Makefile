@@ -111,6 +111,9 @@ $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
 runs/routed.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	$(call run_picture,final,$@)
 
+runs/layout.png: $(FLOW_DIR)/final.gds flow/gds_picture.py
+	$(call run_gds_picture,$<,$@)
+
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pins:      $(FLOW_DIR)/3_pins.odb
@@ -123,7 +126,7 @@ eco:       $(FLOW_DIR)/8_eco.odb
 final:     $(FLOW_DIR)/final.def
 gds:       $(FLOW_DIR)/final.gds
 views:     $(FLOW_DIR)/views/vvp.gds
-picture:   $(FLOW_DIR)/6_place.png
+picture:   $(FLOW_DIR)/6_place.png runs/routed.png runs/layout.png
 
 CHECK_INPUT ?= $(FLOW_DIR)/6_place.odb
 
