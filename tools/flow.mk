@@ -88,3 +88,10 @@ endef
 define run_check
 	CHECK_DB=$(1) $(FLOW_ENV) $(PINNED) $(PNR) -threads $(THREADS) -exit scripts/check_floorplan.tcl
 endef
+
+# small picture of the streamed GDS, in the kit's layer colours
+define run_gds_picture
+	GDS=$(1) PNG=$(2) LYP=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	$(PINNED) klayout -zz -r flow/gds_picture.py > $(FLOW_DIR)/logs/gds_picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/gds_picture.log; exit 1; }
+endef
