@@ -13,3 +13,4 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 12,09_routed_gds.rst,rtl 27155 cells,route,-0.881,-141.906,-0.881,-0.278,1217,61,,,1 ns slew limit from global route on; 280 antenna nets; limit taken out
 13,09_routed_gds.rst,rtl 27155 cells,gds,0.071,0.000,0.071,0.098,899,0,44096,838151,sign-off slack and clocks PASS; electrical 5 slew and 1 load pins over
 14,10_first_signoff.rst,rtl 27188 cells (commit de56c5a),signoff,0.071,0.000,0.071,0.098,899,0,44081,838151,SIGNOFF FAIL: gatesim structure electrical; power ir record error
+15,11_signoff_pass.rst,rtl 27188 cells (frozen),signoff,0.091,0.000,0.091,0.109,198,0,44518,845351,SIGNOFF PASS; own checks pass
