@@ -102,7 +102,7 @@ I4    low      Scan chains that end on a data flop without reset leave      Chai
 I5    medium   On the routed netlist ``scan_out`` shows each chain's last   The scan stage gates every ``scan_out`` with ``scan_en``.      sign-off gatesim, bench check of
                flop in functional mode, where the Interface specification                                                                  ``scan_out`` in every run
                promises 0, so every gate-level run failed.
-I6    low      Long nets into macro inputs kept slow edges after repair     Each ECO round buffers every macro input over 0.30 ns of      sign-off electrical check
+I6    low      Long nets into macro inputs kept slow edges after repair     Each ECO round buffers every macro input over 0.30 ns of       sign-off electrical check
                (1.24 ns against 0.60 ns at ``A_DIN[28]`` of a top-view      slew at the slow corner beside the pin.
                macro), since sign-off reads them heavier than the flow.
 ===== ======== ============================================================ ============================================================== ==========================================
