@@ -17,7 +17,8 @@ PNR_OPTIONS = -threads $(THREADS) --no-guess $(if $(PNR_ALLOW),--allow $(PNR_ALL
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(SDC) FLOW_NETLIST=$(FLOW_DIR)/1_synth.v \
            THREADS=$(THREADS) PIN_ORDER_FILE=$(PIN_ORDER)
-KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+# Python with the klayout module; the machine names it in PYTHON_EXE
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
 # synthesis: netlist, reports and the stages for the equivalence check
 define run_synth
