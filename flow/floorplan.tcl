@@ -82,15 +82,19 @@ make_flow_tracks
 # Macro bands
 # ==============================================================================
 # Four bands from north to south. In each band the lower macro (MX) and the
-# upper macro (R0) face each other across one channel; the space left over
-# goes to the three gaps between the backs of the bands.
+# upper macro (R0) face each other across one channel. The backs of
+# neighbouring bands stand one macro gap apart, and the height left over goes
+# to the four channels, where the register rows and the lane logic sit at the
+# pins. Logic between the backs of two bands would reach its pins only over the
+# macros, where Metal5 and TopMetal1 also carry the grid.
 
-set tall_height [microns [[$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getHeight]]
-set band_height [expr {2 * $tall_height + $channel_height}]
-set back_gap    [expr {($height - 2 * $edge_gap - 4 * $band_height) / 3.0}]
-if {$back_gap < 2 * $halo} {
-    error "floorplan: bands do not fit the height ($back_gap um between bands)"
+set tall_height    [microns [[$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getHeight]]
+set back_gap       $macro_gap
+set channel_height [expr {($height - 2 * $edge_gap - 8 * $tall_height - 3 * $back_gap) / 4.0}]
+if {$channel_height < $least_channel} {
+    error "floorplan: bands do not fit the height ($channel_height um channels)"
 }
+set band_height [expr {2 * $tall_height + $channel_height}]
 puts [format "floorplan: channel %.1f um, gap between bands %.1f um" $channel_height $back_gap]
 
 set west_x [expr {floor(($spine + $macro_gap) / $site_width) * $site_width}]
@@ -143,6 +147,36 @@ foreach entry [plan_macros] {
     create_blockage -region [list [expr {max(0, $x1)}] $y1 [expr {min($width, $x2)}] $y2]
 }
 
+# A band whose column has no upper macro, or a lower macro shorter than the
+# others, keeps the space that a full pair would take free of logic too.
+# Logic there would sit at the back of the next band's macros and reach their
+# channel only over them.
+set slots {}
+foreach entry [plan_macros] {
+    lassign $entry band column place name
+    dict set slots $band $column $place [[$block findInst $name] getBBox]
+}
+foreach band {1 2 3 4} {
+    set band_top    [expr {$height - $edge_gap - ($band - 1) * ($band_height + $back_gap)}]
+    set band_bottom [expr {$band_top - $band_height}]
+    foreach column {west east} {
+        set x  [expr {$column eq "west" ? $west_x : $east_x}]
+        set x1 [expr {max(0, $x - $halo)}]
+        set x2 [expr {min($width, $x + $macro_width + $halo)}]
+        if {![dict exists $slots $band $column upper]} {
+            create_blockage -region [list $x1 [expr {$band_top - $tall_height}] $x2 [expr {min($height, $band_top + $halo)}]]
+            puts [format "floorplan: band %d %s upper slot kept free of logic" $band $column]
+        }
+        if {[dict exists $slots $band $column lower]} {
+            set low [microns [[dict get $slots $band $column lower] yMin]]
+            if {$low - $band_bottom > $halo} {
+                create_blockage -region [list $x1 [expr {max(0, $band_bottom - $halo)}] $x2 $low]
+                puts [format "floorplan: band %d %s kept free of logic below the lower macro" $band $column]
+            }
+        }
+    }
+}
+
 # Soft blockages at both ends of each channel keep the buses' way into the
 # spine and out to the east edge free of logic during global placement.
 for {set band 1} {$band <= 4} {incr band} {
@@ -181,7 +215,7 @@ foreach entry [plan_macros] {
 
 set settings [open $build_dir/floorplan_settings.tcl w]
 puts $settings "# written by flow/floorplan.tcl"
-foreach name {width height spine utilization widened cell_area west_x east_x back_gap} {
+foreach name {width height spine utilization widened cell_area west_x east_x back_gap channel_height} {
     puts $settings [list set $name [set $name]]
 }
 puts $settings [list set planned_macro_area $macro_area]

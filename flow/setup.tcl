@@ -45,7 +45,7 @@ set macro_gap          10.0
 set least_spine        220.0
 set target_utilization 0.52
 set aspect             1.5
-set channel_height     150.0
+set least_channel      150.0
 set edge_gap           10.0
 set halo               10.0
 set mouth_depth        20.0

@@ -105,7 +105,7 @@ foreach band {1 2 3 4} {
     foreach column {west east} {
         if {![dict exists $boxes $band $column upper]} continue
         set channel [expr {[lindex [dict get $boxes $band $column upper] 1] - [lindex [dict get $boxes $band $column lower] 3]}]
-        item "channel band $band" [expr {$channel >= 0.9 * $channel_height}] [format "%s column %.1f um between the facing pin edges" $column $channel]
+        item "channel band $band" [expr {$channel >= 0.9 * $least_channel}] [format "%s column %.1f um between the facing pin edges" $column $channel]
     }
     if {$band < 4} {
         set order [expr {[lindex [dict get $boxes $band west lower] 1] > [lindex [dict get $boxes [expr {$band + 1}] west upper] 3]}]
