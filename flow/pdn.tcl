@@ -48,7 +48,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
     -spacing [expr {$tm1_pitch / 2 - $tm1_width}] -offset 5.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
     -spacing [expr {$tm2_pitch / 2 - $tm2_width}] -offset 15.0 -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rails reach TopMetal1 through narrow via stacks, two cuts wide, since
+# a stack as wide as the strap would close every Metal2 to Metal5 track under
+# it, 40 % of the die, at every row. A rail carries a few microamperes into
+# each stack.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ==============================================================================
