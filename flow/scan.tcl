@@ -174,14 +174,58 @@ if {$scan_step eq "swap"} {
         list [lindex [location $inst] 1] $inst
     }]] { lindex $entry 1 }]
 
+    # The clock gate or port that drives a register's clock net. Neighbours on
+    # different gates sit on branches that part near the root of the tree, so a
+    # link between them needs hold delay for the on-chip variation of the whole
+    # branch. A strip's flops are therefore stitched gate by gate, each gate's
+    # in serpentine order, and the gates in the order in which the serpentine
+    # first meets them.
+    proc clock_group {iterm gate_master} {
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+            }
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+            }
+            if {$driver eq ""} { return "" }
+            if {[[$driver getMaster] getName] eq $gate_master} { return [$driver getName] }
+            set next ""
+            foreach pin {CLK A} {
+                set input [$driver findITerm $pin]
+                if {$input ne "NULL" && [$input getNet] ne "NULL"} { set next $input; break }
+            }
+            if {$next eq ""} { return "" }
+            set net [$next getNet]
+        }
+        return ""
+    }
+
+    proc by_gate {insts gate_master} {
+        set order  {}
+        set groups [dict create]
+        foreach inst $insts {
+            set group [clock_group [$inst findITerm CLK] $gate_master]
+            if {![dict exists $groups $group]} { lappend order $group }
+            dict lappend groups $group $inst
+        }
+        set result {}
+        foreach group $order {
+            lappend result {*}[dict get $groups $group]
+        }
+        return $result
+    }
+
     set chains {}
     set total  [llength $by_height]
     for {set chain 0} {$chain < $core_chains} {incr chain} {
         set first [expr {$chain * $total / $core_chains}]
         set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-        lappend chains [serpentine [lrange $by_height $first $last] [dbu 60]]
+        lappend chains [by_gate [serpentine [lrange $by_height $first $last] [dbu 60]] $clock_gate_master]
     }
-    lappend chains [serpentine $ring_flops [dbu 60]]
+    lappend chains [by_gate [serpentine $ring_flops [dbu 60]] $clock_gate_master]
 
     # A core strip without any flop that may end a chain takes the last good
     # one of the strip below it, or above it for the lowest strip.
