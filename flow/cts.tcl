@@ -53,7 +53,6 @@ set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_
 
 set delay_of      {}
 set tree_slew     0.15
-set balance_step  0.03
 set lead_target   0.42
 set lead_step     0.05
 set leaf_sizes    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -349,20 +348,126 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     dict lappend groups $entry $pin
 }
 
-set first_entry [lindex [dict keys $groups] 0]
-puts "cts: delay cells at a branch: [calibrate $first_entry [dict get $groups $first_entry]]"
+# Every group is brought to one target arrival by moves at its entry, each
+# tried and kept only if it brings the group's mean closer without passing
+# the target by more than the tolerance: one more cell in front of the entry
+# pin, another master for such a cell, or another size for the group's first
+# buffers (the band buffer, or the buffers behind a gate) within the tree's
+# slew. The target lies 0.12 ns above the latest group, so that every group
+# reaches it from below, and direct paths between two groups need no hold
+# delay. A move on one group loads the trunk that it shares with others, so
+# the groups are taken again until they agree.
+proc first_buffers {entry} {
+    set inst [$entry getInst]
+    if {[string match clock_band_* [$inst getName]]} {
+        return [list $inst]
+    }
+    set buffers {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$load getMaster] getName]]} { lappend buffers $load }
+    }
+    return $buffers
+}
 
-# Delays can overshoot a little, so the groups are balanced again to the new
-# latest one until all means lie within one step.
-set delay_cells 0
-for {set pass 0} {$pass < 4} {incr pass} {
-    set means [lsort -real [lmap {entry pins} $groups { mean_arrival $pins }]]
-    if {[lindex $means end] - [lindex $means 0] < $balance_step} break
-    dict for {entry pins} $groups {
-        set name [string map {. _ / _} [[$entry getInst] getName]]
-        incr delay_cells [delay_to $entry $pins [lindex $means end] $balance_step clock_balance_$name]
+proc worst_slew {buffers} {
+    set worst 0.0
+    foreach buffer $buffers {
+        foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]] slew_max]
+            if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+        }
+    }
+    return $worst
+}
+
+proc resize {buffers master} {
+    foreach buffer $buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
     }
 }
+
+set sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tolerance   0.01
+set fine_cells  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set means       [lsort -real [lmap {entry pins} $groups { mean_arrival $pins }]]
+set target      [expr {[lindex $means end] + 0.12}]
+set delay_cells 0
+set inserted    {}
+for {set pass 0} {$pass < 4} {incr pass} {
+    set means [lsort -real [lmap {entry pins} $groups { mean_arrival $pins }]]
+    if {[lindex $means end] - [lindex $means 0] < $tolerance && abs([lindex $means end] - $target) < $tolerance} break
+    dict for {entry pins} $groups {
+        set name    [string map {. _ / _} [[$entry getInst] getName]]
+        set buffers [first_buffers $entry]
+        set pin     [get_full_name [sta_pin [$entry getInst] [[$entry getMTerm] getName]]]
+        if {![dict exists $inserted $name]} { dict set inserted $name {} }
+        for {set move 0} {$move < 12} {incr move} {
+            set error [expr {abs([mean_arrival $pins] - $target)}]
+            if {$error < $tolerance / 2} break
+            set best [list $error ""]
+
+            # one more cell in front of the entry
+            foreach master [concat $delay_masters $fine_cells] {
+                set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] \
+                    -location [center [$entry getInst]] -buffer_name clock_trial -net_name clock_trial_net]
+                set mean  [mean_arrival $pins]
+                remove_buffers [list [get_name $cell]]
+                set trial [expr {abs($mean - $target)}]
+                if {$mean < $target + $tolerance && $trial < [lindex $best 0] - 0.002} { set best [list $trial delay $master] }
+            }
+
+            # another master for a cell already in front of the entry
+            foreach cell [dict get $inserted $name] {
+                set inst     [$block findInst $cell]
+                set original [[$inst getMaster] getName]
+                foreach master [concat $delay_masters $fine_cells] {
+                    if {$master eq $original} continue
+                    $inst swapMaster [$db findMaster $master]
+                    set mean  [mean_arrival $pins]
+                    set trial [expr {abs($mean - $target)}]
+                    if {$mean < $target + $tolerance && $trial < [lindex $best 0] - 0.002} { set best [list $trial swap $master $cell] }
+                }
+                $inst swapMaster [$db findMaster $original]
+            }
+
+            # another size of the first buffers
+            if {[llength $buffers]} {
+                set original [[[lindex $buffers 0] getMaster] getName]
+                foreach master $sizes {
+                    if {$master eq $original} continue
+                    resize $buffers $master
+                    set mean  [mean_arrival $pins]
+                    set trial [expr {abs($mean - $target)}]
+                    if {[worst_slew $buffers] <= $tree_slew && $mean < $target + $tolerance && $trial < [lindex $best 0] - 0.002} {
+                        set best [list $trial size $master]
+                    }
+                }
+                resize $buffers $original
+            }
+
+            lassign $best error kind master cell
+            if {$kind eq ""} break
+            switch -- $kind {
+                delay {
+                    set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [center [$entry getInst]] \
+                        -buffer_name clock_balance_${name}_delay -net_name clock_balance_${name}_delay_net]
+                    dict lappend inserted $name [get_name $cell]
+                    incr delay_cells
+                }
+                swap {
+                    [$block findInst $cell] swapMaster [$db findMaster $master]
+                }
+                size {
+                    resize $buffers $master
+                }
+            }
+        }
+    }
+}
+
 dict for {entry pins} $groups {
     lassign [spread $pins] first last average
     puts [format "cts: group %-32s %5d registers, %.3f to %.3f ns, mean %.3f" \
