@@ -188,7 +188,8 @@ proc eco_round {summary round} {
     }
     figure $summary round_${round}_rerouted_nets [dict size $touched]
 
-    global_route -end_incremental -allow_congestion
+    figure $summary round_${round}_overflow_edges [counted_global_route -end_incremental -allow_congestion \
+        -congestion_report_file $report_dir/congestion_eco_$round.rpt]
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_placement
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1

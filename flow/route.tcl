@@ -46,17 +46,20 @@ set summary [open $report_dir/route_summary.txt w]
 # Global route
 # ==============================================================================
 # Signals use Metal1 to TopMetal1. Metal2 and Metal3 keep some capacity for
-# pin access in the channels. Over the macros only Metal5 and TopMetal1 are
-# left, and their straps are already out of the capacity, so they keep none.
+# pin access, which the cells' Metal1 pins reach through them. Metal4 keeps
+# none, since the vertical routes between the bands pass the 10 um column
+# gaps on Metal2 and Metal4 only. Over the macros only Metal5 and TopMetal1
+# are left, and their straps are already out of the capacity.
 
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment Metal2    0.15
 set_global_routing_layer_adjustment Metal3    0.15
-set_global_routing_layer_adjustment Metal4    0.05
+set_global_routing_layer_adjustment Metal4    0.0
 set_global_routing_layer_adjustment Metal5    0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 
-global_route -allow_congestion -congestion_report_file $report_dir/congestion_first.rpt
+set first_overflow [counted_global_route -allow_congestion -congestion_report_file $report_dir/congestion_first.rpt]
+figure $summary first_route_overflow_edges $first_overflow
 estimate_parasitics -global_routing
 timing_figures $summary first_route
 
@@ -74,20 +77,13 @@ set hold_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $hold_before}]
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+set overflow [counted_global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion.rpt]
 figure $summary repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 figure $summary hold_cells $hold_cells
 
 estimate_parasitics -global_routing
 timing_figures $summary global_route
 
-# remaining overflow, one entry a congested gcell edge
-set overflow 0
-if {[file exists $report_dir/congestion.rpt]} {
-    set stream [open $report_dir/congestion.rpt]
-    set overflow [regexp -all -line {^violation type} [read $stream]]
-    close $stream
-}
 figure $summary overflow_edges $overflow
 
 # ==============================================================================

@@ -186,6 +186,23 @@ proc check_supply_pins {stage} {
     }
 }
 
+# A global route call that counts the gcell edges it leaves over capacity.
+# The router keeps the markers of an earlier call when a later one ends clean,
+# so they are cleared first and counted afterwards.
+proc counted_global_route {args} {
+    set block    [ord::get_db_block]
+    set category [$block findMarkerCategory "Global route"]
+    if {$category ne "NULL" && $category ne ""} {
+        odb::dbMarkerCategory_destroy $category
+    }
+    global_route {*}$args
+    set category [$block findMarkerCategory "Global route"]
+    if {$category eq "NULL" || $category eq ""} {
+        return 0
+    }
+    return [$category getMarkerCount]
+}
+
 proc stage_done {name} {
     global build_dir
     write_db $build_dir/$name.odb
