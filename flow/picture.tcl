@@ -10,7 +10,10 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 set stage   [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "6_place"}]
-set image     [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$build_dir/$stage.png"}]
+set image     "$build_dir/$stage.png"
+if {[info exists ::env(PICTURE_FILE)] && $::env(PICTURE_FILE) ne ""} {
+    set image $::env(PICTURE_FILE)
+}
 read_def $build_dir/$stage.def
 
 # cells, macros and pins, without the supply straps
