@@ -448,7 +448,32 @@ for {set pass 0} {$pass < 4} {incr pass} {
                 resize $buffers $original
             }
 
-            lassign $best error kind master cell
+            # Where no single move helps, a cell already there takes another
+            # master and one more cell follows it, since the step between two
+            # delay cells can be larger than the distance left.
+            if {[lindex $best 1] eq ""} {
+                foreach cell [dict get $inserted $name] {
+                    set inst     [$block findInst $cell]
+                    set original [[$inst getMaster] getName]
+                    foreach master [concat $delay_masters $fine_cells] {
+                        if {$master eq $original} continue
+                        $inst swapMaster [$db findMaster $master]
+                        foreach other [concat $delay_masters $fine_cells] {
+                            set trial_cell [insert_buffer -buffer_cell $other -load_pins [list $pin] \
+                                -location [center [$entry getInst]] -buffer_name clock_trial -net_name clock_trial_net]
+                            set mean  [mean_arrival $pins]
+                            remove_buffers [list [get_name $trial_cell]]
+                            set trial [expr {abs($mean - $target)}]
+                            if {$mean < $target + $tolerance && $trial < [lindex $best 0] - 0.002} {
+                                set best [list $trial pair $master $cell $other]
+                            }
+                        }
+                    }
+                    $inst swapMaster [$db findMaster $original]
+                }
+            }
+
+            lassign $best error kind master cell other
             if {$kind eq ""} break
             switch -- $kind {
                 delay {
@@ -459,6 +484,13 @@ for {set pass 0} {$pass < 4} {incr pass} {
                 }
                 swap {
                     [$block findInst $cell] swapMaster [$db findMaster $master]
+                }
+                pair {
+                    [$block findInst $cell] swapMaster [$db findMaster $master]
+                    set cell [insert_buffer -buffer_cell $other -load_pins [list $pin] -location [center [$entry getInst]] \
+                        -buffer_name clock_balance_${name}_delay -net_name clock_balance_${name}_delay_net]
+                    dict lappend inserted $name [get_name $cell]
+                    incr delay_cells
                 }
                 size {
                     resize $buffers $master
