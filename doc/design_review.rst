@@ -50,8 +50,8 @@ D8    medium   After a core reset alone the ring's shadow keeps origin      The 
                reset lose one.                                              while the handshake is busy or the core is in reset.
 D9    medium   Spine 300 um plus two 784.48 um columns leave 21 um for      Columns take fixed 10 um gaps and the spine the rest, at       floorplan check in CI
                all gaps and halos.                                          least 220 um, or the outline widens.
-D10   low      Macro input hold at the slow corner (about 0.9 ns on         Each macro's clock pin leads its register rows by 0.3 to       clock tree stage and the project's skew
-               ``A_ADDR`` and ``A_DIN``) costs about 4,200 delay cells.     0.5 ns by design.                                              script (not built yet)
+D10   low      Macro input hold at the slow corner (about 0.9 ns on         Each macro's clock pin leads its register rows by 0.3 to       clock tree stage and the project's clock
+               ``A_ADDR`` and ``A_DIN``) costs about 4,200 delay cells.     0.5 ns by design.                                              tree check (lead at every macro)
 D11   low      The lane's write register still holds a byte of the last     Forward only when the previous sample used the immediately     bench ``test=raster``
                scan, and forwards it past the clear into the next scan.     preceding slot; disabled at each turnaround.
 D12   low      At 6 pixels a cycle the word-based sweep still takes two     ``MERGE_PIXELS`` takes only 8 and 4, checked at elaboration.   bench ``test=workload`` prints
@@ -105,4 +105,14 @@ I5    medium   On the routed netlist ``scan_out`` shows each chain's last   The 
 I6    low      Long nets into macro inputs kept slow edges after repair     Each ECO round buffers every macro input over 0.30 ns of       sign-off electrical check
                (1.24 ns against 0.60 ns at ``A_DIN[28]`` of a top-view      slew at the slow corner beside the pin.
                macro), since sign-off reads them heavier than the flow.
+I7    medium   The three 237 um gaps between the backs of the bands held    The backs stand 10 um apart and the channels take the rest;    run 16, global route overflow 0
+               logic that reached its pins only over the macros; global     the empty upper slot of band 4 east and the space under the
+               routing left 198 gcell edges over capacity.                  law table are blocked (Block specification, section 7.2).
+I8    medium   Rail-to-TopMetal1 via stacks as wide as the 10 um straps     Stacks two cuts wide (Block specification, section 8.2).       run 16, global route overflow 0;
+               closed every Metal2 to Metal5 track under the straps, 40%                                                                   own drop and EM script
+               of the core, so the spine overflowed vertically.
+I9    low      2,422 scan links crossed between clock-gate branches, and    Each strip is stitched clock gate by clock gate; the tree      run 16 record, hold cell count
+               the branches stood up to 0.1 ns apart, so hold repair        brings every band and gate branch within about 20 ps of one
+               added 6,397 cells, most on scan inputs and on the merge to   target (Block specification, section 9).
+               output-buffer registers.
 ===== ======== ============================================================ ============================================================== ==========================================

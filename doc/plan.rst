@@ -196,8 +196,19 @@ of the width, about 290 um at the estimate and never less than 220 um. Each
 column holds four bands, and each band is a facing pair: the lower macro is
 mirrored (MX) so that its pins face up, the upper one is placed R0 with its pins
 facing down. The pins of up to four macros thus open into one horizontal channel
-of about 150 um that runs from the spine to the east edge. The lane's read and
-write registers and its read-max-write logic are placed along its channel.
+that runs from the spine to the east edge. The lane's read and write registers
+and its read-max-write logic are placed along its channel.
+
+The backs of neighbouring bands stand one macro gap (10 um) apart, and the
+height that the eight macro rows leave goes to the four channels. With the
+frozen outline that is (2,861.46 - 2 x 10 - 8 x 191.34 - 3 x 10) / 4 = 320.2 um
+a channel, or 315 to 319 um once the macros stand on the row grid, against at
+least 150 um. Logic between the backs of two bands could
+reach its pins only over the macros, where Metal5 and TopMetal1 also carry the
+grid, so no space is left there. Band 4 of the east column holds only the law
+table, 64.36 um high. The slot of its missing upper macro and the space below
+it are blocked for placement, so that the sequencer's logic stands in the
+band's channel and not at the back of the top-view macros above.
 
 The bands are assigned as in the table below, north to south.
 
@@ -269,7 +280,10 @@ A tap of 30 um spreads into the sheet with about (0.058 / pi) x ln(566 / 30) =
 0.054 ohm, 2.3 mV at 42 mA. TopMetal1 runs north to south at about 40% cover
 and joins TopMetal2 at every crossing. Metal5 straps over each macro join its
 Metal4 supply pins (VDD, VDDARRAY, VSS) to TopMetal1, and the cell rails reach
-TopMetal1 through via stacks. TopMetal2 straps wider than 5 um keep 5 um from
+TopMetal1 through via stacks two cuts wide at every crossing. A stack as wide as
+the 10 um strap would close every Metal2 to Metal5 track under the straps, 40%
+of the core, at every row, while a rail carries only microamperes into each
+stack. TopMetal2 straps wider than 5 um keep 5 um from
 any neighbour that runs beside them for more than 50 um (TM2.bR).
 
 8.3 Electromigration
@@ -306,10 +320,17 @@ engine's merge logic, which is idle during acquisition, and the packer. The
 macro wrappers, with their clocks, read and write registers and address muxes,
 are never behind these gates, since both phases use them.
 
+Below the trunk, every band branch and every clock gate is a group that the
+tree script brings to one mean arrival at the slow corner, within about 20 ps.
+Registers behind different gates exchange data directly (the merge registers
+load the packer's output buffer, for example), and a coarser balance would
+need a hold cell on each such path.
+
 Scan uses mux-D flops (sg13g2_sdfrbp_1) in eight chains, chains 0 to 6 on
 clk_core and chain 7 on clk_ring, so no chain mixes domains. Chains are stitched
-by placement, and none ends on a synchronizer's first stage. ``scan_en`` is
-distributed by a buffer tree.
+by placement in horizontal strips, and within a strip clock gate by clock gate,
+so that a chain crosses between gate branches only a few times. None ends on a
+synchronizer's first stage. ``scan_en`` is distributed by a buffer tree.
 
 10. Verification and sign-off
 -----------------------------
