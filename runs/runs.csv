@@ -14,3 +14,8 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 13,09_routed_gds.rst,rtl 27155 cells,gds,0.071,0.000,0.071,0.098,899,0,44096,838151,sign-off slack and clocks PASS; electrical 5 slew and 1 load pins over
 14,10_first_signoff.rst,rtl 27188 cells (commit de56c5a),signoff,0.071,0.000,0.071,0.098,899,0,44081,838151,SIGNOFF FAIL: gatesim structure electrical; power ir record error
 15,11_signoff_pass.rst,rtl 27188 cells (frozen),signoff,0.091,0.000,0.091,0.109,198,0,44518,845351,SIGNOFF PASS; own checks pass
+16,12_routability.rst,rtl 27188 cells (frozen),route,0.129,0.000,0.129,-0.017,121,0,,,trial: band backs 10 um apart and 320 um channels; final global route overflow 198 to 121
+17,12_routability.rst,rtl 27188 cells (frozen),route,0.151,0.000,0.369,0.034,21,0,,,trial: rail via stacks two cuts wide; overflow 21
+18,12_routability.rst,rtl 27188 cells (frozen),route,-0.034,-0.034,0.085,0.049,48,0,,,trial: chains by clock gate and branch balance; overflow 48 in the column gaps beside band 3 east
+19,13_signoff_rebuilt.rst,rtl 27188 cells (frozen; commit 7209a62),signoff,0.858,0.000,0.858,0.100,0,0,37948,777080,SIGNOFF PASS; empty band 4 east slot blocked; global route overflow 0; 810 hold cells
+20,13_signoff_rebuilt.rst,rtl 27188 cells (frozen),signoff,0.742,0.000,0.742,0.105,0,0,37652,780016,SIGNOFF PASS; branch balance with pair moves (15 ps); own checks pass
