@@ -115,4 +115,8 @@ I9    low      2,422 scan links crossed between clock-gate branches, and    Each
                the branches stood up to 0.1 ns apart, so hold repair        brings every band and gate branch within about 20 ps of one
                added 6,397 cells, most on scan inputs and on the merge to   target (Block specification, section 9).
                output-buffer registers.
+I10   low      A core that reported ready before its shadows were replayed  The replay is complete when the core takes the replayed        bench ``test=ring_reset`` (replay after a
+               went unseen: the specification did not say when the replay   CONTROL, and writes are not taken during the replay after      late ring release)
+               is complete, nor what a ring reset alone does to writes.     either reset, as the Interface specification states in
+                                                                            sections 6.2, 6.3 and 7.2.
 ===== ======== ============================================================ ============================================================== ==========================================

@@ -297,8 +297,8 @@ Addr    Name       Access Reset          Fields
 6'h05   NOT_TAKEN  r      0              [15:0] writes not taken since the ring reset
 ======= ========== ====== ============== =====================================================
 
-STATUS is a copy of the core's status that is renewed continuously, so it lags
-the core by a few clk_ring cycles. It reads 0 while the ring node sees the core
+STATUS is a copy of the core's status that is renewed continuously through the
+handshake, so it lags the core by at least three clk_ring cycles. It reads 0 while the ring node sees the core
 in reset. Its fields are shown below.
 
 ======== ==================================================================
@@ -306,7 +306,7 @@ Bits     Field
 ======== ==================================================================
 [15:0]   dropped-rows count (scans whose rows were dropped, modulo 65536)
 [31:16]  scan count
-[32]     core ready: out of reset, cleared, and replay complete
+[32]     core ready: out of reset, cleared, and replay complete (CONTROL taken)
 [33]     law table valid: all 64 entries written since the last core reset
 [34]     scan in progress
 [35]     turnaround running
@@ -325,7 +325,9 @@ returns 0.
 
 A write (register, command or law) is not taken while the handshake still
 carries the previous transfer, while the core is in reset, and while the replay
-after a core reset is running. A write that is not taken changes no shadow and
+after either reset is running, until the handshake is idle after the replayed
+CONTROL. The core counts as ready once it has taken that CONTROL, so STATUS can
+show it ready a few clk_ring cycles before writes are taken again. A write that is not taken changes no shadow and
 no core state, sets response bit 1 and increments NOT_TAKEN. No write is lost
 without this mark, except that a command or law write taken just before a core
 reset can be lost with the core state it was meant for. Reads are always
@@ -381,7 +383,8 @@ has not accepted has no effect, because the held address and data of both
 directions are outside the functional reset and stay stable through the minimum
 reset length. After the release the node replays its reset shadows to the core,
 so run is cleared (acquisition ends after the current scan), WALL becomes 127 and
-ORIGIN 0. The law table and the views are kept.
+ORIGIN 0. Writes are not taken during this replay, and a core that was ready
+stays ready. The law table and the views are kept.
 
 7.3 Minimum lengths
 ~~~~~~~~~~~~~~~~~~~

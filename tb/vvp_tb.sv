@@ -881,9 +881,15 @@ module vvp_tb;
     int          frames_handled   = 0;
     int          frames_dropped   = 0;
 
+    // A ring reset that falls on a clk_ring edge clears ring_out_valid in
+    // that same instant, so the output is judged in reset only where the
+    // reset was already low at the falling edge before.
+    bit ring_reset_settled = 1'b0;
+    always @(negedge clk_ring) ring_reset_settled = !rst_ring_n;
+
     always @(posedge clk_ring) begin
         if (!rst_ring_n) begin
-            if (ring_out_valid) fail("ring_out_valid high in ring reset");
+            if (ring_reset_settled && ring_out_valid) fail("ring_out_valid high in ring reset");
             ring_edges_out = 0;
             frame_handled  = 1'b0;
             expect_out_valid = 1'b0;
@@ -1921,6 +1927,10 @@ module vvp_tb;
         probe_laws();
         bring_up();
 
+        // A scan position register without reset cannot be seen. It is read
+        // only in a turnaround and its packets, and every scan after a core
+        // reset opens with a header that loads it first.
+
         // mid-acquisition, with a header offered as the reset ends
         @(posedge clk_core);
         fork
@@ -1976,6 +1986,9 @@ module vvp_tb;
         settle_outputs();
 
         // each cycle of a ring-to-core transfer of WALL or ORIGIN
+        // A window origin register without reset cannot be seen either. In
+        // core reset the ORIGIN input is 0 and the move flags are held clear,
+        // so the move path loads 0 at the first clk_core edge of the reset.
         // Byte 10 is sampled 80 ns after the reset branch starts its delay,
         // so a reset that comes later cannot stop the write being taken.
         for (int step = 0; step < 28; step++) begin
@@ -2162,6 +2175,11 @@ module vvp_tb;
         settle_outputs();
 
         // ring reset around a law transfer leaves the old or the new entry
+        // A replay start that also fires while the node sees the core in
+        // reset, or is itself in reset, only reloads the held fields while no
+        // request is up, which nothing can see at these clock rates. The core
+        // takes a transfer within three clk_core cycles of its request, ahead
+        // of the next clk_ring edge, and every request loads the fields anew.
         write_taken(REG_COMMAND, 64'd1);
         wait_core(700);
         // A reset before byte 10 leaves no trace. After it, the entry is
@@ -2224,6 +2242,9 @@ module vvp_tb;
         end
 
         // both resets at their minimum length, in either order
+        // The status request synchronizer's output flop needs no reset. It
+        // follows a first stage that is reset, so it is 0 from the first
+        // clk_ring edge in reset, and all it feeds is held in reset until then.
         for (int order = 0; order < 3; order++) begin
             @(posedge clk_core);
             send_scan(16'(1200 + order), 4, 40);
@@ -2250,19 +2271,65 @@ module vvp_tb;
             settle_outputs();
             check_status_quiet();
         end
+
+        // core cleared while the ring is held in reset
+        replay_after_ring_release();
+    endtask
+
+    // The node replays only after its own release, so here the core is out
+    // of reset and cleared long before the replay starts. A write at the
+    // first handled edge lands inside the replay and is refused, and the
+    // STATUS read straight after it must not show the core ready, because
+    // the copy only lags the core.
+    task automatic replay_after_ring_release();
+        int          outcome;
+        logic [63:0] status;
+
+        @(posedge clk_core);
+        #(1.5);
+        rst_ring_n = 1'b0;
+        pulse_core_reset(160.0);
+        wait_core(720);
+        @(posedge clk_ring);
+        #(10.0);
+        rst_ring_n = 1'b1;
+        model.ring_reset();
+        repeat (2) @(posedge clk_ring);
+
+        ring_write(1'b0, REG_WALL, 64'd127, EXPECT_EITHER, outcome);
+        read_status(status);
+        if (outcome != 0) begin
+            fail("write at the first handled edge after the ring release taken, so the replay went unchecked");
+        end else if (status[32]) begin
+            fail($sformatf("STATUS %h reports the core ready while its replay runs", status));
+        end
+
+        wait_core_ready();
+        check_register(REG_WALL, 64'd127);
+        check_register(REG_CONTROL, 64'd0);
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+        load_laws();
+        set_run(1'b1);
+        probe_scan(16'd6);
+        settle_outputs();
+        check_status_quiet();
     endtask
 
     // =======================================================================
     // Test: every top-view slot
     // =======================================================================
-    // Every slot is filled, the window moves by its full length, and every
-    // slot is scanned again in ascending order. Each must read zero before
-    // its own fill, whatever the fills of other slots did.
+    // Every slot is filled and scanned again at once with lower amplitudes,
+    // which must merge with the fill. The window then moves by its full
+    // length, and every slot is scanned again in ascending order. Each must
+    // read zero before its own fill, whatever the fills of other slots did.
     task automatic test_slots();
         random_laws();
         pixel_laws();
         bring_up();
-        for (int p = 0; p < SLOTS; p++) slot_scan(16'(p), 1'b1);
+        for (int p = 0; p < SLOTS; p++) begin
+            slot_scan(16'(p), 1'b1);
+            slot_scan(16'(p), 1'b0);
+        end
         settle_outputs();
         set_register(REG_ORIGIN, 64'd256);
         for (int p = SLOTS; p < 2 * SLOTS; p++) slot_scan(16'(p), 1'b0);
@@ -2377,7 +2444,7 @@ module vvp_tb;
         if (!$value$plusargs("trace=%d", trace_from)) trace_from = -1;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.333;
-        if (test_name == "slots") watchdog_ns = 14.0e6;
+        if (test_name == "slots") watchdog_ns = 20.0e6;
         random_state ^= {32'(seed), $urandom};
         if (random_state == 0) random_state = 64'd1;
 
