@@ -55,7 +55,10 @@ seed 3   28 of 30, 18 of 20 29 of 30, 18 of 20 pass
   in the simulator on a scratch copy of the RTL whose ``ring_out_valid`` is
   set in reset.
 
-The bench still has twelve runs, about 9 s together.
+The bench still has twelve runs, about 9 s together. With the changed bench,
+sign-off's lock, design, bench, gatesim, mutants and coverage checks passed
+again on the layout of run 20 (lines and branches 100%), and so did the draws
+with seeds 2 and 3.
 
 4. Survivors
 ============

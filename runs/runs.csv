@@ -19,3 +19,5 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 18,12_routability.rst,rtl 27188 cells (frozen),route,-0.034,-0.034,0.085,0.049,48,0,,,trial: chains by clock gate and branch balance; overflow 48 in the column gaps beside band 3 east
 19,13_signoff_rebuilt.rst,rtl 27188 cells (frozen; commit 7209a62),signoff,0.858,0.000,0.858,0.100,0,0,37948,777080,SIGNOFF PASS; empty band 4 east slot blocked; global route overflow 0; 810 hold cells
 20,13_signoff_rebuilt.rst,rtl 27188 cells (frozen),signoff,0.742,0.000,0.742,0.105,0,0,37652,780016,SIGNOFF PASS; branch balance with pair moves (15 ps); own checks pass
+21,14_mutant_draws.rst,rtl 27188 cells (frozen),mutants (seed 2),,,,,,,,,25 of 30 caught (bar 26); 26 of 30 and 20 of 20 after the bench changes
+22,14_mutant_draws.rst,rtl 27188 cells (frozen),mutants (seed 3),,,,,,,,,28 of 30 and 18 of 20; 29 of 30 and 18 of 20 after the bench changes
