@@ -15,6 +15,7 @@ file mkdir $report_dir
 set_dont_use {sg13g2_lgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_max_fanout 8 [current_design]
 set_dont_touch [get_cells -quiet {clock_* clkbuf_* clkload*}]
+set_global_routing
 
 set setup_margin 0.1
 set hold_margin  0.03
@@ -136,10 +137,11 @@ proc eco_round {summary round} {
     global block report_dir fill_masters slew_margin cap_margin setup_margin hold_margin
     remove_fillers
 
+    # Fixed macros stand too, so that their nets keep their wires.
     set standing {}
     foreach inst [$block getInsts] {
+        dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
         if {[$inst getPlacementStatus] eq "PLACED"} {
-            dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
             $inst setPlacementStatus LOCKED
         }
     }

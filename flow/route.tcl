@@ -45,18 +45,8 @@ set summary [open $report_dir/route_summary.txt w]
 # ==============================================================================
 # Global route
 # ==============================================================================
-# Signals use Metal1 to TopMetal1. Metal2 and Metal3 keep some capacity for
-# pin access, which the cells' Metal1 pins reach through them. Metal4 keeps
-# none, since the vertical routes between the bands pass the 10 um column
-# gaps on Metal2 and Metal4 only. Over the macros only Metal5 and TopMetal1
-# are left, and their straps are already out of the capacity.
 
-set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment Metal2    0.15
-set_global_routing_layer_adjustment Metal3    0.15
-set_global_routing_layer_adjustment Metal4    0.0
-set_global_routing_layer_adjustment Metal5    0.0
-set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing
 
 set first_overflow [counted_global_route -allow_congestion -congestion_report_file $report_dir/congestion_first.rpt]
 figure $summary first_route_overflow_edges $first_overflow

@@ -186,6 +186,22 @@ proc check_supply_pins {stage} {
     }
 }
 
+# Global routing layers and capacity, the same in the route and ECO stages.
+# Signals use Metal1 to TopMetal1. Metal2 and Metal3 keep some capacity for
+# pin access, which the cells' Metal1 pins reach through them. Metal4 keeps
+# none, since the vertical routes between the bands pass the 10 um column
+# gaps on Metal2 and Metal4 only. Over the macros only Metal5 and TopMetal1
+# are left, and their straps are already out of the capacity.
+proc set_global_routing {} {
+    global signal_layers
+    set_routing_layers -signal $signal_layers
+    set_global_routing_layer_adjustment Metal2    0.15
+    set_global_routing_layer_adjustment Metal3    0.15
+    set_global_routing_layer_adjustment Metal4    0.0
+    set_global_routing_layer_adjustment Metal5    0.0
+    set_global_routing_layer_adjustment TopMetal1 0.0
+}
+
 # A global route call that counts the gcell edges it leaves over capacity.
 # The router keeps the markers of an earlier call when a later one ends clean,
 # so they are cleared first and counted afterwards.
