@@ -62,7 +62,7 @@ proc misses {} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
         + [sta::max_fanout_violation_count]}]
-    list $setup $hold $limits [dict size [slow_clock_drivers]]
+    list $setup $hold $limits [dict size [slow_clock_drivers]] [llength [macros_off_lead]]
 }
 
 # Register clock pins whose slew at the slow corner exceeds the aim, which
@@ -125,6 +125,168 @@ proc buffer_slow_macro_inputs {} {
 }
 
 # ==============================================================================
+# Macro clock lead
+# ==============================================================================
+# The tree stage sets each macro's lead on estimated wires. The routed clock
+# nets reach some address registers up to 0.13 ns later than the estimate, so
+# the lead is measured again on the extracted wires, as the clock check reads
+# it (slow corner, nominal delays), and the middle
+# of a macro's register spread that leaves the band is set to the middle of
+# the band. The macro's leaf clock buffer is sized first, and one delay cell
+# goes in front of it where no size is enough.
+
+set lead_min    0.3
+set lead_max    0.5
+set lead_aim    0.02
+set leaf_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set lead_delays {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+
+proc sta_pin {inst pin} {
+    get_pins [string map {\\ {}} "[$inst getName]/$pin"]
+}
+
+# With the derates off the late arrival is the slow corner's nominal one.
+proc lead_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+# macro, its clock pin and the clock pins of the registers on both sides
+proc macro_lead_registers {} {
+    set result {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock_pin ""
+        set inputs  {}
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set pin [sta_pin $inst [[$iterm getMTerm] getName]]
+            if {[[$iterm getMTerm] getName] eq "A_CLK"} {
+                set clock_pin $pin
+            } elseif {[$iterm isOutputSignal]} {
+                lappend outputs $pin
+            } else {
+                lappend inputs $pin
+            }
+        }
+        set pins {}
+        foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+            if {[get_property $pin is_register_clock]} { lappend pins $pin }
+        }
+        foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+            foreach other [get_pins -quiet -of_objects [get_cells -of_objects $pin]] {
+                if {[get_property $other is_register_clock]} { lappend pins $other }
+            }
+        }
+        lappend result [list $inst $clock_pin [lsort -unique $pins]]
+    }
+    return $result
+}
+
+# first and last lead of a macro's registers
+proc lead_span {clock_pin registers} {
+    set macro_arrival [lead_arrival $clock_pin]
+    set leads [lsort -real [lmap pin $registers { expr {[lead_arrival $pin] - $macro_arrival} }]]
+    list [lindex $leads 0] [lindex $leads end]
+}
+
+proc without_derates {} {
+    foreach edge {-early -late} {
+        set_timing_derate $edge 1.0 -cell_delay
+        set_timing_derate $edge 1.0 -net_delay
+    }
+    sta::find_timing
+}
+
+# macros whose lead leaves the band, at the slow corner
+proc macros_off_lead {} {
+    global lead_min lead_max
+    without_derates
+    set off {}
+    foreach entry [macro_lead_registers] {
+        lassign $entry inst clock_pin registers
+        lassign [lead_span $clock_pin $registers] first last
+        puts [format "eco: lead %-26s %.3f to %.3f ns" [$inst getName] $first $last]
+        if {$first < $lead_min || $last > $lead_max} {
+            lappend off $entry
+        }
+    }
+    read_flow_sdc
+    return $off
+}
+
+# distance of a span's middle from the band's middle, or a large number
+# where either end leaves the band less the aim
+proc lead_cost {span} {
+    global lead_min lead_max lead_aim
+    lassign $span first last
+    set cost [expr {abs(($first + $last) / 2.0 - ($lead_min + $lead_max) / 2.0)}]
+    if {$first < $lead_min + $lead_aim || $last > $lead_max - $lead_aim} {
+        set cost [expr {$cost + 1.0}]
+    }
+    return $cost
+}
+
+# leaf size with the lowest cost: cost and master
+proc best_leaf_size {leaf clock_pin registers} {
+    global leaf_sizes
+    set best {}
+    foreach master $leaf_sizes {
+        $leaf swapMaster [[ord::get_db] findMaster $master]
+        set cost [lead_cost [lead_span $clock_pin $registers]]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $master]
+        }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    return $best
+}
+
+proc center_macro_leads {} {
+    global lead_delays
+    set block [ord::get_db_block]
+    set centered 0
+    set off [macros_off_lead]
+    without_derates
+    foreach entry $off {
+        lassign $entry inst clock_pin registers
+        set name [string map {. _ / _} [$inst getName]]
+        set leaf [$block findInst clock_macro_$name]
+        if {$leaf eq "NULL"} {
+            error "eco: no leaf clock buffer clock_macro_$name"
+        }
+        $leaf setDoNotTouch 0
+        set best [best_leaf_size $leaf $clock_pin $registers]
+        if {[lindex $best 0] >= 1.0} {
+            foreach master $lead_delays {
+                set cell [insert_buffer -buffer_cell $master -load_pins [list [get_full_name [sta_pin $leaf A]]] \
+                    -location [center_of $leaf] -buffer_name clock_lead_${name}_late -net_name clock_lead_${name}_late_net]
+                set other [best_leaf_size $leaf $clock_pin $registers]
+                if {[lindex $other 0] < [lindex $best 0]} {
+                    set best $other
+                    [$block findInst [get_name $cell]] setDoNotTouch 1
+                    break
+                }
+                remove_buffers [list [get_name $cell]]
+                $leaf swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+            }
+        }
+        $leaf setDoNotTouch 1
+        lassign [lead_span $clock_pin $registers] first last
+        puts [format "eco: lead of %s set to %.3f to %.3f ns (%s)" [$inst getName] $first $last [lindex $best 1]]
+        incr centered
+    }
+    read_flow_sdc
+    puts "eco: $centered macro clock leads set again"
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ==============================================================================
 # Rounds
 # ==============================================================================
 # Cells that stand are locked, so only new and resized cells move. The wires of
@@ -153,6 +315,7 @@ proc eco_round {summary round} {
         $inst swapMaster [[ord::get_db] findMaster [next_size $master]]
         $inst setDoNotTouch 1
     }
+    center_macro_leads
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     buffer_slow_macro_inputs
     repair_timing -setup -setup_margin $setup_margin
@@ -210,7 +373,7 @@ for {set round 1} {$round <= 3 && [tcl::mathop::+ {*}$found] > 0} {incr round} {
     set found [misses]
     figure $summary round_$round [join $found /]
 }
-figure $summary misses_setup_hold_limits_clocks [join $found /]
+figure $summary misses_setup_hold_limits_clocks_leads [join $found /]
 
 set area 0.0
 foreach inst [$block getInsts] {
