@@ -144,32 +144,134 @@ shrinks with the cell delays, so there it must only stay positive.
 4. Seen to fail
 ===============
 
-Each check was run once on a bad input, as listed below, and exited non-zero.
+``make seen-to-fail`` shows every own check failing on a bad input. The inputs
+stand in ``tests/cases/`` as small generators or hand-written files and are
+applied to the layout in ``FLOW_DIR``. The bad copies are written under
+``OWN_CHECK_DIR``, one folder a case, and are not committed. Each check then
+runs through its own make target with only its input variable changed. A case
+is shown when the check exits non-zero and prints the expected line, so a check
+that stops for another reason (a missing file, say) does not count. The target
+prints one line a case and fails unless every case is shown. It runs outside CI
+on a routed layout, and needs a sign-off instance power table in
+``POWER_ACTIVITY`` for the IR case. Earlier showings, typed by hand on the
+placed stand-in and in run 3, are superseded.
 
-==================  ==============================================================================
-Check               Bad input and result
-==================  ==============================================================================
-check-ir-em         ``ESTIMATE_MW=5000`` on ``6_place``: drop 135.5 mV against 24 mV, straps over
-check-tm2           DEF copy with one VDD strap moved 27 um north: pair 3.00 um apart, FAIL
-check-clock         SDC adding ``set_max_transition -clock_path 0.5`` on clk_core: 5,320 pins over
-check-scan-shift    netlist copy with ``SCD`` of chain 3, flop 100, tied low: chain 3 FAIL
-check-reset-x       netlist copy with ``m_axis_tvalid``'s flop unreset and fed back: unknown, FAIL
-==================  ==============================================================================
+4.1 Cases
+---------
 
-The clock, TopMetal2 and scan cases were shown on the placed stand-in that the
-flow used before the RTL landed, the reset case on its ``1_synth.v``. The IR
-check also failed on a kit LEF given for the platform's (via rules
-``viagen56`` and ``viagen67`` missing) and on ``7_cts_tree``, whose clock lead
-delay cells had no supply connection, so the grid analysis stopped.
+The cases and their bad inputs are listed below.
 
-5. Not yet checked
-==================
+=====================  ================  ==================================================
+Case                   Check             Bad input
+=====================  ================  ==================================================
+floorplan_macro_r180   check-floorplan   ``6_place.def`` with the lower slab macro of lane 0
+                                         turned from MX to R180
+floorplan_pin_south    check-floorplan   ``6_place.def`` with ``ring_in_valid`` moved from
+                                         the north edge to the south edge
+ir_power_x20           check-ir-em       sign-off instance power table, every power column
+                                         times 20
+tm2_strap_moved        check-tm2         ``final.def`` with the VDD strap at y = 2,715 um
+                                         moved 27 um north, 3 um from a VSS strap
+clock_slew_limit       check-clock       ``func.sdc`` with ``set_max_transition
+                                         -clock_path 0.15`` on clk_core, slow corner
+scan_chain_broken      check-scan-shift  ``final.v`` with SCD of flop 100 of chain 3 tied
+                                         low
+reset_flop_unreset     check-reset-x     ``final.v`` as the stitched netlist, with the
+                                         ``m_axis_tvalid`` flop unreset and fed from its Q
+=====================  ================  ==================================================
 
-The IR check has run on the estimate, on a VCD of the reset testbench and on
-an instance table in the layout of signoff's ``power/instances.tsv``, written
-from the timer. These exercised the window, VCD and table paths but are no
-workload. The workload's own VCD and a SAIF have not been seen. No routed
-database, DEF or extracted parasitics (``CLOCK_SPEF_slow``,
-``CLOCK_SPEF_fast``) exist yet, so the clock figures rest on parasitics
-estimated from the placement. Metal resistance is the technology LEF's at both
-corners, with no temperature factor.
+The two floorplan cases also run in CI, as ``make seen-to-fail-floorplan``
+after check-floorplan, on the placed DEF that the CI flow has just written.
+They take 2.5 s together.
+
+4.2 Run on the run 20 layout
+----------------------------
+
+The target ran on a read-only copy of the run 20 layout in 31 s, pinned to four
+threads. Run 20's own instance power table had by then been overwritten by the
+sign-off of the next ECO round, so the IR case scaled that run's table (72.53 mW
+against 72.52 mW, with the same 203,226 instance names), kept in a copy:
+
+::
+
+    make seen-to-fail FLOW_DIR=build/flow_run20 OWN_CHECK_DIR=build/seen OWN_CHECK_THREADS=4 \
+        OWN_CHECK_CPU=12 POWER_ACTIVITY=build/seen-power/instances.tsv
+
+    seen-to-fail: layout build/flow_run20
+    floorplan_macro_r180   fails     expected /MISS macro band 1 +u_lane0.u_slab0.u_macro .*R180/, seen exit 2, MISS macro band 1 u_lane0.u_slab0.u_macro west lower R180 pins up FIRM
+    floorplan_pin_south    fails     expected /MISS signal pins .*ring_in_valid south/, seen exit 2, MISS signal pins {ring_in_valid south Metal4}
+    ir_power_x20           fails     expected /MISS drop slow VDD/, seen exit 2, MISS drop slow VDD 104.79 mV (9.70 % of 1.08 V) at 203241 pins, limit 21.6 mV; 7.76 % at the measured peak
+    tm2_strap_moved        fails     expected /MISS VDD .* and VSS .*: 3\.00 um apart/, seen exit 2, MISS VDD (0.00 2727.00)-(1906.56 2757.00) and VSS (0.00 2760.00)-(1906.56 2790.00): 3.00 um apart over a run of 1906.6 um
+    clock_slew_limit       fails     expected /MISS clk_core slew .* [1-9][0-9]* over/, seen exit 2, MISS clk_core slew 9560 pins, worst 0.260 ns at clkbuf_2_3__f__00961_/A, limit 0.150 ns (set_max_transition -clock_path); 25 over
+    scan_chain_broken      fails     expected /scan_shift: chain 3: length/, seen exit 2, scan_shift: chain 3: length -1 measured, 1002 listed, 507 wrong and 0 unknown bits
+    reset_flop_unreset     fails     expected /reset_x: unknown at .*m_axis_tvalid/, seen exit 2, reset_x: unknown at 160.000 ns: m_axis_tvalid
+    seen-to-fail: 7 of 7 cases failed as expected
+
+Besides the expected line, the IR case reported 26 misses in all: drop, and
+current on Metal1 and Via1 to Via4, on both nets at both corners, and current
+on the VSS TopMetal2 straps. In the reset case the RTL and ``1_synth.v``
+passed beside the bad netlist.
+
+The target ran again on the run 23 layout in ``build/flow``, with that run's
+own power tables, in 28 s on eight threads, and all seven cases were shown with
+the same lines.
+
+4.3 Same layout unchanged
+-------------------------
+
+On the unchanged copy every check passes, as shown below. ``make own-checks``
+ran with the same layout, threads and power table into a folder of its own
+(29 s), and check-floorplan ran on ``6_place.odb`` (1 s). The DEF of check-tm2
+was named by its absolute path, and check-floorplan was given
+``-o build/flow_run20/6_place.odb``. Both targets depend on a layout file that
+has a flow rule, so make would otherwise have rewritten the stage stamps of the
+copy and rerun inside it every stage whose scripts have changed since run 20,
+the ECO stage among them.
+
+================  ==================================================================
+Check             Result
+================  ==================================================================
+check-floorplan   all items pass
+check-reset-x     RTL, ``1_synth.v`` and ``final.v``: 870 samples, none unknown
+check-scan-shift  eight chains, lengths and data exact
+check-ir-em       PASS, worst drop 5.59 mV (0.52 % of 1.08 V, slow, VSS) at 1.25 times
+                  72.5 mW
+check-tm2         PASS, nearest wide pair 30.00 um apart
+check-clock       PASS at both corners in both modes, worst clock slew 0.260 ns
+================  ==================================================================
+
+4.4 Target seen failing
+-----------------------
+
+The target itself was run on four bad setups, the first two with ``CASE_DIR``
+pointed at an altered copy of the cases under ``build/``. Each case printed
+``NOT SHOWN`` and make exited non-zero:
+
+* a generator that matched nothing: "no bad input, ... equals
+  build/flow_run20/6_place.def",
+* a check that passed (a clock limit of 0.5 ns): "exit 0, no such line",
+* a check that stopped for another reason (an empty ``FLOW_DIR``, where the
+  clock check cannot run): "exit 2, no such line",
+* no power table: "no input given".
+
+4.5 Not shown
+-------------
+
+The clock case runs at the slow corner in one mode, with parasitics estimated
+from the placement, since no ``CLOCK_SPEF_slow`` was given. Of the floorplan
+items only macro orientation and pin sides get a bad input. Outline,
+utilization, channels, spine, keep-outs, supply pins, chains, the scan enable
+tree and routing layers do not. The TopMetal2 case is one long pair, so the
+50 um run and the 5 um width thresholds are not probed. The IR case covers the
+instance table path only, and without a table it is not shown.
+
+5. Not checked
+==============
+
+This record's section 2 describes the first layouts, before routing. The
+checks have since run on every routed layout that was signed off, with the
+workload's instance power from the sign-off (runs 15, 20 and 23), and the
+clock check on the routed database with parasitics estimated from the placement,
+since no ``CLOCK_SPEF_slow`` or ``CLOCK_SPEF_fast`` was given. The workload's
+own VCD and a SAIF have not been seen by the IR check. Metal resistance is the
+technology LEF's at both corners, with no temperature factor.
