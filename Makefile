@@ -23,7 +23,7 @@ SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 include tools/flow.mk
 -include tools/check.mk
 
-.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views picture check-floorplan clean-flow FORCE
+.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views views-reports picture check-floorplan clean-flow FORCE
 
 all: gds
 
@@ -102,8 +102,11 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/8_e
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.md5
 	$(run_gds)
 
+# Grid reports of an older layout are dropped, since only make signoff writes
+# them for the current one.
 $(FLOW_DIR)/views/vvp.gds: $(FLOW_DIR)/views.md5 $(FLOW_DIR)/final.gds
 	$(run_views)
+	@if [ -d $(HANDOFF_REPORT_DIR) ]; then find $(HANDOFF_REPORT_DIR) -type f ! -newer $(FLOW_DIR)/final.odb -delete; fi
 
 $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
 	$(run_picture)
@@ -128,6 +131,35 @@ gds:       $(FLOW_DIR)/final.gds
 views:     $(FLOW_DIR)/views/vvp.gds
 picture:   $(FLOW_DIR)/6_place.png runs/routed.png runs/layout.png
 
+# ==============================================================================
+# Hand-off reports
+# ==============================================================================
+# The grid check's drop and current reports at peak load go with the views. The
+# folder is emptied first, and the copy is refused when the report names
+# another database, is older than the final one, rests on the power estimate,
+# could not run or has no verdict line.
+
+GRID_REPORT_DIR    ?= $(OWN_CHECK_DIR)/ir_em
+HANDOFF_REPORT_DIR  = $(FLOW_DIR)/views/reports
+GRID_REPORTS        = ir_em.rpt $(foreach corner,typ slow,$(foreach net,VDD VSS,$(addprefix $(corner)_$(net),.vsrc .voltage.csv .em.csv)))
+
+views-reports:
+	rm -rf $(HANDOFF_REPORT_DIR)
+	@report=$(GRID_REPORT_DIR)/ir_em.rpt; \
+	test -f $$report || { echo "views-reports: no $$report"; exit 1; }; \
+	grep -qxF "ir_em: database   $(FLOW_DIR)/final.odb" $$report \
+	    || { echo "views-reports: $$report is not of $(FLOW_DIR)/final.odb"; exit 1; }; \
+	for file in $(GRID_REPORTS); do \
+	    test $(GRID_REPORT_DIR)/$$file -nt $(FLOW_DIR)/final.odb \
+	        || { echo "views-reports: $(GRID_REPORT_DIR)/$$file is missing or older than $(FLOW_DIR)/final.odb"; exit 1; }; \
+	done; \
+	if grep -q "^ir_em: activity   none" $$report; then echo "views-reports: $$report rests on the power estimate"; exit 1; fi; \
+	if grep -q "^MISS cannot run" $$report; then echo "views-reports: $$report did not run to the end"; exit 1; fi; \
+	tail -1 $$report | grep -Eqx "ir_em: (PASS|[0-9]+ MISSES)" || { echo "views-reports: $$report has no verdict"; exit 1; }
+	mkdir -p $(HANDOFF_REPORT_DIR)
+	cp $(addprefix $(GRID_REPORT_DIR)/,$(GRID_REPORTS)) $(HANDOFF_REPORT_DIR)/
+	@echo "views-reports: $(words $(GRID_REPORTS)) grid reports in $(HANDOFF_REPORT_DIR)"
+
 CHECK_INPUT ?= $(FLOW_DIR)/6_place.odb
 
 check-floorplan: $(FLOW_DIR)/6_place.odb
@@ -137,3 +169,4 @@ clean-flow:
 	rm -f $(FLOW_DIR)/*.md5 $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/final.gds
 	rm -rf $(FLOW_DIR)/views
 -include tools/checks.mk
+include tests/seen_to_fail.mk

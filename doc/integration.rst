@@ -1,0 +1,419 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : placing vvp in the chip
+.. ---------------------------------------------------------------------------
+
+=====================================
+Polka-VVP volumetric view projector
+=====================================
+
+Integration notes
+=================
+
+1. Design
+---------
+
+The block `vvp` is one flat hard macro on IHP SG13G2, with 15 SRAM macros
+inside it. It takes the beamformer stream and drives the frame DMA stream on
+its west edge at 120 MHz (``clk_core``), takes the register ring and the test
+ports on its north edge at 25 MHz (``clk_ring``), and draws its supply only
+from ten TopMetal2 pins on its east edge. What the ports do is specified in
+the Interface specification, and the floorplan, clocking and grid are
+described in the Block specification.
+
+Figures marked run 20 come from the layout that passed the whole sign-off
+with ``SIGNOFF PASS`` and from the project's own checks on that layout, as
+recorded in the run record "Runs 19 and 20: whole sign-off, routable layout".
+Where a figure was read from that layout's DEF, GDS or grid reports, the text
+says so. Every figure must be read again after a new layout.
+
+2. Hand-off views
+-----------------
+
+2.1 Files
+~~~~~~~~~
+
+``make views`` writes the views into ``views/`` beside the final database of
+the layout, and ``make signoff`` adds the grid reports in ``views/reports/``.
+The west pin order is kept in the repository. The files are listed below.
+
+================================= ================================================== ==============
+File                              Content and source                                 Corner
+================================= ================================================== ==============
+vvp.gds                           layout, the final DEF merged with the kit's cell   none
+                                  and SRAM layouts
+vvp.lef                           abstract of the final database                     none
+vvp.v                             netlist of the final database                      none
+vvp_func.sdc                      functional constraints as read with the final      none
+                                  database, written back out
+vvp_slow.lib                      timing model, 1.08 V, 125 C                        slow
+vvp_typ.lib                       timing model, 1.20 V, 25 C                         typical
+vvp_fast.lib                      timing model, 1.32 V, -40 C (SRAM at -55 C)        fast
+vvp_slow.spef (typ, fast)         parasitics of the final database, one file a       one each
+                                  corner
+sdc/vvp.sdc, sdc/func.sdc         inputs of the timing models (section 2.2)          none
+reports/                          static drop and current at peak load (section      typical, slow
+                                  2.3)
+doc/west_pin_order.txt            west pins from north to south with their           none
+                                  heights, written by the pin stage
+================================= ================================================== ==============
+
+2.2 How the views are made
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every view is made from the final database of the ECO stage, the same layout
+whose DEF and GDS the sign-off reads. ``make views`` must therefore run on the
+layout that passed ``make signoff``, so that views, reports and pin order
+describe one layout.
+
+Each timing model is written in a separate session that loads only its
+corner's cell and SRAM libraries. With several corners loaded, the fast model
+would take the slow corner's clock-to-output times. In that session the
+layout is extracted with the kit flow's pattern rules, the SPEF is written and
+read back, and the model is written from it. These rules hold a single RC
+corner, so the three SPEF files carry the same wire resistance and
+capacitance and differ only in the cell library they are meant to go with.
+The sign-off extracted each corner with its own RC (565 pF of wire
+capacitance at the slow corner, 505 pF at the typical and 444 pF at the fast
+one in run 20), so the SPEF files of the views differ from the parasitics
+that the sign-off timed, most at the slow and fast corners.
+
+The models are timed from a copy of the constraints without
+``set_driving_cell``. Otherwise the model would fold the assumed input
+driver, clock ports included, into each arc, while the top brings its actual
+drivers. The model leaves out path exceptions given with ``-to`` or
+``-through``, so it can be tighter than the block's constraints. It carries
+the clock insertion of ``clk_core`` and ``clk_ring`` as minimum and maximum
+clock-tree paths on the clock pins (section 5). The copies in ``sdc/`` call the
+sign-off command's clock-arrival procedures and are not meant for the top.
+
+``vvp_func.sdc`` holds the functional mode only, with ``test_mode`` and
+``scan_en`` at 0. Its port delays refer to the clock pin of one register for
+each clock, the one nearest the mean arrival, so it serves to time the
+block netlist with its SPEF. Shift mode is not part of the views.
+
+The abstract obstructs all layers from Metal1 to TopMetal2 over the whole
+outline, so the top routes nothing across the block. Its pins carry the
+antenna data of the block's side of each net (gate area and partial metal
+areas). The netlist contains the fill cells and has no supply ports.
+
+2.3 Grid reports
+~~~~~~~~~~~~~~~~
+
+The project's own grid check computes static drop and electromigration at 1.25
+times the peak power that the sign-off measured on the sustained workload, at
+the typical and slow corners. ``make signoff`` runs it and then copies its
+reports into ``views/reports/``, as listed below.
+
+======================= ==============================================================
+File                    Content
+======================= ==============================================================
+ir_em.rpt               summary: database, activity, limits, pins found, worst drop
+                        and worst current density of each layer and cut, per corner
+                        and net
+CORNER_NET.vsrc         the five pins of the net used as ideal sources
+CORNER_NET.voltage.csv  voltage at each supply pin of each cell and macro
+CORNER_NET.em.csv       current in each resistor of the grid
+======================= ==============================================================
+
+CORNER is ``typ`` or ``slow`` and NET is ``VDD`` or ``VSS``. The copy empties
+the folder first and is refused, failing ``make signoff``, when the report
+names another database, is older than the final database, rests on the power
+estimate, stopped before its end or has no verdict. ``make views`` deletes
+reports older than the final database.
+
+3. Outline and pins
+-------------------
+
+3.1 Outline
+~~~~~~~~~~~
+
+The outline was fixed at RTL freeze (Block specification, section 7.1). Die
+and core coincide, and the origin is the south-west corner. The outline is
+given below.
+
+================================= ====================================
+Item                              Value
+================================= ====================================
+Width, north and south edges      1,906.56 um
+Height, west and east edges       2,861.46 um
+Area                              5,455,545 um2
+GDS extent, run 20                (-0.24, -0.63) to (1,906.80, 2,862.09) um
+================================= ====================================
+
+The GDS of run 20 reaches past the outline on several layers. The wells and
+front-end layers of the cells overhang by up to 0.39 um. The Metal1 rails of the outer
+rows are centred on the north and south edges and overhang them by 0.22 um,
+and the via stacks on them by up to 0.31 um (Metal5). Twenty-four TopMetal1
+straps end 0.63 um outside the outline, the VDD straps at x = 230 and 280 um
+on the north edge and 22 VSS straps on the south edge. The top must keep its
+shapes on these layers clear of that extent.
+
+3.2 Pins
+~~~~~~~~
+
+Every signal pin is a 0.6 um square at the edge. The pins of each edge are
+listed below, from run 20's DEF.
+
+====== ====== ========= ========= ================================================
+Edge   Pins   Layer     Pitch     Content
+====== ====== ========= ========= ================================================
+west   140    Metal3    6.30 um   both streams, ``clk_core``, ``rst_core_n``,
+                                  centres from y = 1,869.00 to 993.30 um
+north  38     Metal4    4.80 um   ring, ``clk_ring``, ``rst_ring_n``, test and
+                                  scan ports, centres from x = 19.2 to 196.8 um
+east   10     TopMetal2 varies    supply only (section 4.1)
+south  none
+====== ====== ========= ========= ================================================
+
+The west edge holds, from north to south, the beamformer stream
+(``s_axis_tdata[63]`` first, ``s_axis_tready`` last), ``clk_core`` at
+y = 1,434.30 um and ``rst_core_n``, then the DMA stream
+(``m_axis_tready`` first, ``m_axis_tdata[63]`` last). The order follows the
+pins of the beamformer and the DMA, and the height of each pin is in the west
+pin order file. The north edge holds, from west to east, ``ring_in_valid``,
+``ring_in_data[0]`` to ``[7]``, ``ring_out_valid``, ``ring_out_data[0]`` to
+``[7]``, ``clk_ring``, ``rst_ring_n``, ``test_mode``, ``scan_en``,
+``scan_in[0]`` to ``[7]`` and ``scan_out[0]`` to ``[7]``, all above the logic
+spine.
+
+4. Supply
+---------
+
+4.1 Pins and current
+~~~~~~~~~~~~~~~~~~~~
+
+The block is fed through five VDD and five VSS pins on TopMetal2 at the east
+edge and through nothing else. Each pin is a square of 30 um, from x =
+1,876.56 um to the edge, on the end of one of the grid's TopMetal2 straps.
+The pins and the current that each carried in run 20's grid analysis at 1.25
+times peak power at the slow corner are listed below. The currents were summed
+from the slow-corner current reports over the resistors that cross each pin's
+outline, and each net's five add up to its 83.9 mA.
+
+===== ========================= ==========
+Net   Pin, y from south edge    Current
+===== ========================= ==========
+VSS   240 to 270 um             14.9 mA
+VDD   300 to 330 um             15.2 mA
+VSS   840 to 870 um             17.4 mA
+VDD   900 to 930 um             16.7 mA
+VDD   1,380 to 1,410 um         18.0 mA
+VSS   1,440 to 1,470 um         18.8 mA
+VDD   1,980 to 2,010 um         18.0 mA
+VSS   2,040 to 2,070 um         17.2 mA
+VSS   2,520 to 2,550 um         15.5 mA
+VDD   2,580 to 2,610 um         16.0 mA
+===== ========================= ==========
+
+The analysis holds the five pins of each net at one ideal voltage. The top
+must bring a TopMetal2 connection as wide as the pin onto each of the ten
+pins from the east, and size its trunk for these currents. The drop from the
+chip supply to any pin, including the difference between the pins of one
+net, must stay within the top's share of section 4.3.
+
+All 24 TopMetal2 straps of each net run the full width of the block and end on
+both the west and the east edge, and only ten of these ends are pins. A
+TopMetal2 shape of the top must therefore touch neither edge, except where it
+lands on a pin of its net, and must keep the kit's wide-metal spacing rule
+(TM2.bR) to the straps and pins. The block checks that rule only between
+shapes of the block.
+
+4.2 Layers
+~~~~~~~~~~
+
+Signals are routed on Metal1 to Metal5 and TopMetal1, and TopMetal2 carries
+supply only. The sign-off found no signal wire above TopMetal1 in run 20. The
+use of each layer is given below, with the cover from run 20's grid stage.
+
+=========== ===================================================================
+Layer       Use
+=========== ===================================================================
+Metal1      signals, cell rails of 0.44 um on each row
+Metal2-4    signals, via stacks two cuts wide from the rails, and the SRAMs'
+            supply pins on Metal4
+Metal5      signals, supply straps of 4 um on a 20 um pitch over each SRAM
+TopMetal1   signals, supply straps of 10 um on a 50 um pitch, north to south
+            (39.9% of the die)
+TopMetal2   supply only, straps of 30 um on a 120 um pitch for each net, east
+            to west (50.3% of the die), and the ten pins
+=========== ===================================================================
+
+4.3 Drop share
+~~~~~~~~~~~~~~
+
+The limit is a static drop of 2% per rail at 1.25 times peak power, 21.6 mV
+at 1.08 V. Because the drops of the chip's grid and of the block's grid add,
+the limit is divided between the two levels. The block's grid was sized against
+a budget of 21 mV (Block specification, section 8.2), which would leave the
+top almost nothing, but it measures far less. The block therefore claims its
+worst measured drop rounded up to the next millivolt, 6 mV, and leaves the
+rest to the top, as below.
+
+============================================== ================
+Item                                           Drop per rail
+============================================== ================
+limit at 1.25 x peak, 1.08 V                   21.6 mV (2%)
+block, measured, slow, VDD (run 20)            5.22 mV (0.48%)
+block, measured, slow, VSS (run 20)            5.58 mV (0.52%)
+block share                                    6 mV (0.56%)
+top share, chip supply to the block's pins     15.6 mV (1.44%)
+============================================== ================
+
+Peak power is the turnaround window of the sustained workload, 72.5 mW at the
+typical corner in run 20, so the analysis takes 90.7 mW, or 75.5 mA a rail at
+1.20 V and 83.9 mA at 1.08 V. The slow corner uses the typical corner's power
+at the lower voltage. The sign-off analysis at the measured peak gave
+3.00 mV (0.25%) on VSS and 2.66 mV on VDD at the typical corner in run 20.
+
+4.4 Electromigration
+~~~~~~~~~~~~~~~~~~~~
+
+At the same current the highest share of the technology's DC limit was found
+on a Metal1 rail, 0.120 mA/um against 0.70 mA/um at 70% of the limit (slow,
+VSS, run 20). The TopMetal2 straps reach 0.628 mA/um against 11.2 mA/um and a
+TopVia2 cut 0.125 mA against 7 mA. Electromigration in the top's connections
+to the pins is for the top to check with the currents of section 4.1.
+
+5. Clocks
+---------
+
+5.1 Insertion delay
+~~~~~~~~~~~~~~~~~~~
+
+The block divides no clock, so each port is timed on ``clk_core`` or
+``clk_ring`` as it arrives at the pin. Each clock pin drives one
+``sg13g2_buf_16`` at the root of the block's tree. The mean arrival at the
+block's registers, from the clock pin and midway between early and late, is
+given below with the largest offset of a port register from that mean (run
+20, sign-off, extracted parasitics).
+
+=========== ======== ============= ===========================
+Clock       Corner   Mean arrival  Port register offset
+=========== ======== ============= ===========================
+clk_core    slow     1.910 ns      0.075 ns
+clk_core    typical  1.236 ns      0.053 ns
+clk_core    fast     0.853 ns      0.064 ns
+clk_ring    slow     1.420 ns      0.017 ns
+clk_ring    typical  0.934 ns      0.020 ns
+clk_ring    fast     0.651 ns      0.021 ns
+=========== ======== ============= ===========================
+
+5.2 Balancing at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets of section 6 count from the mean arrival at the block's
+registers. The top's clock tree must therefore treat each clock pin of the
+block as a sink with that insertion delay, and bring the block's registers
+into balance with the top's registers that exchange data with them. Balance
+at the slow corner and check hold at the fast one, where the block's
+insertion is less than half of its slow value. A top tree whose delay scales
+differently between corners leaves an offset at the boundary that changes
+with the corner.
+
+The block treats ``clk_ring`` as asynchronous to ``clk_core`` and
+synchronizes all crossings. Where the top derives ``clk_ring`` from a
+divider, the ring ports must be constrained on that divided clock at the
+boundary, as they are in the block.
+
+6. Port budgets
+---------------
+
+The constraints assume the delays below outside the block, counted from the
+mean clock arrival at its registers. Minimum delays are 0 on all ports. The
+resets and test ports take 40% of their clock period in either mode. In shift
+mode both clocks run at 20 MHz, and the streams and the ring keep their
+functional budgets.
+
+================================================== ========= ============ ============
+Ports                                              Clock     Func, max    Shift, max
+================================================== ========= ============ ============
+``s_axis_*`` inputs, ``s_axis_tready`` output      clk_core  3.75 ns      3.75 ns
+``m_axis_*`` outputs, ``m_axis_tready`` input      clk_core  3.3 ns       3.3 ns
+``ring_in_*`` inputs, ``ring_out_*`` outputs       clk_ring  20 ns        20 ns
+``rst_core_n``, ``test_mode``, ``scan_en``         clk_core  3.333 ns     20 ns
+``scan_in[6:0]``, ``scan_out[6:0]``                clk_core  3.333 ns     20 ns
+``rst_ring_n``, ``scan_in[7]``, ``scan_out[7]``    clk_ring  16 ns        20 ns
+================================================== ========= ============ ============
+
+The constraints also assume an ``sg13g2_buf_4`` driving each input and a
+load of 20 fF on each output. Each stream port is registered next to its pin.
+Setup uncertainty is 250 ps, hold uncertainty 50 ps, and on-chip variation is
+5% early and late.
+
+7. Resets
+---------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its domain, so the top need not release it on a clock
+edge. The constraints bound each reset input by one period of its clock from
+the pin to the reset pins (8.333 ns and 40 ns) and check no removal from it.
+
+The top must hold each reset low for at least 160 ns with both clocks running
+(Interface specification, section 7.3). Both clocks must also run whenever
+either reset is asserted or released (Interface specification, section 2).
+What the chip must do after a core reset, such as reloading the law table
+and dropping a partial DMA packet, is given in section 7.1 of the Interface
+specification.
+
+8. Scan and test
+----------------
+
+``test_mode`` and ``scan_en`` must both be 0 in functional mode. For shift both
+are 1 and both clocks run at up to 20 MHz. ``scan_en`` opens the clock gates
+and selects the scan input of each scan flop, and it reaches them through a
+buffer tree. ``test_mode`` bypasses the reset synchronizers, so the tester
+drives the resets directly. The tester must change ``scan_en`` only while
+both clocks are stopped, since no mode times that change. ``scan_out`` is 0
+while ``scan_en`` is low.
+
+The eight chains are listed below with their lengths in run 20. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
+
+======== ========= ==========
+Chain    Clock     Flops
+======== ========= ==========
+0 to 5   clk_core  1,002 each
+6        clk_core  1,003
+7        clk_ring  251
+======== ========= ==========
+
+A full load at 20 MHz therefore takes 1,003 x 50 ns = 50.15 us. The order of
+the flops in each chain is written by the scan stage into ``scan_chains.txt``
+beside the final database and is not among the views. The SRAMs are in no
+chain.
+
+9. SRAM test and delay pins
+---------------------------
+
+Each of the fifteen SRAM macros sits behind a wrapper that ties its BIST
+inputs inactive (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``
+and ``A_BIST_REN`` low, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` at
+0) and ``A_DLY`` high. The BIST interface is not reachable from the block's
+ports, so a memory test of the arrays at chip level can reach them only
+through the functional paths (law writes over the ring, acquisition and the
+end-view dump).
+
+10. Checks left to the top
+--------------------------
+
+The block's sign-off leaves the checks below to the chip.
+
+* Metal density and fill. The block's DRC did not check density, and its GDS
+  holds fill cells in the rows but no fill shapes on any layer.
+* DRC and LVS inside the SRAMs, which the block's checks treated as black
+  boxes.
+* Antennas at the block edge. The block's check (no violation in run 20) saw
+  only the block's wires, so the top's wire on each signal pin must be checked
+  with the antenna data of the abstract or on the merged layout.
+* TopMetal2 spacing to the block's straps and pins, and the metal outside the
+  outline of section 3.1.
+* The top's share of the drop (section 4.3), the equal voltage of the five
+  pins of each net, and electromigration in the connections to them. Dynamic
+  drop was not analyzed in the block, and the block contains no decap cells.
+* Timing at the boundary with the real drivers, loads and clock balance, at
+  the slow and fast corners, and shift-mode timing, which the views leave out.
+* LVS of the chip with the block's supply connected through its pins, since
+  the view netlist has no supply ports.
+* Peak power of the acquisition window, which was not measured. The
+  turnaround is taken as the peak because it makes ten macro accesses in each
+  pair of cycles against eight in acquisition.
