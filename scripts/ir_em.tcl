@@ -231,7 +231,8 @@ foreach bterm [$block getBTerms] {
 # ==============================================================================
 # Each instance's power is found at each corner and then multiplied by the peak
 # factor. A VCD gives the two windows of the workload run and the heavier one
-# is taken; a SAIF or signoff's instance table is taken as the peak window.
+# is taken, and so do signoff's instance tables of the two windows. A SAIF or
+# a single table is taken as the peak window.
 # Without activity the estimate is spread over the cells by area. That puts
 # about three quarters on the macros, near the first estimate's split, and
 # avoids the default activity, which before the clock tree gives a clock gate
@@ -266,7 +267,7 @@ proc figure {log name} {
 }
 
 set corner_power {}
-switch -- [file extension $activity] {
+switch -- [file extension [lindex $activity 0]] {
     "" {
         set areas {}
         foreach inst [$block getInsts] {
@@ -318,26 +319,35 @@ switch -- [file extension $activity] {
         }
     }
     ".tsv" {
-        say "ir_em: activity   $activity, signoff's instance power at its corner, used at both"
-        set handle  [open $activity]
-        set columns [split [gets $handle] \t]
-        set name_column  [lsearch $columns instance]
-        set power_column [lsearch $columns total_w]
-        if {$name_column < 0 || $power_column < 0} {
-            fail "$activity has no instance and total_w columns"
-        }
-        set powers {}
-        while {[gets $handle line] >= 0} {
-            set fields [split $line \t]
-            if {[llength $fields] != [llength $columns] || ![string is double -strict [lindex $fields $power_column]]} {
-                fail "unparsed line in $activity: $line"
+        # One table for each window that signoff measured; the heavier is taken.
+        foreach table $activity {
+            if {[file extension $table] ne ".tsv"} {
+                fail "activity tables must all be .tsv: $table"
             }
-            dict set powers [lindex $fields $name_column] [lindex $fields $power_column]
-        }
-        close $handle
-        foreach {corner suffix volts} $corners {
-            dict set corner_power $corner $powers
-            dict set corner_window $corner "signoff"
+            set handle  [open $table]
+            set columns [split [gets $handle] \t]
+            set name_column  [lsearch $columns instance]
+            set power_column [lsearch $columns total_w]
+            if {$name_column < 0 || $power_column < 0} {
+                fail "$table has no instance and total_w columns"
+            }
+            set powers {}
+            while {[gets $handle line] >= 0} {
+                set fields [split $line \t]
+                if {[llength $fields] != [llength $columns] || ![string is double -strict [lindex $fields $power_column]]} {
+                    fail "unparsed line in $table: $line"
+                }
+                dict set powers [lindex $fields $name_column] [lindex $fields $power_column]
+            }
+            close $handle
+            say [format "ir_em: activity   %s, signoff's instance power at its corner, used at both: %.1f mW" \
+                $table [expr {1000 * [total $powers]}]]
+            foreach {corner suffix volts} $corners {
+                if {![dict exists $corner_power $corner] || [total $powers] > [total [dict get $corner_power $corner]]} {
+                    dict set corner_power $corner $powers
+                    dict set corner_window $corner $table
+                }
+            }
         }
     }
     default {

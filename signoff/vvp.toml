@@ -7,6 +7,7 @@ design  = "design.json"
 
 [vars]
 flow_dir = "build/flow"
+window   = "turnaround"
 
 [files]
 synth = "$flow_dir/1_synth.v"
@@ -131,11 +132,11 @@ reason = "the amplitude is the upper byte of each 16-bit sample, so the lower by
 
 # -- Power --------------------------------------------------------------------
 
-# The turnaround is the heavier of the two peak cases: each pair of cycles
-# reads four slab words and one end-view word and writes the four slab clears
-# and one end-view word back, against four slab reads and writes in the same
-# time during acquisition.
+# Peak power is the heavier of the workload's two windows. The whole run
+# measures the turnaround, which makes ten macro accesses in each pair of
+# cycles against eight in acquisition; a run with -D window=acquire measures
+# acquisition, and the grid check takes the heavier of the two.
 [power]
 workload = "test=workload"
-from_ns  = "turnaround_from_ns"
-to_ns    = "turnaround_to_ns"
+from_ns  = "${window}_from_ns"
+to_ns    = "${window}_to_ns"
