@@ -32,6 +32,7 @@ ci: tools-present
 	$(MAKE) signoff-ci
 	$(MAKE) flow
 	$(MAKE) check-floorplan
+	$(MAKE) seen-to-fail-floorplan
 	$(MAKE) early
 	$(MAKE) equivalence
 
@@ -56,11 +57,19 @@ equivalence: $(PLACED_NETLIST)
 # Sign-off, outside CI
 # ==============================================================================
 
-# The whole run, then the project's own checks on the final layout with the
-# power that the run measured on the workload. Both always run; either failing
-# fails the target.
+# The whole run, which measures power in the turnaround window, and a power
+# run in the acquisition window; then the project's own checks on the final
+# layout with the heavier of the two and the run's extracted parasitics, then
+# the copy of the grid reports to the
+# views. All always run; any failing fails the target.
+POWER_TABLES = build/signoff/vvp/power/instances.tsv build/signoff/vvp-acquire/power/instances.tsv
+SIGNOFF_SPEF = build/signoff/vvp/parasitics
+
 signoff: $(SIGNOFF_FILES)
 	@status=0; \
 	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) --out build/signoff/vvp || status=1; \
-	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR) POWER_ACTIVITY=build/signoff/vvp/power/instances.tsv || status=1; \
+	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) -D window=acquire --only power --out build/signoff/vvp-acquire || status=1; \
+	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR) POWER_ACTIVITY="$(POWER_TABLES)" \
+	    CLOCK_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef CLOCK_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
+	$(MAKE) views-reports FLOW_DIR=$(FLOW_DIR) || status=1; \
 	exit $$status

@@ -29,7 +29,7 @@ UNPLACED_DBS   = $(addprefix $(FLOW_DIR)/,2_floorplan.odb 3_pins.odb 4_scan.odb 
 PRE_TREE_DBS   = $(UNPLACED_DBS) $(FLOW_DIR)/6_place.odb
 
 IR_DB          ?= $(LATEST_DB)
-POWER_ACTIVITY ?= $(wildcard build/signoff/vvp/power/instances.tsv)
+POWER_ACTIVITY ?= $(wildcard build/signoff/vvp/power/instances.tsv build/signoff/vvp-acquire/power/instances.tsv)
 WORKLOAD_LOG   ?=
 ESTIMATE_MW    ?= 200
 TM2_DEF        ?= $(firstword $(wildcard $(LATEST_DB:.odb=.def)) $(OWN_CHECK_DIR)/$(notdir $(LATEST_DB:.odb=.def)))
@@ -49,7 +49,7 @@ RESET_STITCHED ?= $(wildcard $(SCAN_NETLIST))
 
 check-ir-em:
 	@mkdir -p $(OWN_CHECK_DIR)/ir_em
-	CHECK_DB=$(IR_DB) POWER_ACTIVITY=$(POWER_ACTIVITY) WORKLOAD_LOG=$(WORKLOAD_LOG) ESTIMATE_MW=$(ESTIMATE_MW) \
+	CHECK_DB=$(IR_DB) POWER_ACTIVITY="$(POWER_ACTIVITY)" WORKLOAD_LOG=$(WORKLOAD_LOG) ESTIMATE_MW=$(ESTIMATE_MW) \
 	REPORT_DIR=$(OWN_CHECK_DIR)/ir_em THREADS=$(OWN_CHECK_THREADS) \
 	    $(OWN_CHECK_PNR) scripts/ir_em.tcl > $(OWN_CHECK_DIR)/ir_em/run.log 2>&1 \
 	    || { cat $(OWN_CHECK_DIR)/ir_em/ir_em.rpt 2>/dev/null || tail -20 $(OWN_CHECK_DIR)/ir_em/run.log; exit 1; }
