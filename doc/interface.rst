@@ -392,6 +392,8 @@ stays ready. The law table and the views are kept.
 Each reset must be held low for at least 160 ns (four clk_ring periods), with both
 clocks running, so that the other domain's synchronizer sees it and every
 handshake returns to idle. Both resets may be asserted together, in any order.
+At power-up the register state is undefined until both resets have been
+asserted, together and for at least this length, with both clocks running.
 
 8. Test mode
 ------------

@@ -351,10 +351,14 @@ module vvp_tb;
         return ended;
     endfunction
 
+    // The power-on reset is judged from the second clk_core edge of the run.
+    // From random register values a reset synchronizer may start at 0, which
+    // gives the simulator no falling edge, so the core flops clear only at
+    // the first edge.
     always @(posedge clk_core) begin
         if (!rst_core_n) begin
-            if (s_axis_tready) fail("s_axis_tready high in core reset");
-            if (m_axis_tvalid) fail("m_axis_tvalid high in core reset");
+            if (core_cycle > 0 && s_axis_tready) fail("s_axis_tready high in core reset");
+            if (core_cycle > 0 && m_axis_tvalid) fail("m_axis_tvalid high in core reset");
             release_cycles  = 0;
             scan_open       = 1'b0;
             turnaround_wait = 1'b0;
@@ -964,15 +968,15 @@ module vvp_tb;
         wait_ring(3);
     endtask
 
-    // Both resets start together at time zero, so no output is judged
-    // before they have acted.
+    // Both resets are held for their minimum length, so that a run from
+    // random register values tests that length as well.
     task automatic power_on();
         #1;
         rst_core_n = 1'b0;
         rst_ring_n = 1'b0;
         model.core_reset();
         model.ring_reset();
-        #(200.0);
+        #(160.0);
         rst_core_n = 1'b1;
         rst_ring_n = 1'b1;
         wait_ring(3);
@@ -2272,8 +2276,71 @@ module vvp_tb;
             check_status_quiet();
         end
 
+        // both resets at their minimum length after random traffic
+        for (int round = 0; round < 6; round++) resets_after_traffic(round % 3);
+
         // core cleared while the ring is held in reset
         replay_after_ring_release();
+    endtask
+
+    // Random traffic leaves the core scanning, in a turnaround, behind a
+    // slow or stalled DMA, dumping or clearing, with WALL and ORIGIN away
+    // from their reset values and a frame passing the ring node. Both
+    // resets then fall together (order 0), or the core reset up to 60 ns
+    // ahead of the ring reset (order 1) or behind it (order 2).
+    task automatic resets_after_traffic(int order);
+        logic [63:0] data;
+        bit          valid;
+
+        set_register(REG_WALL, 64'(random_range(0, 126)));
+        set_register(REG_ORIGIN, 64'(random_range(1, 65535)));
+        if (random_chance(50)) request_dump();
+        if (random_chance(30)) write_taken(REG_COMMAND, 64'd1);
+        ready_mode    = random_range(READY_ALWAYS, READY_LOW);
+        ready_percent = random_range(5, 90);
+
+        fork
+            begin
+                while (!abort_stream) begin
+                    @(posedge clk_core);
+                    send_scan(16'(random_range(0, 65535)), random_range(0, 8), random_range(3, 60));
+                end
+            end
+            begin
+                wait_core(random_range(20, 6000));
+                abort_stream = 1'b1;
+                fork
+                    ring_read(1'b0, REG_STATUS, data, valid);
+                    begin
+                        wait_ring(random_range(1, 8));
+                        #(random_range(1, 79) * 0.5);
+                        fork
+                            begin
+                                if (order == 2) #(random_range(1, 60));
+                                pulse_core_reset(160.0);
+                            end
+                            begin
+                                if (order == 1) #(random_range(1, 60));
+                                pulse_ring_reset(160.0);
+                            end
+                        join
+                    end
+                join
+            end
+        join
+        abort_stream = 1'b0;
+        ready_mode   = READY_ALWAYS;
+
+        wait_core_ready();
+        check_register(REG_WALL, 64'd127);
+        check_register(REG_ORIGIN, 64'd0);
+        check_register(REG_CONTROL, 64'd0);
+        check_register(REG_NOT_TAKEN, 64'd0);
+        load_laws();
+        set_run(1'b1);
+        probe_scan(16'(random_range(0, 300)));
+        settle_outputs();
+        check_status_quiet();
     endtask
 
     // The node replays only after its own release, so here the core is out
@@ -2376,6 +2443,8 @@ module vvp_tb;
     // =======================================================================
     task automatic test_random();
         int          action;
+        int          laws;
+        int          samples;
         logic [15:0] position;
         beat_t       beats[$];
 
@@ -2389,7 +2458,18 @@ module vvp_tb;
             if (action < 55) begin
                 position = position + 16'(random_range(-2, 3));
                 @(posedge clk_core);
-                send_scan(position, random_range(0, 20), random_range(1, 120));
+                laws    = random_range(0, 20);
+                samples = random_range(1, 120);
+
+                // laws shorter than three beats wait for the six-cycle fetch
+                stall_allowed = samples < 3;
+                longest_wait  = 0;
+                send_scan(position, laws, samples);
+                stall_allowed = 1'b0;
+                if (samples < 3 && longest_wait > LAW_WRITE_WAIT) begin
+                    fail($sformatf("beat of a %0d-beat law waited %0d cycles, limit %0d",
+                                   samples, longest_wait, LAW_WRITE_WAIT));
+                end
             end else if (action < 62) begin
                 settle_outputs();
                 set_register(REG_WALL, 64'(random_range(0, 127)));
@@ -2431,6 +2511,9 @@ module vvp_tb;
         end
         ready_mode = READY_ALWAYS;
         settle_outputs();
+
+        // an ORIGIN move in the last round may still be clearing slots
+        wait_core(256);
         check_status_quiet();
     endtask
 
