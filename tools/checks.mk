@@ -61,7 +61,9 @@ $(OWN_CHECK_DIR)/%.def: $(FLOW_DIR)/%.odb
 	@printf 'read_db %s\nwrite_def %s\n' $< $@ > $@.tcl
 	$(OWN_CHECK_PNR) $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-check-tm2: $(TM2_DEF)
+# Only a DEF that this file writes is a prerequisite. The flow's own DEF has a
+# rule in the flow, and make would rebuild the layout under the check.
+check-tm2: $(filter $(OWN_CHECK_DIR)/%,$(TM2_DEF))
 	@mkdir -p $(OWN_CHECK_DIR)
 	python3 scripts/tm2_spacing.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(TM2_DEF) > $(OWN_CHECK_DIR)/tm2_spacing.rpt; \
 	status=$$?; cat $(OWN_CHECK_DIR)/tm2_spacing.rpt; exit $$status
