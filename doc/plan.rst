@@ -175,7 +175,14 @@ At RTL freeze the scan-inserted netlist holds 682,024 um2 of standard cells
 macros and cells take 2,833,947 um2. At 52% the core needs 5,449,898 um2, and
 at 1.5:1 a width of 1,906.1 um. The width is rounded up to the site pitch of
 0.48 um and the height, 1.5 times the width, up to the row height of 3.78 um,
-which gives the outline in the table below. Die and core coincide.
+which gives the outline in the table below.
+
+The core stands one site (0.48 um) inside the east and west edges and one row
+(3.78 um) inside the north and south edges. Rows that end on the outline would
+put the cells' wells and rails and the rails' via stacks up to 0.63 um beyond
+it, where the abstract gives the chip no warning. The core is therefore
+1,905.60 um by 2,853.90 um (755 rows), and the starting utilization over it is
+52.1%.
 
 =================================== =======================
 Item                                Value at RTL freeze
@@ -183,8 +190,9 @@ Item                                Value at RTL freeze
 Width (north and south edges)       1,906.56 um
 Height (west and east edges)        2,861.46 um (757 rows)
 Die area                            5,455,545 um2
-Starting utilization                51.9%
-Spine width                         307.6 um
+Core area, inset                    5,438,392 um2
+Starting utilization                52.1% of the core
+Spine width                         307.3 um from the core edge
 =================================== =======================
 
 7.2 Macro columns and channels
@@ -250,7 +258,9 @@ cycle) and the turnaround (ten macros every cycle in the sweep). A 512x64 macro
 draws about 91 uW/MHz at the typical corner, so fourteen would take 154 mW at
 120 MHz. With about 50 mW of logic the first estimate is 200 mW, 167 mA a rail,
 and 208 mA at 1.25 times. The measured figure comes from the sustained workload
-and replaces this estimate.
+and replaces this estimate. The sign-off measures the turnaround window, and a
+second power run measures the acquisition window; the grid is judged at the
+heavier of the two.
 
 8.2 Drop budget
 ~~~~~~~~~~~~~~~
@@ -319,6 +329,12 @@ the lanes' stepping and compare logic, which is idle during the turnaround, the
 engine's merge logic, which is idle during acquisition, and the packer. The
 macro wrappers, with their clocks, read and write registers and address muxes,
 are never behind these gates, since both phases use them.
+
+The tree stage sets the lead on wires estimated from the placement. The routed
+clock wires reach some of the lanes' address registers later than that
+estimate, so the ECO stage measures the lead again on the extracted wires and
+sets any macro that has left the band by the size of its leaf clock buffer, or
+one delay cell in front of it.
 
 Below the trunk, every band branch and every clock gate is a group that the
 tree script brings to one mean arrival at the slow corner, within about 20 ps.

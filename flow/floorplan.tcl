@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 # Outline
 # ==============================================================================
-# The core is the die. Width is rounded up to whole sites and height to whole
-# rows; the spine takes what the two macro columns and their three gaps leave.
+# Width is rounded up to whole sites and height to whole rows; the spine takes
+# what the two macro columns and their three gaps leave.
 
 set columns_width [expr {2 * $macro_width + 3 * $macro_gap}]
 set core_area     [expr {($macro_area + $cell_area) / $target_utilization}]
@@ -62,7 +62,15 @@ if {[llength $frozen_outline] == 2} {
     set widened 0
     puts "floorplan: outline frozen at $width x $height um"
 }
-set utilization [expr {($macro_area + $cell_area) / ($width * $height)}]
+
+# The core stands one site in from the east and west edges and one row in from
+# the north and south edges, since rows start on whole rows. Cells of the outer
+# rows, their rails and the rails' via stacks reach up to 0.63 um beyond the
+# row, and would otherwise cross the outline that the abstract gives the chip.
+set core_margin_x $site_width
+set core_margin_y $row_height
+set core_box [list $core_margin_x $core_margin_y [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
+set utilization [expr {($macro_area + $cell_area) / (($width - 2 * $core_margin_x) * ($height - 2 * $core_margin_y))}]
 
 puts [format "floorplan: %d flip-flops counted as %s" $flop_count $scan_flop_master]
 puts [format "floorplan: macro area      %10.0f um2" $macro_area]
@@ -75,7 +83,7 @@ if {$widened} {
         $least_spine [expr {100 * $target_utilization}]]
 }
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core_box -site CoreSite
 make_flow_tracks
 
 # ==============================================================================
