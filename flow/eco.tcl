@@ -127,19 +127,22 @@ proc buffer_slow_macro_inputs {} {
 # ==============================================================================
 # Macro clock lead
 # ==============================================================================
-# The tree stage sets each macro's lead on estimated wires. The routed clock
-# nets reach some address registers up to 0.13 ns later than the estimate, so
-# the lead is measured again on the extracted wires, as the clock check reads
-# it (slow corner, nominal delays), and the middle
-# of a macro's register spread that leaves the band is set to the middle of
-# the band. The macro's leaf clock buffer is sized first, and one delay cell
-# goes in front of it where no size is enough.
+# The tree stage sets each macro's lead on a global route. The routed clock
+# nets reach some registers later or earlier than that, so the lead is
+# measured again on the extracted wires, as the clock check reads it (slow
+# corner, nominal delays). This extraction reads the leads 0.015 to 0.045 ns
+# longer than sign-off's (runs 23 and 27), so the band is moved up by the mean
+# of that. A macro whose register spread comes within the aim of either end
+# has the middle of its spread set to the middle of the band: by the size of
+# its leaf clock buffer, by another master for a lead cell already in front of
+# the leaf, or by one more delay cell there.
 
 set lead_min    0.3
 set lead_max    0.5
-set lead_aim    0.02
+set lead_offset 0.025
+set lead_aim    0.01
 set leaf_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set lead_delays {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
+set lead_cells  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
 proc sta_pin {inst pin} {
     get_pins [string map {\\ {}} "[$inst getName]/$pin"]
@@ -184,10 +187,11 @@ proc macro_lead_registers {} {
     return $result
 }
 
-# first and last lead of a macro's registers
+# first and last lead of a macro's registers, as sign-off would read them
 proc lead_span {clock_pin registers} {
+    global lead_offset
     set macro_arrival [lead_arrival $clock_pin]
-    set leads [lsort -real [lmap pin $registers { expr {[lead_arrival $pin] - $macro_arrival} }]]
+    set leads [lsort -real [lmap pin $registers { expr {[lead_arrival $pin] - $macro_arrival - $lead_offset} }]]
     list [lindex $leads 0] [lindex $leads end]
 }
 
@@ -199,16 +203,21 @@ proc without_derates {} {
     sta::find_timing
 }
 
-# macros whose lead leaves the band, at the slow corner
+proc off_aim {span} {
+    global lead_min lead_max lead_aim
+    lassign $span first last
+    expr {$first < $lead_min + $lead_aim || $last > $lead_max - $lead_aim}
+}
+
+# macros whose lead comes within the aim of either end of the band
 proc macros_off_lead {} {
-    global lead_min lead_max
     without_derates
     set off {}
     foreach entry [macro_lead_registers] {
         lassign $entry inst clock_pin registers
-        lassign [lead_span $clock_pin $registers] first last
-        puts [format "eco: lead %-26s %.3f to %.3f ns" [$inst getName] $first $last]
-        if {$first < $lead_min || $last > $lead_max} {
+        set span [lead_span $clock_pin $registers]
+        puts [format "eco: lead %-26s %.3f to %.3f ns" [$inst getName] {*}$span]
+        if {[off_aim $span]} {
             lappend off $entry
         }
     }
@@ -216,16 +225,12 @@ proc macros_off_lead {} {
     return $off
 }
 
-# distance of a span's middle from the band's middle, or a large number
-# where either end leaves the band less the aim
+# distance of a span's middle from the band's middle, plus one where the
+# span comes within the aim of either end
 proc lead_cost {span} {
-    global lead_min lead_max lead_aim
+    global lead_min lead_max
     lassign $span first last
-    set cost [expr {abs(($first + $last) / 2.0 - ($lead_min + $lead_max) / 2.0)}]
-    if {$first < $lead_min + $lead_aim || $last > $lead_max - $lead_aim} {
-        set cost [expr {$cost + 1.0}]
-    }
-    return $cost
+    expr {abs(($first + $last) / 2.0 - ($lead_min + $lead_max) / 2.0) + [off_aim $span]}
 }
 
 # leaf size with the lowest cost: cost and master
@@ -243,9 +248,25 @@ proc best_leaf_size {leaf clock_pin registers} {
     return $best
 }
 
+# the lead cells in front of a leaf, nearest first
+proc cells_before {leaf name} {
+    set cells {}
+    set net [[$leaf findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match clock_lead_${name}_* [$inst getName]]} break
+        lappend cells $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $cells
+}
+
 proc center_macro_leads {} {
-    global lead_delays
+    global lead_cells
     set block [ord::get_db_block]
+    set db    [ord::get_db]
     set centered 0
     set off [macros_off_lead]
     without_derates
@@ -257,24 +278,49 @@ proc center_macro_leads {} {
             error "eco: no leaf clock buffer clock_macro_$name"
         }
         $leaf setDoNotTouch 0
-        set best [best_leaf_size $leaf $clock_pin $registers]
-        if {[lindex $best 0] >= 1.0} {
-            foreach master $lead_delays {
-                set cell [insert_buffer -buffer_cell $master -load_pins [list [get_full_name [sta_pin $leaf A]]] \
-                    -location [center_of $leaf] -buffer_name clock_lead_${name}_late -net_name clock_lead_${name}_late_net]
+        set best [concat [best_leaf_size $leaf $clock_pin $registers] {{} {}}]
+
+        # another master for a lead cell already there, with each leaf size
+        foreach cell [cells_before $leaf $name] {
+            set original [[$cell getMaster] getName]
+            $cell setDoNotTouch 0
+            foreach master $lead_cells {
+                if {$master eq $original} continue
+                $cell swapMaster [$db findMaster $master]
                 set other [best_leaf_size $leaf $clock_pin $registers]
                 if {[lindex $other 0] < [lindex $best 0]} {
-                    set best $other
-                    [$block findInst [get_name $cell]] setDoNotTouch 1
+                    set best [list {*}$other $cell $master]
+                }
+            }
+            $cell swapMaster [$db findMaster $original]
+            $cell setDoNotTouch 1
+        }
+        lassign $best cost leaf_master cell master
+        if {$cell ne ""} {
+            $cell setDoNotTouch 0
+            $cell swapMaster [$db findMaster $master]
+            $cell setDoNotTouch 1
+        }
+        $leaf swapMaster [$db findMaster $leaf_master]
+
+        # one more delay cell, where the macro is still early
+        if {$cost >= 1.0} {
+            foreach master [lreverse $lead_cells] {
+                set new [insert_buffer -buffer_cell $master -load_pins [list [get_full_name [sta_pin $leaf A]]] \
+                    -location [center_of $leaf] -buffer_name clock_lead_${name}_late -net_name clock_lead_${name}_late_net]
+                set other [best_leaf_size $leaf $clock_pin $registers]
+                if {[lindex $other 0] < $cost} {
+                    lassign $other cost leaf_master
+                    [$block findInst [get_name $new]] setDoNotTouch 1
                     break
                 }
-                remove_buffers [list [get_name $cell]]
-                $leaf swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+                remove_buffers [list [get_name $new]]
+                $leaf swapMaster [$db findMaster $leaf_master]
             }
         }
         $leaf setDoNotTouch 1
         lassign [lead_span $clock_pin $registers] first last
-        puts [format "eco: lead of %s set to %.3f to %.3f ns (%s)" [$inst getName] $first $last [lindex $best 1]]
+        puts [format "eco: lead of %s set to %.3f to %.3f ns (leaf %s)" [$inst getName] $first $last $leaf_master]
         incr centered
     }
     read_flow_sdc
