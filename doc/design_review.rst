@@ -119,4 +119,19 @@ I10   low      A core that reported ready before its shadows were replayed  The 
                went unseen: the specification did not say when the replay   CONTROL, and writes are not taken during the replay after      late ring release)
                is complete, nor what a ring reset alone does to writes.     either reset, as the Interface specification states in
                                                                             sections 6.2, 6.3 and 7.2.
+I11   low      With the routed clock wires the lanes' fold registers, which The ECO stage measures each macro's lead on the extracted      own clock check with sign-off's
+               drive the slab macro addresses, were clocked up to 0.13 ns   wires, less the 0.025 ns by which its extraction reads leads   parasitics, run 28
+               later than the tree stage estimated, and six macros led      longer than sign-off's, and sets a macro that comes within
+               their registers by up to 0.566 ns against the 0.5 ns bound   0.01 ns of either end by its leaf clock buffer and lead cells
+               of D10.                                                      (Block specification, section 9).
+I12   low      The ECO round took the 15 fixed macros for new cells, so it  Fixed instances stand in the round; 452 nets are rerouted.     run 23, ECO summary
+               removed and rerouted the wires of all their nets, 4,690 nets
+               for 248 new cells.
+I13   low      Cells of the outer rows, the rails on the north and south    The core stands one row and one site inside the frozen outline run 28, GDS extent equal to the outline
+               edges and their via stacks reached up to 0.63 um past the    (Block specification, section 7.1). Alone, that moved the
+               outline (TopMetal1), beyond the abstract.                    packer's clock branch 56 ps late on the routes and added 1,447
+                                                                            hold cells (run 25), so the tree is now balanced on a global
+                                                                            route.
+I14   low      Peak power was taken from the turnaround window alone, by a  A second power run measures the acquisition window, and the    run 24, ``make signoff``
+               count of macro accesses, and acquisition was never measured. grid check takes the heavier window.
 ===== ======== ============================================================ ============================================================== ==========================================

@@ -330,11 +330,12 @@ engine's merge logic, which is idle during acquisition, and the packer. The
 macro wrappers, with their clocks, read and write registers and address muxes,
 are never behind these gates, since both phases use them.
 
-The tree stage sets the lead on wires estimated from the placement. The routed
-clock wires reach some of the lanes' address registers later than that
-estimate, so the ECO stage measures the lead again on the extracted wires and
-sets any macro that has left the band by the size of its leaf clock buffer, or
-one delay cell in front of it.
+The tree stage sets the lead, and balances the branches, on a global route.
+The routed clock wires still reach some registers earlier or later than that,
+so the ECO stage measures the lead again on the extracted wires, less the
+0.025 ns by which its extraction reads leads longer than sign-off's, and sets
+any macro that comes within 0.01 ns of either end of the band by the size of
+its leaf clock buffer and the cells in front of it.
 
 Below the trunk, every band branch and every clock gate is a group that the
 tree script brings to one mean arrival at the slow corner, within about 20 ps.

@@ -95,8 +95,9 @@ seed 3   94     The dump's scan count loading in every state shows only if a
 ======== ====== ==============================================================
 
 The survivors of the default draw are explained in the bench. Draws beyond
-seed 3 were not run. The bench's first reset check judges the outputs at the
-first clk_core edge, and some runs fail there when started from random
-register values, because a reset that is low from time zero gives the
-simulator no falling edge. Sign-off runs the RTL bench from zero and the
-netlists from random starts, and both pass.
+seed 3 were not run. At the time of these draws the bench's first reset check
+judged the outputs at the first clk_core edge, and some runs failed there when
+started from random register values. That was mended later (record 15,
+section 6). With the mended bench the draws with seeds 2 and 3 were run again
+on the layout of run 27 and gave the same counts and survivors (26 of 30 and
+20 of 20, 29 of 30 and 18 of 20).

@@ -21,3 +21,9 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 20,13_signoff_rebuilt.rst,rtl 27188 cells (frozen),signoff,0.742,0.000,0.742,0.105,0,0,37652,780016,SIGNOFF PASS; branch balance with pair moves (15 ps); own checks pass
 21,14_mutant_draws.rst,rtl 27188 cells (frozen),mutants (seed 2),,,,,,,,,25 of 30 caught (bar 26); 26 of 30 and 20 of 20 after the bench changes
 22,14_mutant_draws.rst,rtl 27188 cells (frozen),mutants (seed 3),,,,,,,,,28 of 30 and 18 of 20; 29 of 30 and 18 of 20 after the bench changes
+23,15_eco_lead_outline.rst,rtl 27188 cells (frozen),signoff,0.744,0.000,0.744,0.106,0,0,37652,780016,SIGNOFF PASS; the ECO round keeps the macros' nets (452 rerouted against 4690)
+24,15_eco_lead_outline.rst,rtl 27188 cells (frozen),power (acquisition window),,,,,,,,,acquisition 45.7 mW against the turnaround's 72.5 mW on run 23's layout
+25,15_eco_lead_outline.rst,rtl 27188 cells (frozen),gds,0.579,0.000,0.579,0.044,18,0,40046,794489,trial: core one row and one site inside the outline alone; 1447 hold cells at route; not adopted
+26,15_eco_lead_outline.rst,rtl 27188 cells (frozen),signoff,0.655,0.000,0.655,0.106,0,0,37685,780275,SIGNOFF PASS; the ECO stage sets the macro clock lead on extracted wires; own checks not run
+27,15_eco_lead_outline.rst,rtl 27188 cells (frozen),signoff,0.260,0.000,0.260,0.095,0,0,38343,783500,SIGNOFF PASS on the second run (the first read a GDS rewritten during it); inset core and tree balanced on a global route; own clock check: 4 lead misses down to 0.291 ns
+28,15_eco_lead_outline.rst,rtl 27188 cells (frozen),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS; lead set as sign-off reads it; own checks pass
