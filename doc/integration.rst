@@ -20,11 +20,12 @@ from ten TopMetal2 pins on its east edge. What the ports do is specified in
 the Interface specification, and the floorplan, clocking and grid are
 described in the Block specification.
 
-Figures marked run 20 come from the layout that passed the whole sign-off
+Figures marked run 28 come from the layout that passed the whole sign-off
 with ``SIGNOFF PASS`` and from the project's own checks on that layout, as
-recorded in the run record "Runs 19 and 20: whole sign-off, routable layout".
-Where a figure was read from that layout's DEF, GDS or grid reports, the text
-says so. Every figure must be read again after a new layout.
+recorded in the run record "Runs 23 to 28: ECO reroute, lead, peak and
+outline", section 8. Where a figure was read from that layout's DEF, GDS or
+grid reports, the text says so. Every figure must be read again after a new
+layout.
 
 2. Hand-off views
 -----------------
@@ -72,9 +73,9 @@ layout is extracted with the kit flow's pattern rules, the SPEF is written and
 read back, and the model is written from it. These rules hold a single RC
 corner, so the three SPEF files carry the same wire resistance and
 capacitance and differ only in the cell library they are meant to go with.
-The sign-off extracted each corner with its own RC (565 pF of wire
-capacitance at the slow corner, 505 pF at the typical and 444 pF at the fast
-one in run 20), so the SPEF files of the views differ from the parasitics
+The sign-off extracted each corner with its own RC (633 pF of wire
+capacitance at the slow corner, 566 pF at the typical and 498 pF at the fast
+one in run 28), so the SPEF files of the views differ from the parasitics
 that the sign-off timed, most at the slow and fast corners.
 
 The models are timed from a copy of the constraints without
@@ -127,32 +128,34 @@ reports older than the final database.
 3.1 Outline
 ~~~~~~~~~~~
 
-The outline was fixed at RTL freeze (Block specification, section 7.1). Die
-and core coincide, and the origin is the south-west corner. The outline is
-given below.
+The outline was fixed at RTL freeze (Block specification, section 7.1), and
+the origin is the south-west corner. The core stands one site (0.48 um) inside
+the west and east edges and one row (3.78 um) inside the south and north
+edges, so the cells of the outer rows, their wells and the via stacks on their
+rails end inside the outline. The outline, the core and the extent of run 28's
+GDS over all its layers are given below.
 
-================================= ====================================
+================================= ==========================================
 Item                              Value
-================================= ====================================
+================================= ==========================================
 Width, north and south edges      1,906.56 um
 Height, west and east edges       2,861.46 um
 Area                              5,455,545 um2
-GDS extent, run 20                (-0.24, -0.63) to (1,906.80, 2,862.09) um
-================================= ====================================
+Core, 755 rows                    (0.48, 3.78) to (1,906.08, 2,857.68) um
+GDS extent, run 28                (0, 0) to (1,906.56, 2,861.46) um
+================================= ==========================================
 
-The GDS of run 20 reaches past the outline on several layers. The wells and
-front-end layers of the cells overhang by up to 0.39 um. The Metal1 rails of the outer
-rows are centred on the north and south edges and overhang them by 0.22 um,
-and the via stacks on them by up to 0.31 um (Metal5). Twenty-four TopMetal1
-straps end 0.63 um outside the outline, the VDD straps at x = 230 and 280 um
-on the north edge and 22 VSS straps on the south edge. The top must keep its
-shapes on these layers clear of that extent.
+The GDS extent equals the outline, and no shape of any layer lies outside it.
+Some shapes end on the outline: the Metal1 rails and the TopMetal2 straps on
+the west and east edges, the TopMetal1 straps on the south and north edges,
+and the signal pins on Metal3 (west) and Metal4 (north). The top must keep
+the kit's spacing rules to these shapes across the outline.
 
 3.2 Pins
 ~~~~~~~~
 
 Every signal pin is a 0.6 um square at the edge. The pins of each edge are
-listed below, from run 20's DEF.
+listed below, from run 28's DEF.
 
 ====== ====== ========= ========= ================================================
 Edge   Pins   Layer     Pitch     Content
@@ -185,25 +188,25 @@ spine.
 The block is fed through five VDD and five VSS pins on TopMetal2 at the east
 edge and through nothing else. Each pin is a square of 30 um, from x =
 1,876.56 um to the edge, on the end of one of the grid's TopMetal2 straps.
-The pins and the current that each carried in run 20's grid analysis at 1.25
+The pins and the current that each carried in run 28's grid analysis at 1.25
 times peak power at the slow corner are listed below. The currents were summed
 from the slow-corner current reports over the resistors that cross each pin's
-outline, and each net's five add up to its 83.9 mA.
+outline, and each net's five add up to its 84.7 mA.
 
-===== ========================= ==========
-Net   Pin, y from south edge    Current
-===== ========================= ==========
-VSS   240 to 270 um             14.9 mA
-VDD   300 to 330 um             15.2 mA
-VSS   840 to 870 um             17.4 mA
-VDD   900 to 930 um             16.7 mA
-VDD   1,380 to 1,410 um         18.0 mA
-VSS   1,440 to 1,470 um         18.8 mA
-VDD   1,980 to 2,010 um         18.0 mA
-VSS   2,040 to 2,070 um         17.2 mA
-VSS   2,520 to 2,550 um         15.5 mA
-VDD   2,580 to 2,610 um         16.0 mA
-===== ========================= ==========
+===== ============================= ==========
+Net   Pin, y from south edge        Current
+===== ============================= ==========
+VSS   243.78 to 273.78 um           15.1 mA
+VDD   303.78 to 333.78 um           14.4 mA
+VDD   783.78 to 813.78 um           16.7 mA
+VSS   843.78 to 873.78 um           17.6 mA
+VDD   1,383.78 to 1,413.78 um       19.1 mA
+VSS   1,443.78 to 1,473.78 um       19.0 mA
+VDD   1,983.78 to 2,013.78 um       18.3 mA
+VSS   2,043.78 to 2,073.78 um       17.4 mA
+VSS   2,523.78 to 2,553.78 um       15.6 mA
+VDD   2,583.78 to 2,613.78 um       16.2 mA
+===== ============================= ==========
 
 The analysis holds the five pins of each net at one ideal voltage. The top
 must bring a TopMetal2 connection as wide as the pin onto each of the ten
@@ -222,8 +225,8 @@ shapes of the block.
 ~~~~~~~~~~
 
 Signals are routed on Metal1 to Metal5 and TopMetal1, and TopMetal2 carries
-supply only. The sign-off found no signal wire above TopMetal1 in run 20. The
-use of each layer is given below, with the cover from run 20's grid stage.
+supply only. The sign-off found no signal wire above TopMetal1 in run 28. The
+use of each layer is given below, with the cover from run 28's grid stage.
 
 =========== ===================================================================
 Layer       Use
@@ -253,25 +256,27 @@ rest to the top, as below.
 Item                                           Drop per rail
 ============================================== ================
 limit at 1.25 x peak, 1.08 V                   21.6 mV (2%)
-block, measured, slow, VDD (run 20)            5.22 mV (0.48%)
-block, measured, slow, VSS (run 20)            5.58 mV (0.52%)
+block, measured, slow, VDD (run 28)            5.44 mV (0.50%)
+block, measured, slow, VSS (run 28)            5.39 mV (0.50%)
 block share                                    6 mV (0.56%)
 top share, chip supply to the block's pins     15.6 mV (1.44%)
 ============================================== ================
 
-Peak power is the turnaround window of the sustained workload, 72.5 mW at the
-typical corner in run 20, so the analysis takes 90.7 mW, or 75.5 mA a rail at
-1.20 V and 83.9 mA at 1.08 V. The slow corner uses the typical corner's power
-at the lower voltage. The sign-off analysis at the measured peak gave
-3.00 mV (0.25%) on VSS and 2.66 mV on VDD at the typical corner in run 20.
+The sign-off measured power in both windows of the sustained workload at the
+typical corner in run 28, 73.2 mW in the turnaround and 46.3 mW in
+acquisition. The grid analysis takes the heavier window, here the turnaround,
+as the peak, so at 1.25 times it works with 91.5 mW, or 76.3 mA a rail at
+1.20 V and 84.7 mA at 1.08 V. The slow corner uses the typical corner's
+power at the lower voltage. The sign-off analysis at the measured peak gave
+2.73 mV (0.23%) on VSS and 2.53 mV on VDD at the typical corner in run 28.
 
 4.4 Electromigration
 ~~~~~~~~~~~~~~~~~~~~
 
 At the same current the highest share of the technology's DC limit was found
-on a Metal1 rail, 0.120 mA/um against 0.70 mA/um at 70% of the limit (slow,
-VSS, run 20). The TopMetal2 straps reach 0.628 mA/um against 11.2 mA/um and a
-TopVia2 cut 0.125 mA against 7 mA. Electromigration in the top's connections
+on a Metal1 rail, 0.102 mA/um against 0.70 mA/um at 70% of the limit (slow,
+VSS, run 28). The TopMetal2 straps reach 0.633 mA/um against 11.2 mA/um and a
+TopVia2 cut 0.126 mA against 7 mA. Electromigration in the top's connections
 to the pins is for the top to check with the currents of section 4.1.
 
 5. Clocks
@@ -281,21 +286,22 @@ to the pins is for the top to check with the currents of section 4.1.
 ~~~~~~~~~~~~~~~~~~~
 
 The block divides no clock, so each port is timed on ``clk_core`` or
-``clk_ring`` as it arrives at the pin. Each clock pin drives one
-``sg13g2_buf_16`` at the root of the block's tree. The mean arrival at the
-block's registers, from the clock pin and midway between early and late, is
-given below with the largest offset of a port register from that mean (run
-20, sign-off, extracted parasitics).
+``clk_ring`` as it arrives at the pin. Each clock pin drives one buffer at
+the root of the block's tree, an ``sg13g2_buf_16`` on ``clk_core`` and an
+``sg13g2_buf_8`` on ``clk_ring``. The mean arrival at the block's registers,
+from the clock pin and midway between early and late, is given below with the
+largest offset of a port register from that mean (run 28, sign-off, extracted
+parasitics).
 
 =========== ======== ============= ===========================
 Clock       Corner   Mean arrival  Port register offset
 =========== ======== ============= ===========================
-clk_core    slow     1.910 ns      0.075 ns
-clk_core    typical  1.236 ns      0.053 ns
-clk_core    fast     0.853 ns      0.064 ns
-clk_ring    slow     1.420 ns      0.017 ns
-clk_ring    typical  0.934 ns      0.020 ns
-clk_ring    fast     0.651 ns      0.021 ns
+clk_core    slow     1.856 ns      0.104 ns
+clk_core    typical  1.183 ns      0.053 ns
+clk_core    fast     0.801 ns      0.027 ns
+clk_ring    slow     1.192 ns      0.053 ns
+clk_ring    typical  0.757 ns      0.032 ns
+clk_ring    fast     0.508 ns      0.024 ns
 =========== ======== ============= ===========================
 
 5.2 Balancing at the top
@@ -366,7 +372,7 @@ drives the resets directly. The tester must change ``scan_en`` only while
 both clocks are stopped, since no mode times that change. ``scan_out`` is 0
 while ``scan_en`` is low.
 
-The eight chains are listed below with their lengths in run 20. Chain i runs
+The eight chains are listed below with their lengths in run 28. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
 
 ======== ========= ==========
@@ -402,11 +408,11 @@ The block's sign-off leaves the checks below to the chip.
   holds fill cells in the rows but no fill shapes on any layer.
 * DRC and LVS inside the SRAMs, which the block's checks treated as black
   boxes.
-* Antennas at the block edge. The block's check (no violation in run 20) saw
+* Antennas at the block edge. The block's check (no violation in run 28) saw
   only the block's wires, so the top's wire on each signal pin must be checked
   with the antenna data of the abstract or on the merged layout.
-* TopMetal2 spacing to the block's straps and pins, and the metal outside the
-  outline of section 3.1.
+* TopMetal2 spacing to the block's straps and pins, and spacing on every
+  layer to the block's shapes that end on the outline (section 3.1).
 * The top's share of the drop (section 4.3), the equal voltage of the five
   pins of each net, and electromigration in the connections to them. Dynamic
   drop was not analyzed in the block, and the block contains no decap cells.
@@ -414,6 +420,3 @@ The block's sign-off leaves the checks below to the chip.
   the slow and fast corners, and shift-mode timing, which the views leave out.
 * LVS of the chip with the block's supply connected through its pins, since
   the view netlist has no supply ports.
-* Peak power of the acquisition window, which was not measured. The
-  turnaround is taken as the peak because it makes ten macro accesses in each
-  pair of cycles against eight in acquisition.
