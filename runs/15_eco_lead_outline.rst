@@ -249,5 +249,9 @@ its third, all with free tracks, and detailed routing ended each round with
 no violation. In the first round it starts from 2,415 tracks over capacity,
 since it counts the wires already laid.
 
+The CI run (``.ci/run``, with an empty HOME) passed on a clean clone of
+commit 9624df2 in 10 minutes 25 seconds, and ``make gds`` in that clone then
+wrote a final DEF identical to run 28's (the same MD5 sum).
+
 Not checked: metal density (the sign-off's DRC did not check it, and the GDS
 holds no fill), and DRC and LVS inside the SRAMs, which are black boxes.
