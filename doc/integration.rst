@@ -405,7 +405,8 @@ end-view dump).
 The block's sign-off leaves the checks below to the chip.
 
 * Metal density and fill. The block's DRC did not check density, and its GDS
-  holds fill cells in the rows but no fill shapes on any layer.
+  holds fill cells in the rows but no fill shapes on any layer. The block's
+  densities are given in the table below.
 * DRC and LVS inside the SRAMs, which the block's checks treated as black
   boxes.
 * Antennas at the block edge. The block's check (no violation in run 28) saw
@@ -420,3 +421,27 @@ The block's sign-off leaves the checks below to the chip.
   the slow and fast corners, and shift-mode timing, which the views leave out.
 * LVS of the chip with the block's supply connected through its pins, since
   the view netlist has no supply ports.
+
+The kit's density deck was run on run 28's GDS alone (run 30, record "Runs 29
+and 30: release sign-off and density"). The global density of each layer over
+the outline is given below. Activ and Metal1 to Metal5 are under the kit's
+minimum, and several 800 um windows are under 25% on Metal2 to Metal5. The
+lowest window, at the south-east corner, holds the law table and the empty
+east slot of band 4, which the floorplan keeps free of cells, so most of it
+can take fill on every layer. No part of the block carries a no-fill marker,
+so the chip's fill step may fill it wherever the kit's spacing allows. The
+timing effect of that fill was not analyzed in the block.
+
+=========== ========== ================ ==================================
+Layer       Density    Kit's bounds     Windows under 25% (lowest)
+=========== ========== ================ ==================================
+Activ       30.87%     35% to 55%       3 (17.8%)
+GatPoly     23.62%     15% or more      none
+Metal1      26.62%     35% to 60%       5 (17.6%)
+Metal2      17.96%     35% to 60%       26 (8.1%)
+Metal3      21.52%     35% to 60%       11 (8.7%)
+Metal4      21.46%     35% to 60%       11 (9.5%)
+Metal5      17.77%     35% to 60%       26 (8.1%)
+TopMetal1   44.80%     25% to 70%       none
+TopMetal2   50.32%     25% to 70%       none
+=========== ========== ================ ==================================

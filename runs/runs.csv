@@ -27,3 +27,5 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 26,15_eco_lead_outline.rst,rtl 27188 cells (frozen),signoff,0.655,0.000,0.655,0.106,0,0,37685,780275,SIGNOFF PASS; the ECO stage sets the macro clock lead on extracted wires; own checks not run
 27,15_eco_lead_outline.rst,rtl 27188 cells (frozen),signoff,0.260,0.000,0.260,0.095,0,0,38343,783500,SIGNOFF PASS on the second run (the first read a GDS rewritten during it); inset core and tree balanced on a global route; own clock check: 4 lead misses down to 0.291 ns
 28,15_eco_lead_outline.rst,rtl 27188 cells (frozen),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS; lead set as sign-off reads it; own checks pass
+29,16_release_density.rst,rtl 27188 cells (frozen),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars on run 28's layout; record within 2%
+30,16_release_density.rst,rtl 27188 cells (frozen),density (kit deck),,,,,,,,,Activ 30.9% and Metal1 to Metal5 17.8% to 26.6% against the kit's 35% minimum; no fill in the block
