@@ -22,7 +22,7 @@ CHECK_CPUS   = $(FIRST_CPU)-$(shell echo $$(($(FIRST_CPU) + $(CHECK_THREADS) - 1
 CHECK_PINNED = taskset -c $(CHECK_CPUS)
 SIGNOFF_RUN  = $(CHECK_PINNED) signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS)
 
-.PHONY: ci signoff-ci early equivalence signoff tools-present
+.PHONY: ci signoff-ci early equivalence signoff release tools-present
 
 # ==============================================================================
 # Continuous integration
@@ -73,3 +73,7 @@ signoff: $(SIGNOFF_FILES)
 	    CLOCK_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef CLOCK_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) views-reports FLOW_DIR=$(FLOW_DIR) || status=1; \
 	exit $$status
+
+# The release bars on the same layout: nothing may stand on the pending list.
+release: $(SIGNOFF_FILES)
+	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) --release --out build/signoff/vvp-release
