@@ -345,7 +345,10 @@ frame is taken when frames are at least 11 bytes apart.
   its row update during this clear waits for it.
 * Clear views sets every pixel of the end view and every slot of the top view to
   0. It takes 512 cycles outside sweeps. A sweep that is due waits for it, and a
-  clear requested during a sweep starts after it.
+  clear requested during a sweep starts after it. A clear whose byte 10 passes
+  within three clk_ring cycles of the acceptance of a scan's ``tlast`` beat may
+  run before or after that scan's sweep. A clear that waits for a sweep already
+  counts as running in STATUS.
 
 7. Resets
 ---------

@@ -109,11 +109,6 @@ reason = "held configuration and status fields, stable from request to acknowled
 # -- Coverage exclusions ------------------------------------------------------
 
 [[coverage.exclude]]
-module = "reset_sync"
-text   = ["test_mode ? rst_in_n : stage2"]
-reason = "test_mode is 0 in functional mode; the synchronizer bypass serves only the tester in scan mode"
-
-[[coverage.exclude]]
 module = "vvp_proj"
 text   = ["default: begin"]
 reason = "state is only ever loaded with the nine named codes, so no input reaches the default of the engine state decode"

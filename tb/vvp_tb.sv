@@ -35,6 +35,7 @@ module vvp_tb;
     logic [7:0]  ring_out_data;
     logic        ring_out_valid;
 
+    logic        test_mode      = 1'b0;
     logic [7:0]  scan_out;
 
     vvp dut (
@@ -56,7 +57,7 @@ module vvp_tb;
         .ring_in_valid (ring_in_valid),
         .ring_out_data (ring_out_data),
         .ring_out_valid(ring_out_valid),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_en       (1'b0),
         .scan_in       (8'd0),
         .scan_out      (scan_out)
@@ -525,7 +526,7 @@ module vvp_tb;
             held_last = m_axis_tlast;
             sink_idle_cycles = m_axis_tvalid ? 0 : sink_idle_cycles + 1;
         end
-        if (scan_out !== 8'd0) fail("scan_out not 0 in functional mode");
+        if (!test_mode && scan_out !== 8'd0) fail("scan_out not 0 in functional mode");
     end
 
     function automatic void sink_beat(logic [63:0] data, logic [1:0] user, logic last);
@@ -1252,11 +1253,16 @@ module vvp_tb;
         note($sformatf("%0d law writes inside scan %0d, longest wait %0d cycles", writes, position, longest_wait));
     endtask
 
-    // Two lane faults leave every output unchanged, so no test aims at them.
+    // Four lane faults leave every output unchanged, so no test aims at them.
     // A merge amplitude flop whose output is inverted also inverts its hold
     // path, and the one lane clock edge between load and use turns the bit
     // back. A read of the other slab macro as well is never used, because
-    // the next read of that macro replaces its read register first.
+    // the next read of that macro replaces its read register first. A slab
+    // read register that loads in every cycle holds the same word, since the
+    // macro output changes only on a read. A busy flag that leaves out the
+    // step and fold stages changes nothing, because the sweep starts at the
+    // earliest four cycles after the scan end, when the last sample has long
+    // left both stages.
     task automatic test_raster();
         logic [7:0] amplitudes[LANES][$];
         beat_t      beats[$];
@@ -1486,6 +1492,51 @@ module vvp_tb;
         settle_outputs();
     endtask
 
+    // The clear lands in the core a few clk_core cycles after byte 10 of its
+    // frame, before the sweep of the scan that ends beside it or after. The
+    // main model takes it after the sweep and the alternative before it. A
+    // clear that is lost leaves the high fill in the slot, which the next
+    // scan of the slot then shows, and that matches neither.
+    task automatic clear_at_scan_end(logic [15:0] position, real offset_ns);
+        logic [7:0] frame[$];
+        logic [7:0] returned[$];
+        bit         returned_valid[$];
+        beat_t      beats[$];
+        logic [7:0] a[LANES];
+
+        slot_scan(position, 1'b1);
+        model_alt = model.copy();
+        model_alt.clear_views();
+
+        beats.push_back(header_beat(position));
+        @(posedge clk_core);
+        send_beats(beats);
+        for (int l = 0; l < LANES; l++) a[l] = 8'(random_range(1, 100));
+        frame_for(frame, NODE_ADDRESS, {2'b10, REG_COMMAND}, 64'd1);
+
+        // byte 10 is sampled 460 ns after this edge
+        @(negedge clk_ring);
+        fork
+            begin
+                ring_send(frame, returned, returned_valid);
+                view_op_cycle = core_cycle;
+                if (!returned_valid[10] || returned[10] !== 8'h01) begin
+                    fail($sformatf("clear at the end of a scan answered %h", returned[10]));
+                end
+            end
+            begin
+                bit accepted;
+                #(offset_ns);
+                send_beat(make_beat(sample_word(a[0], a[1], a[2], a[3]), BEAT_LAW_START, 1'b1), accepted);
+            end
+        join
+        model.clear_views();
+
+        slot_scan(position, 1'b0);
+        settle_outputs();
+        model_alt = null;
+    endtask
+
     task automatic test_window();
         logic [15:0] first[$]  = '{16'd0, 16'd1, 16'd255, 16'd256, 16'd65535, 16'd1, 16'd10, 16'd100,
                                    16'd100, 16'd99, 16'd100};
@@ -1559,6 +1610,19 @@ module vvp_tb;
         join
         window_scan(16'd350);
         window_scan(16'd351);
+
+        // a clear written in a turnaround waits for the sweep, running all along
+        @(posedge clk_core);
+        send_scan(16'd352, 4, 30);
+        write_taken(REG_COMMAND, 64'd1);
+        check_status_flags(6'b101000, 6'b101000, "with a view clear behind a sweep");
+        window_scan(16'd352);
+
+        // clears landing at each cycle around the end of a scan
+        settle_outputs();
+        pixel_laws();
+        for (int l = 0; l < LANES; l++) write_law_now(l, law_set[l]);
+        for (int step = 0; step < 22; step++) clear_at_scan_end(16'd300, 380.0 + step * core_period_ns);
         settle_outputs();
         check_status_quiet();
     endtask
@@ -1570,6 +1634,7 @@ module vvp_tb;
         longint      stalls_before;
         logic [63:0] status;
         int          drops_before;
+        beat_t       beats[$];
 
         random_laws();
         bring_up();
@@ -1599,6 +1664,7 @@ module vvp_tb;
         send_scan(16'd601, 4, 60);
         send_scan(16'd602, 4, 60);
         wait_core(2500);
+        if (!m_axis_tvalid) fail("m_axis_tvalid waits for m_axis_tready with rows due");
         read_status(status);
         if (status[15:0] !== 16'(drops_before + 2)) begin
             fail($sformatf("dropped-rows count %0d after two scans behind a stalled DMA, expected %0d",
@@ -1621,6 +1687,26 @@ module vvp_tb;
             ready_percent = random_chance(50) ? 0 : 60;
             @(posedge clk_core);
             send_scan(16'(700 + s), 1, random_range(1, 30));
+        end
+        ready_mode = READY_ALWAYS;
+        settle_outputs();
+        check_status_quiet();
+
+        // dropped-rows count through bit 5, over empty scans behind a stalled DMA
+        // The bits from 6 up need 64 to 32,768 dropped scans, beyond the runs.
+        drops_before = dropped_count;
+        ready_mode   = READY_LOW;
+        for (int s = 0; s < 34; s++) begin
+            beats.delete();
+            beats.push_back(header_beat(16'(720 + s), 1'b1));
+            @(posedge clk_core);
+            send_beats(beats);
+        end
+        wait_core(2500);
+        read_status(status);
+        if (status[15:0] !== 16'(drops_before + 33)) begin
+            fail($sformatf("dropped-rows count %0d after 33 scans behind a stalled DMA, expected %0d",
+                           status[15:0], drops_before + 33));
         end
         ready_mode = READY_ALWAYS;
         settle_outputs();
@@ -1650,9 +1736,10 @@ module vvp_tb;
     // since the macro output changes only on a read and the engine takes
     // the word exactly two cycles after its read.
     task automatic test_dump();
-        beat_t beats[$];
-        int    accepted_before;
-        int    rows_before;
+        beat_t      beats[$];
+        int         accepted_before;
+        int         rows_before;
+        logic [7:0] amplitudes[LANES][$];
 
         random_laws();
         bring_up();
@@ -1711,6 +1798,28 @@ module vvp_tb;
         send_scan(16'd813, 2, 20);
         wait_dumps_done(4);
 
+        // Row 0 is read while the DMA holds the side column of scan 830, and
+        // waits there while scan 831 raises row 0 and ends. Its packet must
+        // still carry the scan count under which it was read.
+        settle_outputs();
+        write_taken(REG_COMMAND, 64'd1);
+        wait_core(600);
+        ready_mode = READY_LOW;
+        @(posedge clk_core);
+        send_scan(16'd830, 2, 20);
+        wait_core(2600);
+        request_dump();
+        write_law_now(0, law_word(0, 0, 1024, 0));
+        wait_ring(8);
+        for (int l = 0; l < LANES; l++) amplitudes[l].delete();
+        for (int n = 0; n < COLUMNS; n++) amplitudes[0].push_back(8'd255);
+        @(posedge clk_core);
+        directed_scan(16'd831, COLUMNS, amplitudes);
+        wait_core(2600);
+        ready_mode = READY_ALWAYS;
+        wait_dumps_done(5);
+        settle_outputs();
+
         // dump under random ready, over several scans
         ready_mode    = READY_RANDOM;
         ready_percent = 40;
@@ -1720,7 +1829,7 @@ module vvp_tb;
             send_scan(16'(820 + s), 2, random_range(20, 200));
         end
         ready_mode = READY_ALWAYS;
-        wait_dumps_done(5);
+        wait_dumps_done(6);
         settle_outputs();
         check_status_quiet();
     endtask
@@ -1728,12 +1837,12 @@ module vvp_tb;
     // =======================================================================
     // Test: registers
     // =======================================================================
-    task automatic send_foreign(int length, logic [7:0] address);
+    task automatic send_foreign(int length, logic [7:0] address, logic [7:0] control = 8'h80 | 8'(REG_WALL));
         logic [7:0] frame[$];
         logic [7:0] returned[$];
         bit         returned_valid[$];
         frame.push_back(address);
-        frame.push_back(8'h80 | 8'(REG_WALL));
+        frame.push_back(control);
         for (int b = 2; b < length; b++) frame.push_back(8'(random_word()));
         ring_send(frame, returned, returned_valid);
     endtask
@@ -1742,6 +1851,7 @@ module vvp_tb;
         logic [63:0] data;
         logic [63:0] status;
         logic [7:0]  frame[$];
+        logic [7:0]  inner[$];
         logic [7:0]  returned[$];
         bit          returned_valid[$];
         bit          valid;
@@ -1802,6 +1912,8 @@ module vvp_tb;
         send_foreign(11, 8'hD6);
         send_foreign(3, 8'h55);
         send_foreign(20, 8'h00);
+        send_foreign(11, 8'h57, 8'(REG_WALL));
+        send_foreign(11, 8'h16, 8'h40 | 8'd9);
         frame_for(frame, NODE_ADDRESS, 8'h80 | 8'(REG_WALL), 64'd9);
         frame.pop_back();
         ring_send(frame, returned, returned_valid);
@@ -1821,7 +1933,21 @@ module vvp_tb;
         for (int b = 0; b < 8; b++) data[8*b +: 8] = returned[b + 2];
         if (data !== 64'd0) fail($sformatf("ORIGIN read in a long frame returned %h", data));
 
+        // a WALL write image from byte 13 of a long frame is only data
+        frame_for(frame, NODE_ADDRESS, 8'(REG_WALL), 64'd0);
+        for (int i = 0; i < 2; i++) frame.push_back(8'(random_word()));
+        frame_for(inner, NODE_ADDRESS, 8'h80 | 8'(REG_WALL), 64'd5);
+        foreach (inner[i]) frame.push_back(inner[i]);
+        for (int i = 0; i < 2; i++) frame.push_back(8'(random_word()));
+        ring_send(frame, returned, returned_valid);
+        check_register(REG_WALL, 64'd44);
+
         // back-to-back writes at ring rate, each taken
+        // A held address that follows the frame in every cycle but the
+        // transfer load cannot be seen. The frame address changes only at
+        // byte 1 of the next frame, three clk_ring edges after byte 10 at the
+        // soonest, and the core takes the fields within three clk_core cycles
+        // of the request.
         ring_gap = 1;
         for (int i = 0; i < 12; i++) begin
             write_taken(REG_WALL, 64'(random_range(0, 127)));
@@ -1990,6 +2116,11 @@ module vvp_tb;
         settle_outputs();
 
         // each cycle of a ring-to-core transfer of WALL or ORIGIN
+        // Core capture registers that load in every cycle but the accept
+        // cannot be seen. The held fields are stable from the request on, so
+        // they already hold them at the accept, and the node loads new fields
+        // only once the handshake is idle again, four clk_ring edges later,
+        // long after the law table write that reads them last.
         // A window origin register without reset cannot be seen either. In
         // core reset the ORIGIN input is 0 and the move flags are held clear,
         // so the move path loads 0 at the first clk_core edge of the reset.
@@ -2080,6 +2211,57 @@ module vvp_tb;
         add_law(beats, 30, 1'b0);
         close_scan(beats);
         send_beats(beats);
+        settle_outputs();
+        check_status_quiet();
+
+        // The replay after a core reset must carry WALL and ORIGIN as
+        // registers, although the last frame that the node saw was a law
+        // write. No frame passes until the replay has ended.
+        set_register(REG_WALL, 64'd40);
+        set_register(REG_ORIGIN, 64'd700);
+        write_law_now(0, law_set[0]);
+        wait_ring(2);
+        pulse_core_reset(160.0);
+        wait_ring(40);
+        bring_up();
+        probe_scan(16'd900);
+        settle_outputs();
+        check_status_quiet();
+
+        // In test mode the tester drives the resets straight through, the
+        // core alone and then both together.
+        //
+        // In functional mode a reset synchronizer that is bypassed as well
+        // cannot be seen. The release then comes two clk_core edges early,
+        // but every output holds its reset value through the 512-cycle clear,
+        // and STATUS shows readiness through a copy whose lag has only a
+        // lower bound.
+        test_mode = 1'b1;
+        wait_core(4);
+        #(1.0);
+        pulse_core_reset(160.0);
+        wait_core(4);
+        test_mode = 1'b0;
+        bring_up();
+        probe_scan(16'd901);
+        settle_outputs();
+        check_status_quiet();
+
+        test_mode = 1'b1;
+        wait_core(4);
+        #(1.0);
+        fork
+            pulse_core_reset(160.0);
+            pulse_ring_reset(160.0);
+        join
+        test_mode = 1'b0;
+        wait_core_ready();
+        check_register(REG_WALL, 64'd127);
+        check_register(REG_ORIGIN, 64'd0);
+        check_register(REG_NOT_TAKEN, 64'd0);
+        load_laws();
+        set_run(1'b1);
+        probe_scan(16'd902);
         settle_outputs();
         check_status_quiet();
     endtask
@@ -2387,8 +2569,10 @@ module vvp_tb;
     // =======================================================================
     // Every slot is filled and scanned again at once with lower amplitudes,
     // which must merge with the fill. The window then moves by its full
-    // length, and every slot is scanned again in ascending order. Each must
-    // read zero before its own fill, whatever the fills of other slots did.
+    // length twice, and every slot is scanned again, first in ascending and
+    // then in descending order. Each must read zero before its own fill,
+    // whatever the fills of the slots before it did. STATUS is read at scan
+    // counts 768 and 1,024, and the closing dump carries bit 10 of the count.
     task automatic test_slots();
         random_laws();
         pixel_laws();
@@ -2402,6 +2586,13 @@ module vvp_tb;
         for (int p = SLOTS; p < 2 * SLOTS; p++) slot_scan(16'(p), 1'b0);
         settle_outputs();
         check_status_quiet();
+        set_register(REG_ORIGIN, 64'd512);
+        for (int p = 3 * SLOTS - 1; p >= 2 * SLOTS; p--) slot_scan(16'(p), 1'b0);
+        settle_outputs();
+        request_dump();
+        wait_dumps_done(1);
+        settle_outputs();
+        check_status_quiet();
     endtask
 
     // =======================================================================
@@ -2409,6 +2600,10 @@ module vvp_tb;
     // =======================================================================
     // Each entry in turn is left out after a core reset, and the table
     // must stay invalid until that entry arrives.
+    //
+    // Sweep mode that ends one cycle late after the power-up clear cannot be
+    // seen, since no sample reaches a lane before the table is loaded again,
+    // 64 frames after the reset at the soonest.
     task automatic test_law_valid();
         logic [63:0] status;
         int          missing;
@@ -2527,7 +2722,7 @@ module vvp_tb;
         if (!$value$plusargs("trace=%d", trace_from)) trace_from = -1;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.333;
-        if (test_name == "slots") watchdog_ns = 20.0e6;
+        if (test_name == "slots") watchdog_ns = 30.0e6;
         random_state ^= {32'(seed), $urandom};
         if (random_state == 0) random_state = 64'd1;
 
