@@ -134,4 +134,7 @@ I13   low      Cells of the outer rows, the rails on the north and south    The 
                                                                             route.
 I14   low      Peak power was taken from the turnaround window alone, by a  A second power run measures the acquisition window, and the    run 24, ``make signoff``
                count of macro accesses, and acquisition was never measured. grid check takes the heavier window.
+I15   low      A view clear that reaches the core between a scan's last     None in the design. A clear whose frame passes within three    bench ``test=window``, clears at 22
+               beat and the start of its sweep runs after the sweep, where  clk_ring cycles of a scan's last beat may run before or after  offsets around a scan's end (run 35)
+               the specification said that a due sweep waits for a clear.   that scan's sweep (Interface specification, section 6.4).
 ===== ======== ============================================================ ============================================================== ==========================================

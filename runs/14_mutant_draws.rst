@@ -91,7 +91,7 @@ seed 3   94     The dump's scan count loading in every state shows only if a
                 row read before a turnaround were sent after it. The packer
                 reads its row buffer directly and frees it at the row's last
                 beat, so that never happens. A held-dump scan was tried and
-                did not catch it.
+                did not catch it. (This reason did not hold: record 17.)
 ======== ====== ==============================================================
 
 The survivors of the default draw are explained in the bench. Draws beyond
