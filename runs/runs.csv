@@ -29,3 +29,9 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 28,15_eco_lead_outline.rst,rtl 27188 cells (frozen),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS; lead set as sign-off reads it; own checks pass
 29,16_release_density.rst,rtl 27188 cells (frozen),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars on run 28's layout; record within 2%
 30,16_release_density.rst,rtl 27188 cells (frozen),density (kit deck),,,,,,,,,Activ 30.9% and Metal1 to Metal5 17.8% to 26.6% against the kit's 35% minimum; no fill in the block
+31,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen),mutants (seed 4),,,,,,,,,28 of 30 and 17 of 20; 30 of 30 and 19 of 20 after the bench changes
+32,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen),mutants (seed 5),,,,,,,,,25 of 30 caught (bar 26); 27 of 30 and 20 of 20 after the bench changes
+33,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen),mutants (seed 6),,,,,,,,,27 of 30 and 18 of 20; 29 of 30 and 19 of 20 after the bench changes
+34,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen),mutants (seed 7),,,,,,,,,26 of 30 and 20 of 20; 28 of 30 and 20 of 20 after the bench changes
+35,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen; commit 4893671),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS on run 28's layout with the changed bench; coverage 789/789 and 382/382; own checks pass
+36,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen; commit 4893671),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
