@@ -193,3 +193,7 @@ every recorded figure within 2% of ``runs/signoff.csv``:
 
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS vvp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The CI run (``.ci/run``, with an empty HOME) passed on a clean clone of
+commit 747303c in 13 minutes 21 seconds, against 10 minutes 25 seconds
+before the bench changes.
