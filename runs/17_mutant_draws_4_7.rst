@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 =======================================================
-Runs 31 to 36: mutant draws, seeds 4 to 7, and sign-off
+Runs 31 to 38: mutant draws, seeds 4 to 9, and sign-off
 =======================================================
 
 1. Setup
@@ -197,3 +197,18 @@ every recorded figure within 2% of ``runs/signoff.csv``:
 The CI run (``.ci/run``, with an empty HOME) passed on a clean clone of
 commit 747303c in 13 minutes 21 seconds, against 10 minutes 25 seconds
 before the bench changes.
+
+8. Runs 37 and 38: draws with seeds 8 and 9
+===========================================
+
+Two more draws were run with the changed bench at commit bc1f1d8, as in
+section 1. Both pass their bars, and their survivors were not yet analyzed,
+so none of them has a new test or a written reason. They are listed below as
+sign-off named them.
+
+======== =================== ================================================
+Draw     Caught              Survivors
+======== =================== ================================================
+seed 8   26 of 30, 17 of 20  3, 5, 22, 26 (all); 91, 101, 110 (control)
+seed 9   28 of 30, 17 of 20  6, 25 (all); 94, 98, 102 (control)
+======== =================== ================================================
