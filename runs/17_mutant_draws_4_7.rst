@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. 17_mutant_draws_4_7.rst : mutant draws with seeds 4 to 7
+.. 17_mutant_draws_4_7.rst : mutant draws with seeds 4 to 9 and sign-off
 .. ----------------------------------------------------------------------------
 
 =======================================================
