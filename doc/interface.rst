@@ -358,11 +358,13 @@ frame is taken when frames are at least 11 bytes apart.
 
 rst_core_n is asserted asynchronously and released through a two-stage
 synchronizer on clk_core. While it is asserted, and until the core is ready,
-``s_axis_tready`` and ``m_axis_tvalid`` are low. A scan in progress is lost, and
-a packet in progress ends without ``tlast``, so the DMA must drop a partial
-packet after a core reset. After release the core clears all fourteen 512x64
-macros in 512 cycles, the scan count and dropped-rows count restart at 0, and
-the law table is invalid until all 64 entries are written again.
+``s_axis_tready`` and ``m_axis_tvalid`` are low. While it is asserted,
+``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` are 0 as well. A scan in
+progress is lost, and a packet in progress ends without ``tlast``, so the DMA
+must drop a partial packet after a core reset. After release the core clears all
+fourteen 512x64 macros in 512 cycles, the scan count and dropped-rows count
+restart at 0, and the law table is invalid until all 64 entries are written
+again.
 
 The ring node sees the core reset through a synchronizer. It clears the run bit
 of its CONTROL shadow, marks writes not taken, and after the release replays

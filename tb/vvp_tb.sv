@@ -355,11 +355,22 @@ module vvp_tb;
     // The power-on reset is judged from the second clk_core edge of the run.
     // From random register values a reset synchronizer may start at 0, which
     // gives the simulator no falling edge, so the core flops clear only at
-    // the first edge.
+    // the first edge. The rest of m_axis is judged only in later resets,
+    // since the packer's gated clock may not run at all in the power-on one,
+    // and only where the reset was already low at the falling edge before.
+    bit reset_pulsed       = 1'b0;
+    bit core_reset_settled = 1'b0;
+
+    always @(negedge clk_core) core_reset_settled = reset_pulsed && !rst_core_n;
+
     always @(posedge clk_core) begin
         if (!rst_core_n) begin
             if (core_cycle > 0 && s_axis_tready) fail("s_axis_tready high in core reset");
             if (core_cycle > 0 && m_axis_tvalid) fail("m_axis_tvalid high in core reset");
+            if (core_reset_settled && {m_axis_tdata, m_axis_tuser, m_axis_tlast} !== '0) begin
+                fail($sformatf("m_axis tdata %h tuser %b tlast %b in core reset, expected 0",
+                               m_axis_tdata, m_axis_tuser, m_axis_tlast));
+            end
             release_cycles  = 0;
             scan_open       = 1'b0;
             turnaround_wait = 1'b0;
@@ -950,7 +961,8 @@ module vvp_tb;
 
     // Asserts rst_core_n now and releases it after length_ns.
     task automatic pulse_core_reset(real length_ns);
-        rst_core_n = 1'b0;
+        rst_core_n   = 1'b0;
+        reset_pulsed = 1'b1;
         model.core_reset();
         model_alt        = null;
         header_forbidden = 1'b1;
@@ -1253,16 +1265,29 @@ module vvp_tb;
         note($sformatf("%0d law writes inside scan %0d, longest wait %0d cycles", writes, position, longest_wait));
     endtask
 
-    // Four lane faults leave every output unchanged, so no test aims at them.
-    // A merge amplitude flop whose output is inverted also inverts its hold
-    // path, and the one lane clock edge between load and use turns the bit
-    // back. A read of the other slab macro as well is never used, because
+    // Several lane faults leave every output unchanged, so no test aims at
+    // them. A merge amplitude flop whose output is inverted also inverts its
+    // hold path, and the one lane clock edge between load and use turns the
+    // bit back. A read of the other slab macro as well is never used, because
     // the next read of that macro replaces its read register first. A slab
     // read register that loads in every cycle holds the same word, since the
     // macro output changes only on a read. A busy flag that leaves out the
     // step and fold stages changes nothing, because the sweep starts at the
     // earliest four cycles after the scan end, when the last sample has long
     // left both stages.
+    //
+    // Reads of slab macro 0 in every cycle outside the sweep are never used
+    // either. Each merge takes the word two cycles after its own read, an
+    // extra read lands before that read or after that use, and a read beside
+    // a write only passes the written word through. Samples reach a lane at
+    // most every second cycle and the step registers change only when one is
+    // taken, so a fold column or amplitude that loads in the cycle after the
+    // step, and a write macro flag that loads in every cycle but the merge,
+    // still hold the right value wherever they are read. A forward that
+    // ignores sweep mode changes nothing, since the sweep starts only when
+    // every lane is idle and no sample arrives until it ends. Nor does a
+    // merge clock that never stops, because every merge register loads only
+    // under an enable that is high while the clock gate is open.
     task automatic test_raster();
         logic [7:0] amplitudes[LANES][$];
         beat_t      beats[$];
@@ -1469,6 +1494,12 @@ module vvp_tb;
     // high row from position 1044, so an update ahead of the walk would merge
     // with it. The move lands before the row update or after it, and the two
     // outcomes differ only in the window flag and in the stored slot.
+    //
+    // A window idle flag that ignores the first cycle after a move reaches
+    // the core cannot be seen. A row check in that cycle takes the old
+    // window, as it would for a move landing two cycles later, and the
+    // latency from byte 10 to the core is not specified. The one-cycle gap
+    // in the clear flag of STATUS looks like a copy taken before the move.
     task automatic late_origin_move(int delay);
         vvp_scan_result result;
 
@@ -1489,6 +1520,51 @@ module vvp_tb;
         model_alt = null;
 
         slot_scan(16'd1300, 1'b0);
+        settle_outputs();
+    endtask
+
+    // Two ORIGIN writes at ring rate, so the second lands while the slots
+    // that the first brought in are still being cleared. Positions 1406 and
+    // 1445 entered with the first move and stay inside after the second, so
+    // they must read zero although their slots held 1150 and 1189.
+    //
+    // A kept length that gains bit 1 during a clear cannot be seen. It only
+    // keeps the first two slots of that clear, which are cleared long before
+    // a second move can land, because two writes reach the core at least 53
+    // clk_core cycles apart and a row update holds a clear for 28 at most.
+    // An origin register that loads in every cycle cannot be seen either. It
+    // differs only when ORIGIN changes again within two cycles of a move.
+    // Nor can a clear step in the cycle in which the second move loads its
+    // kept arc. It only clears the slot that the running clear was about to
+    // clear, which the narrower arc leaves to the new clear as well, and no
+    // row update runs in between.
+    task automatic move_during_clear();
+        logic [15:0] checked[4] = '{16'd1406, 16'd1445, 16'd1195, 16'd1210};
+
+        set_register(REG_ORIGIN, 64'd1000);
+        slot_scan(16'd1150, 1'b1);
+        slot_scan(16'd1189, 1'b1);
+        settle_outputs();
+        write_taken(REG_ORIGIN, 64'd1200);
+        write_taken(REG_ORIGIN, 64'd1190);
+        wait_ring(16);
+        foreach (checked[i]) slot_scan(checked[i], 1'b0);
+        settle_outputs();
+    endtask
+
+    // A move by one position that lands around the row update of the
+    // window's first position. The scan may take the old window or the new
+    // one, which the alternative model holds, but the slot that the move
+    // hands to the entering position must read zero for it either way.
+    task automatic move_at_row_update(logic [15:0] origin, int delay);
+        model_alt = model.copy();
+        model_alt.set_origin(origin + 16'd1);
+        slot_scan(origin, 1'b1);
+        while (core_cycle < scan_close_cycle + delay) @(posedge clk_core);
+        write_taken(REG_ORIGIN, 64'(origin + 16'd1));
+        settle_outputs();
+        model_alt = null;
+        slot_scan(origin + 16'd256, 1'b0);
         settle_outputs();
     endtask
 
@@ -1574,6 +1650,11 @@ module vvp_tb;
         window_move_check(16'd999, 16'd1199);
         window_move_check(16'd1199, 16'd944);
         for (int delay = 1780; delay <= 1980; delay += 50) late_origin_move(delay);
+        move_during_clear();
+
+        // moves that land across the end of a turnaround, five cycles apart
+        set_register(REG_ORIGIN, 64'd2000);
+        for (int step = 0; step < 12; step++) move_at_row_update(16'(2000 + step), 1996 + 5 * step);
         random_laws();
         for (int l = 0; l < LANES; l++) write_law_now(l, law_set[l]);
         set_register(REG_ORIGIN, 64'd0);
@@ -1983,6 +2064,10 @@ module vvp_tb;
         set_register(REG_ORIGIN, 64'd0);
 
         // status flags while scanning and in the turnaround
+        // A STATUS copy taken one clk_ring cycle later in its handshake cannot
+        // be seen. The core holds its status until it sees the acknowledge,
+        // so the copy is the same, and a lag with only a lower bound grows by
+        // one cycle.
         load_laws();
         set_run(1'b1);
         fork
@@ -2085,6 +2170,11 @@ module vvp_tb;
         check_status_quiet();
 
         // D2: mid-sweep, then a scan with no stale data
+        // A sweep beat pipeline without reset is empty six clk_core edges into
+        // the reset, and a lane read strobe without reset is 0 after one, both
+        // far inside the 160 ns minimum. Until then the power-up clear drives
+        // every end-view macro input, the merge clock is stopped and sweep
+        // mode keeps the strobe off the slab macros, so neither can be seen.
         for (int i = 0; i < 3; i++) begin
             @(posedge clk_core);
             send_scan(16'(7 + i), 16, 60);
@@ -2217,6 +2307,10 @@ module vvp_tb;
         // The replay after a core reset must carry WALL and ORIGIN as
         // registers, although the last frame that the node saw was a law
         // write. No frame passes until the replay has ended.
+        //
+        // A final flag of the replayed CONTROL that is cleared at the next
+        // clk_ring edge cannot be seen, since the core takes the held fields
+        // within three clk_core cycles of the request.
         set_register(REG_WALL, 64'd40);
         set_register(REG_ORIGIN, 64'd700);
         write_law_now(0, law_set[0]);
@@ -2235,7 +2329,8 @@ module vvp_tb;
         // cannot be seen. The release then comes two clk_core edges early,
         // but every output holds its reset value through the 512-cycle clear,
         // and STATUS shows readiness through a copy whose lag has only a
-        // lower bound.
+        // lower bound. A first stage stuck at 1 releases one edge early and
+        // cannot be seen for the same reason.
         test_mode = 1'b1;
         wait_core(4);
         #(1.0);
@@ -2573,6 +2668,10 @@ module vvp_tb;
     // then in descending order. Each must read zero before its own fill,
     // whatever the fills of the slots before it did. STATUS is read at scan
     // counts 768 and 1,024, and the closing dump carries bit 10 of the count.
+    //
+    // The window then follows the probe one position at a time, and the
+    // scan at each new origin must merge with the row that the descending
+    // pass left in its slot.
     task automatic test_slots();
         random_laws();
         pixel_laws();
@@ -2593,6 +2692,15 @@ module vvp_tb;
         wait_dumps_done(1);
         settle_outputs();
         check_status_quiet();
+
+        // each move lands after the row update of the scan before it
+        for (int p = 2 * SLOTS + 1; p <= 3 * SLOTS; p++) begin
+            while (scan_open || turnaround_wait) @(posedge clk_core);
+            write_taken(REG_ORIGIN, 64'(p));
+            slot_scan(16'(p), 1'b0);
+        end
+        settle_outputs();
+        check_status_quiet();
     endtask
 
     // =======================================================================
@@ -2603,7 +2711,9 @@ module vvp_tb;
     //
     // Sweep mode that ends one cycle late after the power-up clear cannot be
     // seen, since no sample reaches a lane before the table is loaded again,
-    // 64 frames after the reset at the soonest.
+    // 64 frames after the reset at the soonest. Nor can sweep mode that is
+    // cleared in every idle cycle, because it is set only as the engine
+    // leaves idle for a sweep and is cleared as every turnaround ends.
     task automatic test_law_valid();
         logic [63:0] status;
         int          missing;
