@@ -212,3 +212,5 @@ Draw     Caught              Survivors
 seed 8   26 of 30, 17 of 20  3, 5, 22, 26 (all); 91, 101, 110 (control)
 seed 9   28 of 30, 17 of 20  6, 25 (all); 94, 98, 102 (control)
 ======== =================== ================================================
+
+Their survivors are analyzed in runs/18_mutant_draws_8_11.rst.

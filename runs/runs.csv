@@ -37,3 +37,7 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 36,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen; commit 4893671),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
 37,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen; commit bc1f1d8),mutants (seed 8),,,,,,,,,26 of 30 and 17 of 20; seven survivors not yet analyzed
 38,17_mutant_draws_4_7.rst,rtl 27188 cells (frozen; commit bc1f1d8),mutants (seed 9),,,,,,,,,28 of 30 and 17 of 20; five survivors not yet analyzed
+39,18_mutant_draws_8_11.rst,rtl 27188 cells (frozen; commit 4225efa),mutants (seed 10),,,,,,,,,25 of 30 caught (bar 26); 26 of 30 and 17 of 20 after the bench changes
+40,18_mutant_draws_8_11.rst,rtl 27188 cells (frozen; commit 4225efa),mutants (seed 11),,,,,,,,,29 of 30 and 18 of 20; 30 of 30 and 19 of 20 after the bench changes
+41,18_mutant_draws_8_11.rst,rtl 27188 cells (frozen; commit 68deb9a),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS on run 28's layout with the changed bench; coverage 789/789 and 382/382; own checks pass
+42,18_mutant_draws_8_11.rst,rtl 27188 cells (frozen; commit 68deb9a),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
