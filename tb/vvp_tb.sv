@@ -1278,16 +1278,19 @@ module vvp_tb;
     //
     // Reads of slab macro 0 in every cycle outside the sweep are never used
     // either. Each merge takes the word two cycles after its own read, an
-    // extra read lands before that read or after that use, and a read beside
-    // a write only passes the written word through. Samples reach a lane at
-    // most every second cycle and the step registers change only when one is
-    // taken, so a fold column or amplitude that loads in the cycle after the
-    // step, and a write macro flag that loads in every cycle but the merge,
-    // still hold the right value wherever they are read. A forward that
-    // ignores sweep mode changes nothing, since the sweep starts only when
-    // every lane is idle and no sample arrives until it ends. Nor does a
-    // merge clock that never stops, because every merge register loads only
-    // under an enable that is high while the clock gate is open.
+    // extra read lands before that read or after that use, and a read beside a
+    // write only passes the written word through. Samples reach a lane at most
+    // every second cycle and the step registers change only when one is taken,
+    // so a fold column or amplitude that loads in the cycle after the step, or
+    // in every cycle but the step, and a write macro flag that loads in every
+    // cycle but the merge, still hold the right value wherever they are read.
+    // A forward that ignores sweep mode changes nothing, since the sweep
+    // starts only when every lane is idle and no sample arrives until it ends.
+    // Nor does a merge clock that never stops, because every merge register
+    // loads only under an enable that is high while the clock gate is open. A
+    // side row maximum that loads in every cycle changes nothing, since the
+    // sweep steps it in one unbroken run whose first step starts a row, so a
+    // value taken between sweeps is never read.
     task automatic test_raster();
         logic [7:0] amplitudes[LANES][$];
         beat_t      beats[$];
@@ -1424,6 +1427,21 @@ module vvp_tb;
         @(posedge clk_core);
         send_scan(16'd45, 6, 50);
         wait_core(2);
+
+        // full-rate tlast beat behind a waiting beat, in either buffer entry
+        // Two scans of the same odd length put the last beat into both
+        // entries. Only the last beat is loud, so it must reach the side
+        // column and the top row.
+        for (int pass = 0; pass < 2; pass++) begin
+            @(posedge clk_core);
+            beats.delete();
+            beats.push_back(header_beat(16'(60 + pass)));
+            beats.push_back(make_beat(sample_word(8'd1, 8'd0, 8'd0, 8'd0), BEAT_LAW_START));
+            for (int n = 1; n < 21; n++) beats.push_back(make_beat(sample_word(8'd1, 8'd0, 8'd0, 8'd0), BEAT_SAMPLE));
+            beats.push_back(make_beat(sample_word(8'd200, 8'd0, 8'd0, 8'd0), BEAT_SAMPLE, 1'b1));
+            send_beats(beats);
+            wait_core(2);
+        end
         fast_source   = 1'b0;
         @(posedge clk_core);
         send_scan(16'd46, 2, 10);
@@ -1700,6 +1718,10 @@ module vvp_tb;
         window_scan(16'd352);
 
         // clears landing at each cycle around the end of a scan
+        // A drain count that wraps below zero cannot be seen. It only delays
+        // a sweep that could not start when the count first reached zero, by
+        // 31 cycles at most, which stays inside the turnaround bound, and no
+        // clear or dump fill can start while the sweep is due.
         settle_outputs();
         pixel_laws();
         for (int l = 0; l < LANES; l++) write_law_now(l, law_set[l]);
@@ -2171,10 +2193,12 @@ module vvp_tb;
 
         // D2: mid-sweep, then a scan with no stale data
         // A sweep beat pipeline without reset is empty six clk_core edges into
-        // the reset, and a lane read strobe without reset is 0 after one, both
-        // far inside the 160 ns minimum. Until then the power-up clear drives
-        // every end-view macro input, the merge clock is stopped and sweep
-        // mode keeps the strobe off the slab macros, so neither can be seen.
+        // the reset, and a lane read strobe or step flag without reset is 0
+        // after one, all far inside the 160 ns minimum. A step flag that is
+        // still set holds its own lane clock open for that edge. Until then
+        // the power-up clear drives every end-view macro input, the merge
+        // clock is stopped, sweep mode keeps the strobe off the slab macros
+        // and the fold stage is held in reset, so none of them can be seen.
         for (int i = 0; i < 3; i++) begin
             @(posedge clk_core);
             send_scan(16'(7 + i), 16, 60);
@@ -2311,6 +2335,10 @@ module vvp_tb;
         // A final flag of the replayed CONTROL that is cleared at the next
         // clk_ring edge cannot be seen, since the core takes the held fields
         // within three clk_core cycles of the request.
+        //
+        // A core WALL register without reset cannot be seen either. The
+        // replay after every reset writes WALL before the CONTROL that makes
+        // the core ready, and the lanes read WALL only at a law start.
         set_register(REG_WALL, 64'd40);
         set_register(REG_ORIGIN, 64'd700);
         write_law_now(0, law_set[0]);
@@ -2330,7 +2358,9 @@ module vvp_tb;
         // but every output holds its reset value through the 512-cycle clear,
         // and STATUS shows readiness through a copy whose lag has only a
         // lower bound. A first stage stuck at 1 releases one edge early and
-        // cannot be seen for the same reason.
+        // cannot be seen for the same reason. An inverted bypass select also
+        // sends the test-mode release through the synchronizer, two edges
+        // late, and the clear hides that in the same way.
         test_mode = 1'b1;
         wait_core(4);
         #(1.0);
