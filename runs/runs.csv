@@ -41,3 +41,7 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 40,18_mutant_draws_8_11.rst,rtl 27188 cells (frozen; commit 4225efa),mutants (seed 11),,,,,,,,,29 of 30 and 18 of 20; 30 of 30 and 19 of 20 after the bench changes
 41,18_mutant_draws_8_11.rst,rtl 27188 cells (frozen; commit 68deb9a),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS on run 28's layout with the changed bench; coverage 789/789 and 382/382; own checks pass
 42,18_mutant_draws_8_11.rst,rtl 27188 cells (frozen; commit 68deb9a),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
+43,19_mutant_draws_12_13.rst,rtl 27188 cells (frozen; commit b3683ab),mutants (seed 12),,,,,,,,,28 of 30 and 19 of 20; unchanged after the bench change (survivors explained)
+44,19_mutant_draws_12_13.rst,rtl 27188 cells (frozen; commit b3683ab),mutants (seed 13),,,,,,,,,28 of 30 and 18 of 20; 29 of 30 and 18 of 20 after the bench change
+45,19_mutant_draws_12_13.rst,rtl 27188 cells (frozen; commit 4011423),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS on run 28's layout with the changed bench; coverage 789/789 and 382/382; own checks pass
+46,19_mutant_draws_12_13.rst,rtl 27188 cells (frozen; commit 4011423),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
