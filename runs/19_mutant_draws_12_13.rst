@@ -18,7 +18,9 @@ as in runs/18_mutant_draws_8_11.rst:
 
 Both passed their bars. Every survivor was then caught by a new check in the
 bench or explained beside the nearest test, the RTL did not change, and both
-draws were run again with the bench of commit 4011423.
+draws were run again with the bench of commit 4011423. The draws with seeds 2
+to 11 were not run again with it, since it adds one check and comments only,
+and the default draw ran in run 45.
 
 2. Results
 ==========
