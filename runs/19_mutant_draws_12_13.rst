@@ -131,3 +131,6 @@ figure within 2% of ``runs/signoff.csv``:
 
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS vvp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The CI run (``.ci/run``, with an empty HOME) passed on a clean clone of
+commit a7eca5b in 14 minutes 39 seconds.
