@@ -273,7 +273,8 @@ Byte    Content
 
 Frames with another address pass unchanged. The node ORs its response bits into
 byte 10, so a master sends that byte as 0. For a read the node replaces bytes 2
-to 9 with the register value and sets response bit 0. A write takes effect
+to 9 with the register value, taken at the rising edge of clk_ring that samples
+byte 1, and sets response bit 0. A write takes effect
 when byte 10 passes: the node then sets response bit 0 (taken) or bit 1 (not
 taken). Bytes after byte 10 pass unchanged. A frame that ends before byte 10 has
 no effect.
@@ -299,7 +300,9 @@ Addr    Name       Access Reset          Fields
 
 STATUS is a copy of the core's status that is renewed continuously through the
 handshake, so it lags the core by at least three clk_ring cycles. It reads 0 while the ring node sees the core
-in reset. Its fields are shown below.
+in reset. After a ring reset alone, a STATUS read whose byte 1 arrives at the
+eighth rising edge of clk_ring after rst_ring_n rises, or later, returns the copy
+again. Its fields are shown below.
 
 ======== ==================================================================
 Bits     Field

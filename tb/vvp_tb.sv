@@ -1271,19 +1271,20 @@ module vvp_tb;
     // bit back. A read of the other slab macro as well is never used, because
     // the next read of that macro replaces its read register first. A slab
     // read register that loads in every cycle holds the same word, since the
-    // macro output changes only on a read. A busy flag that leaves out the
-    // step and fold stages changes nothing, because the sweep starts at the
-    // earliest four cycles after the scan end, when the last sample has long
-    // left both stages.
+    // macro output changes only on a read. A busy flag that leaves out any
+    // stage but the write changes nothing, because the sweep can start six
+    // cycles after the last beat leaves the input buffer at the earliest,
+    // when the sample of that beat is already in the write stage.
     //
     // Reads of slab macro 0 in every cycle outside the sweep are never used
     // either. Each merge takes the word two cycles after its own read, an
     // extra read lands before that read or after that use, and a read beside a
     // write only passes the written word through. Samples reach a lane at most
     // every second cycle and the step registers change only when one is taken,
-    // so a fold column or amplitude that loads in the cycle after the step, or
-    // in every cycle but the step, and a write macro flag that loads in every
-    // cycle but the merge, still hold the right value wherever they are read.
+    // so a fold row, column or amplitude that loads in the cycle after the
+    // step, or in every cycle but the step, and a write macro flag that loads
+    // in every cycle but the merge, still hold the right value wherever they
+    // are read.
     // A forward that ignores sweep mode changes nothing, since the sweep
     // starts only when every lane is idle and no sample arrives until it ends.
     // Nor does a merge clock that never stops, because every merge register
@@ -1291,6 +1292,11 @@ module vvp_tb;
     // side row maximum that loads in every cycle changes nothing, since the
     // sweep steps it in one unbroken run whose first step starts a row, so a
     // value taken between sweeps is never read.
+    //
+    // A law active flag whose output is inverted, its own hold path
+    // included, toggles in every cycle in which it holds. It leaves reset in
+    // step with the slot phase and is set or cleared only on the issue phase,
+    // so it still reads right in every cycle in which a sample is issued.
     task automatic test_raster();
         logic [7:0] amplitudes[LANES][$];
         beat_t      beats[$];
@@ -1452,9 +1458,47 @@ module vvp_tb;
         law_write_scan(16'd47, 12);
         request_dump();
         wait_dumps_done(1);
+        settle_outputs();
+
+        wall_sweep_scan(16'd48, 126);
+        wall_sweep_scan(16'd49, 40);
 
         settle_outputs();
         check_status_quiet();
+    endtask
+
+    // Every lane walks one row a sample from the surface to just past the
+    // third wall crossing. The direct leg is loud and rises with depth, and
+    // the skips are quiet, so a sample folded onto the wrong leg raises a row
+    // of the side column in any lane. WALL 126 sets every bit of the wall
+    // depth, and WALL 40 leaves four of them clear.
+    task automatic wall_sweep_scan(logic [15:0] position, int wall);
+        logic [7:0] amplitudes[LANES][$];
+        int         rows;
+        int         samples;
+        logic [7:0] level;
+
+        rows    = wall + 1;
+        samples = 3 * rows + 9;
+        set_register(REG_WALL, 64'(wall));
+        for (int l = 0; l < LANES; l++) begin
+            write_law_now(l, law_word(((2 + 17 * l) << 10) + 300, 37 * l, 0, 128));
+        end
+        wait_ring(8);
+
+        for (int l = 0; l < LANES; l++) begin
+            amplitudes[l].delete();
+            for (int d = 0; d < samples; d++) begin
+                if (d < rows) level = 8'(128 + d);
+                else if (d < 2 * rows) level = 8'(1 + (d - rows) / 4);
+                else level = 8'(40 + (d - 2 * rows) / 4);
+                amplitudes[l].push_back(level);
+            end
+        end
+        @(posedge clk_core);
+        directed_scan(position, samples, amplitudes);
+        settle_outputs();
+        set_register(REG_WALL, 64'd127);
     endtask
 
     // =======================================================================
@@ -2108,12 +2152,22 @@ module vvp_tb;
         settle_outputs();
         check_status_quiet();
         check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+        status_lag_scans();
 
-        // NOT_TAKEN returns to 0 with the ring reset
+        // NOT_TAKEN past bit 14, from writes refused in one long core reset
+        refused_burst(16384);
+
+        // NOT_TAKEN returns to 0 with the ring reset, and STATUS is back
+        // for a read whose byte 1 arrives at the eighth edge after it
         @(posedge clk_ring);
         #(7.0);
         pulse_ring_reset(160.0);
-        wait_ring(4);
+        wait_ring(3);
+        read_status(status);
+        if (status !== quiet_status()) begin
+            fail($sformatf("STATUS %h at the eighth clk_ring edge after a ring reset, expected %h",
+                           status, quiet_status()));
+        end
         check_register(REG_NOT_TAKEN, 64'd0);
         check_register(REG_CONTROL, 64'd0);
         wait_ring(40);
@@ -2135,6 +2189,66 @@ module vvp_tb;
         probe_scan(16'd7);
         settle_outputs();
         check_status_quiet();
+    endtask
+
+    // A STATUS read whose byte 1 arrives less than three clk_ring cycles
+    // after a header is accepted must not show that scan yet. Empty scans
+    // open at each phase of the status handshake in turn, and the read
+    // starts at the clk_ring edge after the header is offered.
+    task automatic status_lag_scans();
+        beat_t       beats[$];
+        logic [63:0] status;
+        real         snapshot_ns;
+        real         lag_ns;
+        bit          valid;
+
+        for (int trial = 0; trial < 14; trial++) begin
+            while (scan_open || turnaround_wait) @(posedge clk_core);
+            wait_ring(16 + trial % 7);
+            beats.delete();
+            beats.push_back(header_beat(16'(200 + trial), 1'b1));
+            @(posedge clk_ring);
+            #(RING_PERIOD_NS / 2.0 + 1.0);
+            fork
+                send_beats(beats);
+                begin
+                    @(posedge clk_ring);
+                    snapshot_ns = $realtime + 2.0 * RING_PERIOD_NS;
+                    ring_read(1'b0, REG_STATUS, status, valid);
+                end
+            join
+            lag_ns = snapshot_ns - open_times[$];
+            if (!valid || lag_ns < 0.0 || lag_ns > 3.0 * RING_PERIOD_NS - 1.0) begin
+                fail($sformatf("STATUS read %0.1f ns after the header, so its lag went unchecked", lag_ns));
+            end else if (status[35:34] != 2'b00) begin
+                fail($sformatf("STATUS flags %b only %0.1f ns after the header was accepted",
+                               status[37:32], lag_ns));
+            end
+        end
+        settle_outputs();
+    endtask
+
+    // The core is held in reset while the given number of writes pass at
+    // ring rate, each refused.
+    task automatic refused_burst(int writes);
+        int outcome;
+        ring_gap = 1;
+        @(posedge clk_core);
+        #(3.0);
+        fork
+            pulse_core_reset(writes * 12.0 * RING_PERIOD_NS + 1000.0);
+            begin
+                wait_ring(6);
+                for (int i = 0; i < writes; i++) begin
+                    ring_write(1'b0, REG_WALL, 64'(i % 128), EXPECT_NOT_TAKEN, outcome);
+                end
+            end
+        join
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+        wait_core_ready();
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+        load_laws();
+        set_run(1'b1);
     endtask
 
     // =======================================================================
@@ -2357,10 +2471,11 @@ module vvp_tb;
         // cannot be seen. The release then comes two clk_core edges early,
         // but every output holds its reset value through the 512-cycle clear,
         // and STATUS shows readiness through a copy whose lag has only a
-        // lower bound. A first stage stuck at 1 releases one edge early and
-        // cannot be seen for the same reason. An inverted bypass select also
-        // sends the test-mode release through the synchronizer, two edges
-        // late, and the clear hides that in the same way.
+        // lower bound. A first stage stuck at 1 or without reset releases one
+        // edge early and cannot be seen for the same reason. An inverted
+        // bypass select also sends the test-mode release through the
+        // synchronizer, two edges late, and the clear hides that in the same
+        // way.
         test_mode = 1'b1;
         wait_core(4);
         #(1.0);
@@ -2863,6 +2978,7 @@ module vvp_tb;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 8.333;
         if (test_name == "slots") watchdog_ns = 30.0e6;
+        if (test_name == "registers") watchdog_ns = 16.0e6;
         random_state ^= {32'(seed), $urandom};
         if (random_state == 0) random_state = 64'd1;
 
