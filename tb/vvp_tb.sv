@@ -1131,6 +1131,12 @@ module vvp_tb;
     // read of that macro, instead of with one, cannot be seen. It holds the
     // same word through the macro's read and clear, and in other cycles the
     // macro is idle.
+    //
+    // A sweep that starts without waiting for idle lanes cannot be seen
+    // either. The drain count already holds it until each lane has only its
+    // last slab write left, and sweep mode takes the slabs in the cycle
+    // after that write, so the turnaround is one cycle shorter and nothing
+    // else changes.
     task automatic test_workload();
         int  scans;
         real         acquire_from;
@@ -1518,9 +1524,14 @@ module vvp_tb;
     endfunction
 
     task automatic slot_scan(logic [15:0] position, bit high);
+        if (high) level_scan(position, 200, 255);
+        else level_scan(position, 1, 100);
+    endtask
+
+    task automatic level_scan(logic [15:0] position, int low, int high);
         beat_t      beats[$];
         logic [7:0] a[LANES];
-        for (int l = 0; l < LANES; l++) a[l] = 8'(high ? random_range(200, 255) : random_range(1, 100));
+        for (int l = 0; l < LANES; l++) a[l] = 8'(random_range(low, high));
         beats.push_back(header_beat(position));
         beats.push_back(make_beat(sample_word(a[0], a[1], a[2], a[3]), BEAT_LAW_START, 1'b1));
         @(posedge clk_core);
@@ -1839,6 +1850,34 @@ module vvp_tb;
         settle_outputs();
         check_status_quiet();
 
+        // DMA stopped inside a top row packet while the next scan ends
+        drops_before = dropped_count;
+        fork
+            begin
+                @(posedge clk_core);
+                send_scan(16'd740, 2, 30);
+                send_scan(16'd741, 2, 30);
+            end
+            begin
+                while (!(packet_open && packet_kind == PACKET_TOP && packet_words.size() >= 3)) begin
+                    @(posedge clk_core);
+                end
+                ready_mode = READY_LOW;
+            end
+        join
+        wait_core(2500);
+        read_status(status);
+        if (status[15:0] !== 16'(drops_before + 1)) begin
+            fail($sformatf("dropped-rows count %0d with a top row packet held across a turnaround, expected %0d",
+                           status[15:0], drops_before + 1));
+        end
+        ready_mode = READY_ALWAYS;
+        settle_outputs();
+        if (dropped_count != drops_before + 1) begin
+            fail($sformatf("%0d scans dropped behind a held top row packet, expected 1", dropped_count - drops_before));
+        end
+        check_status_quiet();
+
         // dropped-rows count through bit 5, over empty scans behind a stalled DMA
         // The bits from 6 up need 64 to 32,768 dropped scans, beyond the runs.
         drops_before = dropped_count;
@@ -1882,6 +1921,12 @@ module vvp_tb;
     // An end-view read register that loads in every cycle cannot be seen,
     // since the macro output changes only on a read and the engine takes
     // the word exactly two cycles after its read.
+    //
+    // Nor can a row fill that the end of a scan does not cut short. It reads
+    // its row before the sweep, which then starts two cycles later at most,
+    // and the packet carries the scan count of the view it read, as for a
+    // fill that started a few cycles sooner. The latency from the last beat
+    // to the sweep is not specified.
     task automatic test_dump();
         beat_t      beats[$];
         int         accepted_before;
@@ -2817,7 +2862,14 @@ module vvp_tb;
     // The window then follows the probe one position at a time, and the
     // scan at each new origin must merge with the row that the descending
     // pass left in its slot.
+    //
+    // Each pass scans lower than the pass before it, so a stale row always
+    // shows in the merge and a lost row always shows in its absence.
+    //
+    // Last, the origin jumps 256 times by 257 positions, so each slot in turn
+    // is the last that a full clear reaches.
     task automatic test_slots();
+        vvp_model aimed;
         random_laws();
         pixel_laws();
         bring_up();
@@ -2827,11 +2879,11 @@ module vvp_tb;
         end
         settle_outputs();
         set_register(REG_ORIGIN, 64'd256);
-        for (int p = SLOTS; p < 2 * SLOTS; p++) slot_scan(16'(p), 1'b0);
+        for (int p = SLOTS; p < 2 * SLOTS; p++) level_scan(16'(p), 151, 199);
         settle_outputs();
         check_status_quiet();
         set_register(REG_ORIGIN, 64'd512);
-        for (int p = 3 * SLOTS - 1; p >= 2 * SLOTS; p--) slot_scan(16'(p), 1'b0);
+        for (int p = 3 * SLOTS - 1; p >= 2 * SLOTS; p--) level_scan(16'(p), 101, 150);
         settle_outputs();
         request_dump();
         wait_dumps_done(1);
@@ -2842,10 +2894,42 @@ module vvp_tb;
         for (int p = 2 * SLOTS + 1; p <= 3 * SLOTS; p++) begin
             while (scan_open || turnaround_wait) @(posedge clk_core);
             write_taken(REG_ORIGIN, 64'(p));
-            slot_scan(16'(p), 1'b0);
+            level_scan(16'(p), 51, 100);
         end
         settle_outputs();
         check_status_quiet();
+
+        // full clears that end on the slot of a waiting row update
+        aimed = model;
+        for (int k = 1; k <= SLOTS; k++) move_before_row_check(16'(3 * SLOTS + 257 * k));
+        settle_outputs();
+        if (model != aimed) fail("an ORIGIN move landed after the row check of its scan, so its wait went unchecked");
+        check_status_quiet();
+    endtask
+
+    // The scan at the last position that the move brings in ends first, and
+    // the move reaches the core late in its sweep, so that the row check
+    // waits for the clear and then reads the slot that the clear left last.
+    // The scan lies outside the old window, so a move that lands after the
+    // row check gives the same row and only the window flag differs.
+    localparam int MOVE_DELAY = 1870;
+
+    task automatic move_before_row_check(logic [15:0] origin);
+        logic [15:0]    position;
+        vvp_scan_result result;
+
+        position = origin + 16'd255;
+        level_scan(position, 1, 50);
+        while (core_cycle < scan_close_cycle + MOVE_DELAY) @(posedge clk_core);
+
+        model_alt       = model.copy();
+        last_result_alt = model.results[$];
+        result          = new model.results[$];
+        result.in_window = 1'b1;
+        model.results[$] = result;
+        last_result      = result;
+        write_taken(REG_ORIGIN, 64'(origin));
+        for (int c = 0; c < COLUMNS; c++) model.top_view[position[7:0]][c] = result.top[c];
     endtask
 
     // =======================================================================
