@@ -137,4 +137,7 @@ I14   low      Peak power was taken from the turnaround window alone, by a  A se
 I15   low      A view clear that reaches the core between a scan's last     None in the design. A clear whose frame passes within three    bench ``test=window``, clears at 22
                beat and the start of its sweep runs after the sweep, where  clk_ring cycles of a scan's last beat may run before or after  offsets around a scan's end (run 35)
                the specification said that a due sweep waits for a clear.   that scan's sweep (Interface specification, section 6.4).
+I16   low      After a ring reset alone a STATUS read returned 0 for a core None in the design. A STATUS read whose byte 1 arrives at the  bench ``test=registers``
+               that stayed ready, and the specification set no bound on how eighth clk_ring edge after the release, or later, returns the
+               long the copy stays stale.                                   copy (Interface specification, section 6.2).
 ===== ======== ============================================================ ============================================================== ==========================================
