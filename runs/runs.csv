@@ -45,3 +45,11 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 44,19_mutant_draws_12_13.rst,rtl 27188 cells (frozen; commit b3683ab),mutants (seed 13),,,,,,,,,28 of 30 and 18 of 20; 29 of 30 and 18 of 20 after the bench change
 45,19_mutant_draws_12_13.rst,rtl 27188 cells (frozen; commit 4011423),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS on run 28's layout with the changed bench; coverage 789/789 and 382/382; own checks pass
 46,19_mutant_draws_12_13.rst,rtl 27188 cells (frozen; commit 4011423),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
+47,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 6753632),mutants (seed 14),,,,,,,,,28 of 30 and 19 of 20; 29 of 30 and 19 of 20 after the bench changes
+48,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 6753632),mutants (seed 15),,,,,,,,,28 of 30 and 18 of 20; unchanged after the bench changes (survivors explained)
+49,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 6753632),mutants (seed 16),,,,,,,,,28 of 30 and 19 of 20; 28 of 30 and 20 of 20 after the bench changes
+50,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 6753632),mutants (seed 17),,,,,,,,,27 of 30 and 17 of 20; unchanged after the bench changes (survivors explained)
+51,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 6753632),mutants (seed 18),,,,,,,,,27 of 30 and 19 of 20; 29 of 30 and 19 of 20 after the bench changes
+52,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 6753632),mutants (seed 19),,,,,,,,,26 of 30 and 18 of 20; 28 of 30 and 19 of 20 after the bench changes
+53,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 53ef0c9),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS on run 28's layout with the changed bench; coverage 789/789 and 382/382; own checks pass
+54,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 53ef0c9),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
