@@ -213,3 +213,7 @@ every recorded figure within 2% of ``runs/signoff.csv``:
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS vvp: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+The CI run (``.ci/run``, with an empty HOME) passed on a clean clone of
+commit 148aecb in 18 minutes 14 seconds, against 14 minutes 39 seconds with
+the bench of run 45. Its mutant check took 1,026 s on four cores, most of the
+increase.
