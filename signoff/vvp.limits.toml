@@ -66,3 +66,10 @@ max = 8800                        # 1,100 cycles at 8 pixels a cycle
 [[goal]]
 figure = "bench_acquire_stall_cycles"
 max = 0                           # one beat every two cycles inside a scan
+
+# Outline, fixed at RTL freeze: 1,906.56 um by 2,861.46 um, the 52% starting
+# utilization of the frozen scan-inserted netlist and 15 macros at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 5455000
+max = 5456100
