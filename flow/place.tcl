@@ -7,9 +7,60 @@ load_stage 5_pdn
 # the SDC brings the uncertainties and the 5 % early and late derates
 read_flow_sdc
 set_flow_rc
+set block [ord::get_db_block]
 
 set report_dir $build_dir/reports
 file mkdir $report_dir
+
+# ==============================================================================
+# Read registers at the macro pins
+# ==============================================================================
+# Each SRAM's read data is registered at its pins, so the read path is the
+# macro's access time and a short wire. Timing-driven placement would pull a
+# read register toward its loads instead: the law table's stood 700 to 1,500
+# um north of its macro, and buffers on that wire took 1.8 ns of the path. The
+# registers that a macro's data outputs reach are held in a strip of rows in
+# front of its pins, as wide as the macro. Other cells may stand there too,
+# and the next stage carries the distance to the loads.
+
+set read_register_rows 6
+set read_register_count 0
+foreach entry [plan_macros] {
+    lassign $entry band column place name
+    set macro [$block findInst $name]
+    set box   [$macro getBBox]
+    set depth [dbu [expr {$read_register_rows * $row_height}]]
+    if {$place eq "lower"} {
+        set y1 [expr {[$box yMax] + [dbu $row_height]}]
+        set y2 [expr {$y1 + $depth}]
+    } else {
+        set y2 [expr {[$box yMin] - [dbu $row_height]}]
+        set y1 [expr {$y2 - $depth}]
+    }
+    set outputs {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [get_pins [string map {\\ {}} "$name/[[$iterm getMTerm] getName]"]]
+        }
+    }
+    set tag [string map {. _ / _} $name]
+    set region [odb::dbRegion_create $block read_rows_$tag]
+    odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region read_rows_$tag]
+    set registers 0
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+        if {$inst eq "NULL" || [$inst getGroup] ne "NULL"} continue
+        $group addInst $inst
+        incr registers
+    }
+    if {$registers == 0} {
+        error "place: no read register found at $name"
+    }
+    incr read_register_count $registers
+}
+puts "place: read_registers_at_pins $read_register_count"
 
 # ==============================================================================
 # Global placement and scan stitch
@@ -32,6 +83,79 @@ source [file dirname [info script]]/scan.tcl
 
 estimate_parasitics -placement
 repair_design
+
+# ==============================================================================
+# Shared tie cells at the macros
+# ==============================================================================
+# The repair gives every constant pin a tie cell of its own, which at the SRAMs'
+# BIST inputs makes over 2,000 cells. Neighbouring BIST data, mask and address
+# pins of one macro share one tie cell instead, since the macro ignores them
+# while A_BIST_EN is low: at most 8 pins, the library's fanout limit, within
+# 45 um along the pin edge, which is four data bits at the macro's 11.24 um bit
+# pitch. Such a net stays a short run on Metal2 and Metal3 in the channel, and
+# its metal area over one pin's gate area (0.2 um2) stays far below the kit's
+# antenna ratio. The BIST enables and clock, A_DLY and the law table's write
+# mask keep a tie cell each, so that no glitch coupled into a shared net can
+# reach a pin that acts on it. The shared nets are held, since a later repair
+# would otherwise split them again.
+
+set tie_masters {sg13g2_tielo sg13g2_tiehi}
+set tie_fanout  8
+set tie_span    45.0
+
+proc share_tie {group} {
+    set shared [lindex $group 0 4]
+    set first  [lindex $group 0 1]
+    set last   [lindex $group end 1]
+    lassign [[lindex $group 0 2] getAvgXY] found x y
+    [lindex $group 0 3] setLocation [dbu [expr {($first + $last) / 2.0}]] $y
+    foreach pin [lrange $group 1 end] {
+        lassign $pin master x iterm tie net
+        $iterm disconnect
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        $iterm connect $shared
+    }
+    if {[llength $group] > 1} {
+        $shared setDoNotTouch 1
+    }
+    expr {[llength $group] - 1}
+}
+
+set ties_before [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_tie*]]
+set ties_removed 0
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
+foreach macro $macros {
+    set tied {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [llength [$net getITerms]] != 2} continue
+        if {![regexp {^A_BIST_(DIN|BM|ADDR)\[} [[$iterm getMTerm] getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set tie [$driver getInst]
+        set master [[$tie getMaster] getName]
+        if {$master ni $tie_masters} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend tied [list $master [microns $x] $iterm $tie $net]
+    }
+    foreach master $tie_masters {
+        set group {}
+        foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $tied $master]] {
+            if {[llength $group] == $tie_fanout || ([llength $group] && [lindex $pin 1] - [lindex $group 0 1] > $tie_span)} {
+                incr ties_removed [share_tie $group]
+                set group {}
+            }
+            lappend group $pin
+        }
+        if {[llength $group]} {
+            incr ties_removed [share_tie $group]
+        }
+    }
+}
+puts "place: tie_cells_before $ties_before"
+puts "place: tie_cells_shared_away $ties_removed"
+
 detailed_placement
 check_placement -verbose
 
