@@ -401,16 +401,34 @@ set means       [lsort -real [lmap {entry pins} $groups { mean_arrival $pins }]]
 set target      [expr {[lindex $means end] + 0.12}]
 set delay_cells 0
 set inserted    {}
+
+# The packer's output buffer takes the merge engine's side and top
+# accumulators directly, with one clock-to-output and a short wire between
+# them. Balanced at the slow corner, its branch still reached those registers
+# 0.15 ns after the merge branch at the fast corner, where its longer wires
+# shrink less than the merge branch's buffers, and the 1,536 paths took some
+# 1,300 hold cells. Its branch is therefore aimed 0.15 ns before the others.
+# Its own loads are the packer's output registers, whose paths have
+# nanoseconds to spare.
+set group_lead {u_pack.u_buffer_gate.u_cell 0.15}
+
+proc group_target {entry} {
+    global target group_lead
+    set name [[$entry getInst] getName]
+    expr {$target - ([dict exists $group_lead $name] ? [dict get $group_lead $name] : 0.0)}
+}
+
 for {set pass 0} {$pass < 4} {incr pass} {
-    set means [lsort -real [lmap {entry pins} $groups { mean_arrival $pins }]]
-    if {[lindex $means end] - [lindex $means 0] < $tolerance && abs([lindex $means end] - $target) < $tolerance} break
+    set errors [lmap {entry pins} $groups { expr {abs([mean_arrival $pins] - [group_target $entry])} }]
+    if {[tcl::mathfunc::max {*}$errors] < $tolerance} break
     dict for {entry pins} $groups {
+        set goal    [group_target $entry]
         set name    [string map {. _ / _} [[$entry getInst] getName]]
         set buffers [first_buffers $entry]
         set pin     [get_full_name [sta_pin [$entry getInst] [[$entry getMTerm] getName]]]
         if {![dict exists $inserted $name]} { dict set inserted $name {} }
         for {set move 0} {$move < 12} {incr move} {
-            set error [expr {abs([mean_arrival $pins] - $target)}]
+            set error [expr {abs([mean_arrival $pins] - $goal)}]
             if {$error < $tolerance / 2} break
             set best [list $error ""]
 
@@ -420,8 +438,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
                     -location [center [$entry getInst]] -buffer_name clock_trial -net_name clock_trial_net]
                 set mean  [mean_arrival $pins]
                 remove_buffers [list [get_name $cell]]
-                set trial [expr {abs($mean - $target)}]
-                if {$mean < $target + $tolerance && $trial < [lindex $best 0] - 0.002} { set best [list $trial delay $master] }
+                set trial [expr {abs($mean - $goal)}]
+                if {$mean < $goal + $tolerance && $trial < [lindex $best 0] - 0.002} { set best [list $trial delay $master] }
             }
 
             # another master for a cell already in front of the entry
@@ -432,8 +450,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
                     if {$master eq $original} continue
                     $inst swapMaster [$db findMaster $master]
                     set mean  [mean_arrival $pins]
-                    set trial [expr {abs($mean - $target)}]
-                    if {$mean < $target + $tolerance && $trial < [lindex $best 0] - 0.002} { set best [list $trial swap $master $cell] }
+                    set trial [expr {abs($mean - $goal)}]
+                    if {$mean < $goal + $tolerance && $trial < [lindex $best 0] - 0.002} { set best [list $trial swap $master $cell] }
                 }
                 $inst swapMaster [$db findMaster $original]
             }
@@ -445,8 +463,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
                     if {$master eq $original} continue
                     resize $buffers $master
                     set mean  [mean_arrival $pins]
-                    set trial [expr {abs($mean - $target)}]
-                    if {[worst_slew $buffers] <= $tree_slew && $mean < $target + $tolerance && $trial < [lindex $best 0] - 0.002} {
+                    set trial [expr {abs($mean - $goal)}]
+                    if {[worst_slew $buffers] <= $tree_slew && $mean < $goal + $tolerance && $trial < [lindex $best 0] - 0.002} {
                         set best [list $trial size $master]
                     }
                 }
@@ -468,8 +486,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
                                 -location [center [$entry getInst]] -buffer_name clock_trial -net_name clock_trial_net]
                             set mean  [mean_arrival $pins]
                             remove_buffers [list [get_name $trial_cell]]
-                            set trial [expr {abs($mean - $target)}]
-                            if {$mean < $target + $tolerance && $trial < [lindex $best 0] - 0.002} {
+                            set trial [expr {abs($mean - $goal)}]
+                            if {$mean < $goal + $tolerance && $trial < [lindex $best 0] - 0.002} {
                                 set best [list $trial pair $master $cell $other]
                             }
                         }
