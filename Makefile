@@ -57,7 +57,7 @@ $(FLOW_DIR)/7_cts.md5: flow/cts.tcl $(FLOW_SETUP) $(FLOW_DIR)/6_place.odb $(SDC_
 	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
 $(FLOW_DIR)/8_route.md5: flow/route.tcl $(FLOW_SETUP) $(FLOW_DIR)/7_cts.odb $(SDC_FILES) FORCE
 	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
-$(FLOW_DIR)/8_eco.md5: flow/eco.tcl $(FLOW_SETUP) $(FLOW_DIR)/8_route.odb $(SDC_FILES) FORCE
+$(FLOW_DIR)/8_eco.md5: flow/eco.tcl flow/extract.tcl $(FLOW_SETUP) $(FLOW_DIR)/8_route.odb $(SDC_FILES) FORCE
 	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
 $(FLOW_DIR)/9_gds.md5: flow/gds.py $(FLOW_DIR)/final.def FORCE
 	$(call stamp)

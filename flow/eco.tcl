@@ -2,7 +2,8 @@
 # eco.tcl : repair round on the routed database
 # ------------------------------------------------------------------------------
 
-source [file dirname [info script]]/setup.tcl
+set flow_scripts [file dirname [file normalize [info script]]]
+source $flow_scripts/setup.tcl
 load_stage 8_route
 set ::clock_tree_built 1
 read_flow_sdc
@@ -36,16 +37,25 @@ proc figure {stream key value} {
 # ==============================================================================
 # Parasitics
 # ==============================================================================
-# The routed wires are extracted as sign-off extracts them, and written to a
-# file and read back, so that they stay with the nets that a round leaves
-# alone.
+# The routed wires are extracted as sign-off extracts them: OpenROAD's
+# extractor on the DEF, and one file a corner with that corner's capacitance.
+# The router's own extraction of the same wires with the same rules reads 2.6%
+# more capacitance, and 7% more on the clock nets (run 28), which moved the
+# macro clock leads by up to 0.03 ns. The files are read back, so that they
+# stay with the nets that a round leaves alone.
 
 proc read_routed_parasitics {} {
-    global build_dir extraction_rules
-    extraction_setup
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $build_dir/8_eco.spef
-    read_spef $build_dir/8_eco.spef
+    global build_dir corners
+    write_def $build_dir/8_eco_extract.def
+    set env_names [list EXTRACT_DEF=$build_dir/8_eco_extract.def EXTRACT_PREFIX=$build_dir/8_eco]
+    set log $build_dir/logs/8_eco_extract.log
+    if {[catch {exec env {*}$env_names {*}$::env(EXTRACT_COMMAND) [file join $::flow_scripts extract.tcl] > $log 2>@1} message]} {
+        error "eco: extraction failed ($log): $message"
+    }
+    foreach corner $corners {
+        set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_spef {*}$corner_option $build_dir/8_eco_$corner.spef
+    }
 }
 
 # ==============================================================================
@@ -129,28 +139,47 @@ proc buffer_slow_macro_inputs {} {
 # ==============================================================================
 # The tree stage sets each macro's lead on a global route. The routed clock
 # nets reach some registers later or earlier than that, so the lead is
-# measured again on the extracted wires, as the clock check reads it (slow
-# corner, nominal delays). This extraction reads the leads 0.015 to 0.045 ns
-# longer than sign-off's (runs 23 and 27), so the band is moved up by the mean
-# of that. A macro whose register spread comes within the aim of either end
-# has the middle of its spread set to the middle of the band: by the size of
-# its leaf clock buffer, by another master for a lead cell already in front of
-# the leaf, or by one more delay cell there.
+# measured again on the extracted wires as the project's clock check reads it:
+# at the slow corner, midway between the early and the late arrival, derates
+# included. A macro whose register spread comes within the aim of either end
+# of the band has the middle of its spread set to the middle of the band: by
+# the size of its leaf clock buffer, by another master for a lead cell already
+# in front of the leaf, or by one more delay cell there.
 
 set lead_min    0.3
 set lead_max    0.5
-set lead_offset 0.025
-set lead_aim    0.01
-set leaf_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set lead_aim    0.03
+set leaf_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set lead_cells  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 
 proc sta_pin {inst pin} {
     get_pins [string map {\\ {}} "[$inst getName]/$pin"]
 }
 
-# With the derates off the late arrival is the slow corner's nominal one.
+# The timer's pin properties give the extremes over both corners, so the
+# rising edge's paths of the slow corner are read one by one, in ns.
 proc lead_arrival {pin} {
-    get_property $pin arrival_max_rise
+    set early {}
+    set late  {}
+    foreach vertex [$pin vertices] {
+        foreach min_max {min max} {
+            set iterator [$vertex path_iterator rise $min_max]
+            while {[$iterator has_next]} {
+                set path [$iterator next]
+                if {[lindex [$path tag] 1] ne "slow"} continue
+                if {$min_max eq "min"} {
+                    lappend early [expr {[$path arrival] * 1e9}]
+                } else {
+                    lappend late [expr {[$path arrival] * 1e9}]
+                }
+            }
+            $iterator finish
+        }
+    }
+    if {[llength $early] == 0 || [llength $late] == 0} {
+        error "eco: no slow-corner clock arrival at [get_full_name $pin]"
+    }
+    expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0}
 }
 
 # macro, its clock pin and the clock pins of the registers on both sides
@@ -187,20 +216,12 @@ proc macro_lead_registers {} {
     return $result
 }
 
-# first and last lead of a macro's registers, as sign-off would read them
+# first and last lead of a macro's registers
 proc lead_span {clock_pin registers} {
-    global lead_offset
-    set macro_arrival [lead_arrival $clock_pin]
-    set leads [lsort -real [lmap pin $registers { expr {[lead_arrival $pin] - $macro_arrival - $lead_offset} }]]
-    list [lindex $leads 0] [lindex $leads end]
-}
-
-proc without_derates {} {
-    foreach edge {-early -late} {
-        set_timing_derate $edge 1.0 -cell_delay
-        set_timing_derate $edge 1.0 -net_delay
-    }
     sta::find_timing
+    set macro_arrival [lead_arrival $clock_pin]
+    set leads [lsort -real [lmap pin $registers { expr {[lead_arrival $pin] - $macro_arrival} }]]
+    list [lindex $leads 0] [lindex $leads end]
 }
 
 proc off_aim {span} {
@@ -211,7 +232,6 @@ proc off_aim {span} {
 
 # macros whose lead comes within the aim of either end of the band
 proc macros_off_lead {} {
-    without_derates
     set off {}
     foreach entry [macro_lead_registers] {
         lassign $entry inst clock_pin registers
@@ -221,7 +241,6 @@ proc macros_off_lead {} {
             lappend off $entry
         }
     }
-    read_flow_sdc
     return $off
 }
 
@@ -269,7 +288,6 @@ proc center_macro_leads {} {
     set db    [ord::get_db]
     set centered 0
     set off [macros_off_lead]
-    without_derates
     foreach entry $off {
         lassign $entry inst clock_pin registers
         set name [string map {. _ / _} [$inst getName]]
@@ -323,7 +341,6 @@ proc center_macro_leads {} {
         puts [format "eco: lead of %s set to %.3f to %.3f ns (leaf %s)" [$inst getName] $first $last $leaf_master]
         incr centered
     }
-    read_flow_sdc
     puts "eco: $centered macro clock leads set again"
 }
 
@@ -429,6 +446,31 @@ foreach inst [$block getInsts] {
 }
 figure $summary cells [llength [lsearch -all -inline -not -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_fill_*]]
 figure $summary cell_area_um2 [format %.0f $area]
+
+# placed cells by origin, fill and decap apart, for the planned size
+proc cell_class {inst} {
+    global clock_gate_master
+    set master [[$inst getMaster] getName]
+    set name   [$inst getName]
+    if {[[$inst getMaster] isBlock]} { return macros }
+    if {[string match sg13g2_tie* $master]} { return tie }
+    if {$master eq "sg13g2_antennanp"} { return antenna }
+    if {[regexp {^(clock_|clkbuf_|clkload)} $name]} { return clock_tree }
+    if {[string match hold* $name]} { return hold }
+    if {[regexp {^(input|output|unread_|scan_out_gate_)} $name]} { return port_buffers }
+    if {[regexp {^(rebuffer|fanout|load_slew|max_cap|split|remap|macro_input_)} $name]} { return repair_buffers }
+    if {[[$inst getMaster] isSequential] && $master ne $clock_gate_master} { return scan_flops }
+    return logic
+}
+set classes {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} continue
+    dict incr classes [cell_class $inst]
+}
+foreach class {logic scan_flops port_buffers repair_buffers clock_tree hold tie antenna macros} {
+    figure $summary cells_$class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]
+}
 close $summary
 
 stage_done 8_eco

@@ -118,8 +118,11 @@ proc set_flow_rc {} {
 
 # Extraction as sign-off makes it: the kit's pattern rules, and the cut
 # resistance of the technology LEF, which the estimates above overwrite in the
-# database.
+# database. Sign-off times the slow corner at maximum and the fast corner at
+# minimum wire capacitance, 12% above and below the nominal extraction (the
+# capacitance unit of its parasitics files, run 53); resistance stays nominal.
 set extraction_rules $platform/IHP_rcx_patterns.rules
+set corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc extraction_setup {} {
     global platform
