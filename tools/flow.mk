@@ -15,8 +15,14 @@ PINNED  = taskset -c $(CPUS)
 PNR_ALLOW ?=
 PNR_OPTIONS = -threads $(THREADS) --no-guess $(if $(PNR_ALLOW),--allow $(PNR_ALLOW)) -exit
 
+# The ECO stage extracts the routed wires with OpenROAD's extractor, which
+# sign-off uses: laypnr's extract_parasitics read 2.6% more capacitance on
+# the same DEF and rules (580.3 against 565.6 pF, run 28's layout).
+EXTRACTOR := openroad
+
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SDC=$(SDC) FLOW_NETLIST=$(FLOW_DIR)/1_synth.v \
-           THREADS=$(THREADS) PIN_ORDER_FILE=$(PIN_ORDER)
+           THREADS=$(THREADS) PIN_ORDER_FILE=$(PIN_ORDER) \
+           EXTRACT_COMMAND="$(PINNED) $(EXTRACTOR) -no_splash -threads $(THREADS) -exit"
 # Python with the klayout module; the machine names it in PYTHON_EXE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python3)
 
