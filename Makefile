@@ -15,9 +15,10 @@ RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.jso
 
 SDC = constraints/func.sdc
 
-# timing corners from the clock tree on, and of the hand-off views
+# timing corners from the clock tree on, and corners and modes of the hand-off views
 CORNERS      ?= slow fast
 VIEW_CORNERS ?= slow typ fast
+VIEW_MODES   ?= func shift
 SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 include tools/flow.mk
@@ -62,7 +63,7 @@ $(FLOW_DIR)/8_eco.md5: flow/eco.tcl $(FLOW_SETUP) $(FLOW_DIR)/8_route.odb $(SDC_
 $(FLOW_DIR)/9_gds.md5: flow/gds.py $(FLOW_DIR)/final.def FORCE
 	$(call stamp)
 $(FLOW_DIR)/views.md5: flow/views.tcl $(FLOW_SETUP) $(FLOW_DIR)/final.odb $(SDC_FILES) FORCE
-	$(call stamp,corners=$(VIEW_CORNERS))
+	$(call stamp,corners=$(VIEW_CORNERS) modes=$(VIEW_MODES))
 
 # ==============================================================================
 # Stages
@@ -102,9 +103,11 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/8_e
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.md5
 	$(run_gds)
 
-# Grid reports of an older layout are dropped, since only make signoff writes
-# them for the current one.
+# Views of an older run are cleared first. Grid reports of an older layout are
+# dropped, since only make signoff writes them for the current one.
 $(FLOW_DIR)/views/vvp.gds: $(FLOW_DIR)/views.md5 $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	find $(VIEW_DIR) -mindepth 1 -maxdepth 1 ! -name reports -exec rm -rf {} +
 	$(run_views)
 	@if [ -d $(HANDOFF_REPORT_DIR) ]; then find $(HANDOFF_REPORT_DIR) -type f ! -newer $(FLOW_DIR)/final.odb -delete; fi
 

@@ -11,34 +11,99 @@ file mkdir $view_dir
 set view $::env(VIEW)
 
 # ==============================================================================
-# Timing model and parasitics, one corner a session
+# Parasitics, one SPEF a corner
+# ==============================================================================
+# The layout is extracted once, and each corner's SPEF is that extraction with
+# the corner's capacitance scale in its C_UNIT line, as sign-off writes its
+# own. Where sign-off's SPEF of a corner is at hand, its scale must be the same.
+
+# Sign-off scales the wire capacitance of the pattern rules by these factors
+# (max RC at the slow corner, min RC at the fast one), as the C_UNIT line of
+# each of its SPEF files shows. Resistance is not scaled.
+set corner_wire_scale {slow 1.12 typ 1 fast 0.88}
+
+proc spef_capacitance_unit {text file} {
+    set units [regexp -all -inline -line {^\*C_UNIT\s+(\S+)\s+PF\s*$} $text]
+    if {[llength $units] != 2} {
+        error "views: $file has no single *C_UNIT line in PF"
+    }
+    return [lindex $units 1]
+}
+
+if {$view eq "parasitics"} {
+    extraction_setup
+    extract_parasitics -ext_model_file $extraction_rules
+    set nominal_file $view_dir/vvp_nominal.spef
+    write_spef $nominal_file
+    set stream [open $nominal_file]
+    set nominal [read $stream]
+    close $stream
+    file delete $nominal_file
+    if {[spef_capacitance_unit $nominal $nominal_file] != 1} {
+        error "views: the extraction is not written in units of 1 pF"
+    }
+
+    foreach corner $::env(VIEW_CORNERS) {
+        set scale [dict get $corner_wire_scale $corner]
+        set signoff_file $::env(SIGNOFF_SPEF_DIR)/[lindex [dict get $corner_libraries $corner] 0].spef
+        if {[file exists $signoff_file]} {
+            set stream [open $signoff_file]
+            set head [read $stream 4096]
+            close $stream
+            set signoff_scale [spef_capacitance_unit $head $signoff_file]
+            if {$signoff_scale != $scale} {
+                error "views: $corner scale $scale, but sign-off's $signoff_file has $signoff_scale"
+            }
+            puts "views: $corner capacitance scale $scale, as in $signoff_file"
+        } else {
+            puts "views: $corner capacitance scale $scale, not compared (no $signoff_file)"
+        }
+        set stream [open $view_dir/vvp_$corner.spef w]
+        puts -nonewline $stream [regsub -line {^\*C_UNIT\s+1\s+PF\s*$} $nominal "*C_UNIT $scale PF"]
+        close $stream
+    }
+    puts "views: vvp_{[join $::env(VIEW_CORNERS) ,]}.spef written"
+}
+
+# ==============================================================================
+# Timing model, one corner and mode a session
 # ==============================================================================
 # With several corners loaded the fast model would take the slow corner's
 # clock-to-output, so each corner runs alone. The constraints are a copy
 # without set_driving_cell, since the model would count the driver of the
-# clock port into every arc.
+# clock port into every arc. They are read before the parasitics, because a
+# load set after read_spef is timed wrongly until the SPEF is read again.
 
 if {$view eq "timing"} {
     set corner [lindex $corners 0]
+    set mode   $::env(VIEW_MODE)
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
-    extraction_setup
-    extract_parasitics -ext_model_file $extraction_rules
-    write_spef $view_dir/vvp_$corner.spef
     read_spef $view_dir/vvp_$corner.spef
-    write_timing_model -library_name vvp_$corner -cell_name vvp $view_dir/vvp_$corner.lib
-    puts "views: vvp_$corner.lib and vvp_$corner.spef written"
+    set model vvp_${mode}_$corner
+    write_timing_model -library_name $model -cell_name vvp $view_dir/$model.lib
+    puts "views: $model.lib written from vvp_$corner.spef"
 }
 
 # ==============================================================================
-# Abstract, netlist and constraints
+# Abstract and netlists
 # ==============================================================================
 
 if {$view eq "abstract"} {
-    set ::clock_tree_built 1
-    read_sdc $sdc_file
     write_abstract_lef -bloat_occupied_layers $view_dir/vvp.lef
     write_verilog $view_dir/vvp.v
-    write_sdc $view_dir/vvp_func.sdc
-    puts "views: vvp.lef, vvp.v and vvp_func.sdc written"
+    write_verilog -include_pwr_gnd $view_dir/vvp_pg.v
+    puts "views: vvp.lef, vvp.v and vvp_pg.v written"
+}
+
+# ==============================================================================
+# Constraints of one mode
+# ==============================================================================
+
+if {$view eq "constraints"} {
+    set mode $::env(VIEW_MODE)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    write_sdc $view_dir/vvp_$mode.sdc
+    puts "views: vvp_$mode.sdc written"
 }
