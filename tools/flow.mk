@@ -66,24 +66,40 @@ define run_gds
 	@grep "^gds:" $(FLOW_DIR)/logs/9_gds.log
 endef
 
-# Hand-off views: a timing model and SPEF for each corner, each in a session
-# of its own and from constraints without set_driving_cell, then the abstract,
-# netlist and constraints.
+# Hand-off views: the parasitics of every corner from one extraction, then a
+# timing model for each corner and mode, each in a session of its own and from
+# constraints without set_driving_cell, then the abstract, both netlists and
+# the constraints of each mode.
 VIEW_DIR = $(FLOW_DIR)/views
+VIEW_PNR = $(PINNED) $(PNR) -threads $(THREADS) -exit flow/views.tcl
+
 define run_views
 	@mkdir -p $(VIEW_DIR)/sdc $(FLOW_DIR)/logs
 	sed '/set_driving_cell/d' constraints/vvp.sdc > $(VIEW_DIR)/sdc/vvp.sdc
-	cp constraints/func.sdc $(VIEW_DIR)/sdc/func.sdc
+	cp $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(VIEW_DIR)/sdc/
+	$(FLOW_ENV) VIEW=parasitics VIEW_CORNERS="$(VIEW_CORNERS)" SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF) \
+	$(VIEW_PNR) > $(FLOW_DIR)/logs/views_parasitics.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/views_parasitics.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
-	    $(FLOW_ENV) FLOW_CORNERS=$$corner VIEW=timing VIEW_SDC=$(VIEW_DIR)/sdc/func.sdc \
-	    $(PINNED) $(PNR) -threads $(THREADS) -exit flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
-	        || { tail -20 $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; \
+	    for mode in $(VIEW_MODES); do \
+	        $(FLOW_ENV) FLOW_CORNERS=$$corner VIEW=timing VIEW_MODE=$$mode VIEW_SDC=$(VIEW_DIR)/sdc/$$mode.sdc \
+	        $(VIEW_PNR) > $(FLOW_DIR)/logs/views_$${mode}_$$corner.log 2>&1 \
+	            || { tail -20 $(FLOW_DIR)/logs/views_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
 	done
-	$(FLOW_ENV) VIEW=abstract $(PINNED) $(PNR) -threads $(THREADS) -exit flow/views.tcl \
-	    > $(FLOW_DIR)/logs/views_abstract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1; }
+	$(FLOW_ENV) VIEW=abstract $(VIEW_PNR) > $(FLOW_DIR)/logs/views_abstract.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1; }
+	for mode in $(VIEW_MODES); do \
+	    $(FLOW_ENV) VIEW=constraints VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+	    $(VIEW_PNR) > $(FLOW_DIR)/logs/views_sdc_$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/logs/views_sdc_$$mode.log; exit 1; }; \
+	done
 	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/vvp.gds
-	@grep -h "^views:" $(FLOW_DIR)/logs/views_*.log
+	@cat $(addprefix $(FLOW_DIR)/logs/views_,$(VIEW_LOGS)) | grep "^views:"
 endef
+
+VIEW_LOGS = parasitics.log $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(mode)_$(corner).log)) \
+            abstract.log $(foreach mode,$(VIEW_MODES),sdc_$(mode).log)
 
 # floorplan check on the placed database
 define run_check
