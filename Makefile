@@ -24,7 +24,7 @@ SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 include tools/flow.mk
 -include tools/check.mk
 
-.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views views-reports picture check-floorplan clean-flow FORCE
+.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views views-reports check-views picture check-floorplan clean-flow FORCE
 
 all: gds
 
@@ -131,8 +131,63 @@ route:     $(FLOW_DIR)/8_route.odb
 eco:       $(FLOW_DIR)/8_eco.odb
 final:     $(FLOW_DIR)/final.def
 gds:       $(FLOW_DIR)/final.gds
-views:     $(FLOW_DIR)/views/vvp.gds
 picture:   $(FLOW_DIR)/6_place.png runs/routed.png runs/layout.png
+
+# ==============================================================================
+# Views
+# ==============================================================================
+# The views are checked each time, even when none was rewritten.
+
+views: $(FLOW_DIR)/views/vvp.gds
+	@status=0; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	cp $(VIEW_CHECK_DIR)/model_check.rpt $(VIEW_DIR)/vvp_model_check.rpt || status=1; \
+	exit $$status
+
+# ==============================================================================
+# Timing model check
+# ==============================================================================
+# Each model is compared, port by port, with the block netlist that OpenSTA
+# times from the same SPEF and constraints, at every corner and mode of the
+# views. The constraints lose their port delays, which a model leaves out and
+# the check sets one port at a time.
+
+VIEW_CHECK_DIR     ?= $(OWN_CHECK_DIR)/views
+VIEW_CHECK_CORNERS ?= $(VIEW_CORNERS)
+VIEW_CHECK_MODES   ?= $(VIEW_MODES)
+VIEW_MODEL_DIR     ?= $(VIEW_DIR)
+VIEW_CHECK_RUNS     = $(foreach corner,$(VIEW_CHECK_CORNERS),$(foreach mode,$(VIEW_CHECK_MODES),$(mode)_$(corner)))
+
+# The runs share the CPUs of the flow, one thread each.
+VIEW_CHECK_STA = $(PINNED) sta -threads 1 -no_init -no_splash -exit scripts/model_check.tcl
+
+check-views:
+	@mkdir -p $(VIEW_CHECK_DIR)/sdc
+	sed '/set_input_delay\|set_output_delay/d' $(VIEW_DIR)/sdc/vvp.sdc > $(VIEW_CHECK_DIR)/sdc/vvp.sdc
+	cp $(foreach mode,$(VIEW_CHECK_MODES),$(VIEW_DIR)/sdc/$(mode).sdc) $(VIEW_CHECK_DIR)/sdc/
+	rm -f $(VIEW_CHECK_DIR)/model_check.rpt $(foreach run,$(VIEW_CHECK_RUNS),$(VIEW_CHECK_DIR)/$(run).log $(VIEW_CHECK_DIR)/$(run).netlist.log)
+	-@$(MAKE) --no-print-directory -k -j $(THREADS) $(VIEW_CHECK_RUNS:%=check-view-%)
+	@status=0; \
+	for run in $(VIEW_CHECK_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    log=$(VIEW_CHECK_DIR)/$$run; \
+	    echo "model_check: $$corner $$mode: model $(VIEW_MODEL_DIR)/vvp_$$run.lib, netlist $(VIEW_DIR)/vvp.v, SPEF $(VIEW_DIR)/vvp_$$corner.spef"; \
+	    cat $$log.netlist.log $$log.log 2>/dev/null | grep -E "^(MISS|model_check:|group|[a-z_]+ +[a-z_]+ +[0-9]+ )"; \
+	    grep -qx "model_check: $$corner $$mode: PASS" $$log.log 2>/dev/null \
+	        || { status=1; for file in $$log.netlist.log $$log.log; do \
+	                 grep -q "^model_check: $$corner $$mode: [0-9M]" $$file 2>/dev/null || tail -5 $$file 2>/dev/null; done; }; \
+	done > $(VIEW_CHECK_DIR)/model_check.rpt; \
+	cat $(VIEW_CHECK_DIR)/model_check.rpt; \
+	exit $$status
+
+# one mode at one corner: the netlist's timing, then the model's and the comparison
+check-view-%:
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	CHECK_SIDE=netlist CORNER=$$corner MODE=$$mode WORK_DIR=$(VIEW_CHECK_DIR) NETLIST=$(VIEW_DIR)/vvp.v \
+	SPEF=$(VIEW_DIR)/vvp_$$corner.spef SDC=$(VIEW_CHECK_DIR)/sdc/$$mode.sdc \
+	    $(VIEW_CHECK_STA) > $(VIEW_CHECK_DIR)/$*.netlist.log 2>&1 \
+	&& CHECK_SIDE=model CORNER=$$corner MODE=$$mode WORK_DIR=$(VIEW_CHECK_DIR) \
+	   MODEL=$(VIEW_MODEL_DIR)/vvp_$*.lib $(VIEW_CHECK_STA) > $(VIEW_CHECK_DIR)/$*.log 2>&1
 
 # ==============================================================================
 # Hand-off reports
