@@ -6,7 +6,7 @@ CASE_DIR = tests/cases
 
 SEEN_FLOORPLAN = floorplan_macro_r180 floorplan_pin_south
 SEEN_CASES     = $(SEEN_FLOORPLAN) ir_power_x20 tm2_strap_moved clock_slew_limit \
-                 scan_chain_broken reset_flop_unreset
+                 scan_chain_broken reset_flop_unreset model_slow_as_fast
 
 # folder of the case in hand, under OWN_CHECK_DIR
 SEEN = $(OWN_CHECK_DIR)/$(@:seen-%=%)
@@ -71,6 +71,15 @@ seen-reset_flop_unreset: SEEN_BAD   = $(SEEN)/bad.v
 seen-reset_flop_unreset: SEEN_MAKE  = python3 $(CASE_DIR)/reset_flop_unreset.py $(SEEN_FROM) $(SEEN_BAD)
 seen-reset_flop_unreset: SEEN_CHECK = check-reset-x RESET_STITCHED=$(SEEN_BAD)
 seen-reset_flop_unreset: SEEN_LINE  = reset_x: unknown at .*m_axis_tvalid
+
+# The fast corner's functional model is the slow one renamed, as a session
+# with both corners loaded would give it the slow clock-to-output. The check
+# reads the views in FLOW_DIR and this model alone.
+seen-model_slow_as_fast: SEEN_FROM  = $(VIEW_DIR)/vvp_func_slow.lib
+seen-model_slow_as_fast: SEEN_BAD   = $(SEEN)/vvp_func_fast.lib
+seen-model_slow_as_fast: SEEN_MAKE  = sed -f $(CASE_DIR)/model_slow_as_fast.sed $(SEEN_FROM) > $(SEEN_BAD)
+seen-model_slow_as_fast: SEEN_CHECK = check-views VIEW_CHECK_CORNERS=fast VIEW_CHECK_MODES=func VIEW_MODEL_DIR=$(SEEN)
+seen-model_slow_as_fast: SEEN_LINE  = MISS fast func m_axis clock_to_output_max: .* difference \+
 
 # ==============================================================================
 # One case
