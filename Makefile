@@ -24,7 +24,7 @@ SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 include tools/flow.mk
 -include tools/check.mk
 
-.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views views-reports check-views picture check-floorplan clean-flow FORCE
+.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views views-reports views-manifest layout-run check-views picture check-floorplan clean-flow FORCE
 
 all: gds
 
@@ -136,13 +136,23 @@ picture:   $(FLOW_DIR)/6_place.png runs/routed.png runs/layout.png
 # ==============================================================================
 # Views
 # ==============================================================================
-# The views are checked each time, even when none was rewritten.
+# The views are checked and listed each time, even when none was rewritten.
+# The list names the run of the layout, which only the caller knows.
 
-views: $(FLOW_DIR)/views/vvp.gds
+LAYOUT_RUN ?=
+
+views: layout-run $(FLOW_DIR)/views/vvp.gds
 	@status=0; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	cp $(VIEW_CHECK_DIR)/model_check.rpt $(VIEW_DIR)/vvp_model_check.rpt || status=1; \
+	$(MAKE) --no-print-directory views-manifest || status=1; \
 	exit $$status
+
+layout-run:
+	@test -n "$(LAYOUT_RUN)" || { echo "views: set LAYOUT_RUN to the run of the layout in $(FLOW_DIR)"; exit 1; }
+
+views-manifest: layout-run
+	python3 scripts/view_manifest.py --views $(VIEW_DIR) --database $(FLOW_DIR)/final.odb --run $(LAYOUT_RUN)
 
 # ==============================================================================
 # Timing model check
