@@ -33,30 +33,45 @@ layout.
 2.1 Files
 ~~~~~~~~~
 
-``make views`` writes the views into ``views/`` beside the final database of
-the layout, and ``make signoff`` adds the grid reports in ``views/reports/``.
-The west pin order is kept in the repository. The files are listed below.
+``make views LAYOUT_RUN=N`` writes the views into ``views/`` beside the final
+database of the layout, and ``make signoff`` adds the grid reports in
+``views/reports/``. The west pin order is kept in the repository. The files
+are listed below with the step that writes each.
 
-================================= ================================================== ==============
-File                              Content and source                                 Corner
-================================= ================================================== ==============
-vvp.gds                           layout, the final DEF merged with the kit's cell   none
-                                  and SRAM layouts
-vvp.lef                           abstract of the final database                     none
-vvp.v                             netlist of the final database                      none
-vvp_func.sdc                      functional constraints as read with the final      none
-                                  database, written back out
-vvp_slow.lib                      timing model, 1.08 V, 125 C                        slow
-vvp_typ.lib                       timing model, 1.20 V, 25 C                         typical
-vvp_fast.lib                      timing model, 1.32 V, -40 C (SRAM at -55 C)        fast
-vvp_slow.spef (typ, fast)         parasitics of the final database, one file a       one each
-                                  corner
-sdc/vvp.sdc, sdc/func.sdc         inputs of the timing models (section 2.2)          none
-reports/                          static drop and current at peak load (section      typical, slow
-                                  2.3)
-doc/west_pin_order.txt            west pins from north to south with their           none
-                                  heights, written by the pin stage
-================================= ================================================== ==============
+============================== ============================================= ================== ==============
+File                           Content                                       Written by         Corner
+============================== ============================================= ================== ==============
+vvp.gds                        layout, the final DEF merged with the kit's   flow/gds.py, then  none
+                               cell and SRAM layouts                         copied
+vvp.lef                        abstract of the final database                flow/views.tcl     none
+vvp.v                          netlist without supplies (section 2.6)        flow/views.tcl     none
+vvp_pg.v                       netlist with VDD and VSS (section 2.6)        flow/views.tcl     none
+vvp_func.sdc, vvp_shift.sdc    constraints of each mode as read with the     flow/views.tcl     none
+                               final database, written back out
+vvp_func_slow.lib              functional timing model, 1.08 V, 125 C        flow/views.tcl     slow
+vvp_func_typ.lib               functional timing model, 1.20 V, 25 C         flow/views.tcl     typical
+vvp_func_fast.lib              functional timing model, 1.32 V, -40 C (SRAM  flow/views.tcl     fast
+                               at -55 C)
+vvp_shift_slow.lib (typ, fast) shift-mode timing model (section 2.4)         flow/views.tcl     one each
+vvp_slow.spef (typ, fast)      parasitics of the final database, one file a  flow/views.tcl     one each
+                               corner (section 2.2)
+sdc/vvp.sdc, sdc/func.sdc,     inputs of the timing models (section 2.2)     make views         none
+sdc/shift.sdc
+vvp_model_check.rpt            each model against the netlist's timing       scripts/           one each
+                               (section 2.5)                                 model_check.tcl
+manifest.tsv                   list of the views                             scripts/           none
+                                                                             view_manifest.py
+reports/                       static drop and current at peak load          scripts/ir_em.tcl, typical, slow
+                               (section 2.3)                                 copied
+doc/west_pin_order.txt         west pins from north to south with their      pin stage          none
+                               heights
+============================== ============================================= ================== ==============
+
+``manifest.tsv`` lists every file in ``views/`` with its size, MD5 sum and
+the step that wrote it, and names the run of the layout (``LAYOUT_RUN``), the
+commit of the checkout, the MD5 sum of the final database and the verdict of
+the model check. ``make views`` writes it after the check. Grid reports that
+``make signoff`` copies later are listed once ``make views`` runs again.
 
 2.2 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -64,19 +79,36 @@ doc/west_pin_order.txt            west pins from north to south with their      
 Every view is made from the final database of the ECO stage, the same layout
 whose DEF and GDS the sign-off reads. ``make views`` must therefore run on the
 layout that passed ``make signoff``, so that views, reports and pin order
-describe one layout.
+describe one layout. On run 28's layout it took 236 s on three threads, 37 s
+for the views and the rest for the model check of section 2.5.
 
-Each timing model is written in a separate session that loads only its
-corner's cell and SRAM libraries. With several corners loaded, the fast model
-would take the slow corner's clock-to-output times. In that session the
-layout is extracted with the kit flow's pattern rules, the SPEF is written and
-read back, and the model is written from it. These rules hold a single RC
-corner, so the three SPEF files carry the same wire resistance and
-capacitance and differ only in the cell library they are meant to go with.
-The sign-off extracted each corner with its own RC (633 pF of wire
-capacitance at the slow corner, 566 pF at the typical and 498 pF at the fast
-one in run 28), so the SPEF files of the views differ from the parasitics
-that the sign-off timed, most at the slow and fast corners.
+The layout is extracted once, with the kit's pattern rules and the cut
+resistances of the technology LEF, as the sign-off extracts it. Each corner's
+SPEF is that extraction with its wire capacitance scaled in the ``*C_UNIT``
+line, by 1.12 at the slow corner, 1 at the typical and 0.88 at the fast one.
+These are the sign-off's maximum, nominal and minimum RC scales, as the
+``*C_UNIT`` lines of its own SPEF files show. ``make views`` stops when a
+sign-off SPEF at hand (``SIGNOFF_SPEF``) has another scale. Resistance is not
+scaled. The wire capacitance of the views' SPEF files and of the sign-off's is
+compared below for run 28's layout.
+
+======== ======= ============ ============= ===========
+Corner   Scale   Views        Sign-off      Difference
+======== ======= ============ ============= ===========
+slow     1.12    649.9 pF     633.5 pF      +2.6%
+typical  1       580.3 pF     565.6 pF      +2.6%
+fast     0.88    510.6 pF     497.7 pF      +2.6%
+======== ======= ============ ============= ===========
+
+The layout tool's extraction reads 2.6% more wire capacitance than the
+sign-off's on the same wires, so the models are somewhat slower than timing
+with the sign-off's SPEF (section 2.5).
+
+Each timing model is written in a session of its own that loads only its
+corner's cell and SRAM libraries and one mode's constraints. With several
+corners loaded, the fast model would take the slow corner's clock-to-output
+times. The session reads the constraints, then the corner's SPEF, and writes
+the model.
 
 The models are timed from a copy of the constraints without
 ``set_driving_cell``. Otherwise the model would fold the assumed input
@@ -84,18 +116,21 @@ driver, clock ports included, into each arc, while the top brings its actual
 drivers. The model leaves out path exceptions given with ``-to`` or
 ``-through``, so it can be tighter than the block's constraints. It carries
 the clock insertion of ``clk_core`` and ``clk_ring`` as minimum and maximum
-clock-tree paths on the clock pins (section 5). The copies in ``sdc/`` call the
-sign-off command's clock-arrival procedures and are not meant for the top.
+clock-tree paths on the clock pins (section 5). The setup and hold values
+already contain the constraints' derates of 5%, while the clock-to-output arcs
+are not derated and carry an early and a late delay, so the top's own derates
+apply to them. The copies in ``sdc/`` call the sign-off command's
+clock-arrival procedures and are not meant for the top.
 
-``vvp_func.sdc`` holds the functional mode only, with ``test_mode`` and
-``scan_en`` at 0. Its port delays refer to the clock pin of one register for
-each clock, the one nearest the mean arrival, so it serves to time the
-block netlist with its SPEF. Shift mode is not part of the views.
+``vvp_func.sdc`` and ``vvp_shift.sdc`` hold one mode each, with ``test_mode``
+and ``scan_en`` at 0 in the functional mode and at 1 in shift. Their port
+delays refer to the clock pin of one register for each clock, the one nearest
+the mean arrival, so they serve to time the block netlist with its SPEF.
 
 The abstract obstructs all layers from Metal1 to TopMetal2 over the whole
 outline, so the top routes nothing across the block. Its pins carry the
 antenna data of the block's side of each net (gate area and partial metal
-areas). The netlist contains the fill cells and has no supply ports.
+areas).
 
 2.3 Grid reports
 ~~~~~~~~~~~~~~~~
@@ -121,6 +156,100 @@ the folder first and is refused, failing ``make signoff``, when the report
 names another database, is older than the final database, rests on the power
 estimate, stopped before its end or has no verdict. ``make views`` deletes
 reports older than the final database.
+
+2.4 Modes at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The chip times the block with the model of the mode that the top is in, as
+listed below. Each model holds ``test_mode`` and ``scan_en`` constant, so
+neither port has an arc in either model, and the top must hold both at the
+block's pins at the values given for its mode.
+
+================== ======================= ================================ =========== =========
+Top-level mode     Model                   Clocks at the block              test_mode   scan_en
+================== ======================= ================================ =========== =========
+functional         vvp_func_CORNER.lib     clk_core 120 MHz, clk_ring       0           0
+                                           25 MHz
+scan shift         vvp_shift_CORNER.lib    both at 20 MHz or less           1           1
+================== ======================= ================================ =========== =========
+
+In the shift model ``scan_in`` has setup and hold arcs and ``scan_out``
+clock-to-output arcs on the clock of its chain (section 8). The resets reach
+every register's reset pin directly, since ``test_mode`` bypasses the
+synchronizers, so their setup grows from 0.83 ns to 3.95 ns at the slow
+corner (run 28). The streams and the ring have the same arcs in both models.
+In the functional model ``scan_out`` has no arc, because ``scan_en`` at 0
+holds it low. No model covers scan capture (``test_mode`` 1 with ``scan_en``
+0), which the block's constraints do not define, nor a change of
+``scan_en``, which the tester makes with the clocks stopped.
+
+2.5 Model check
+~~~~~~~~~~~~~~~
+
+``make views`` compares each model with the block netlist that OpenSTA times
+from the same SPEF, libraries and constraints (``make check-views``), and
+fails when an arc differs by more than the tolerance or exists on one side
+only. Both sides are timed alike. Each input is timed alone, with a zero
+input delay on the clock that captures it, and each output against the clock
+that launches it, at zero input and clock slew and with the constraints' load
+of 20 fF. An input's setup is its data arrival less the capturing clock's
+latency plus the check, and its hold is the latency less the arrival plus
+the check, the worst over its endpoints. An output's clock-to-output is its
+latest and earliest arrival after the clock edge at the port. The model is
+timed in a wrapper with the constraints' derates, as the top will time it.
+Each port group, the worst value of each side and the largest difference are
+written to ``vvp_model_check.rpt``.
+
+The tolerance is 20 ps on every arc. On run 28's layout the largest
+difference of a correct model was 10.4 ps, which comes from the delay
+calculation of the two timers on the same SPEF, so the tolerance is twice
+that and 0.24% of the ``clk_core`` period. A model written from another
+corner's libraries or from the unscaled extraction is off by far more. The
+slow functional model given as the fast one is kept as a case in
+``tests/cases/``, and the check fails on it with every arc off, the DMA
+stream's clock-to-output by up to 1.9 ns. The results of ``make views`` on
+run 28's layout are given below.
+
+======== ======= ====== ======================== =============================
+Corner   Mode    Arcs   Largest difference       Where
+======== ======= ====== ======================== =============================
+slow     func    562    10.4 ps                  hold of a ring input
+slow     shift   594    10.4 ps                  hold of a ring input
+typical  func    562    4.9 ps                   hold of a beamformer input
+typical  shift   594    4.9 ps                   hold of a beamformer input
+fast     func    562    3.3 ps                   hold of a ring input
+fast     shift   594    3.3 ps                   hold of a ring input
+======== ======= ====== ======================== =============================
+
+The check reads the views' own SPEF, so it cannot see the difference between
+the two extractions. The functional models were therefore also compared once
+with the netlist timed from the sign-off's SPEF of run 28, by the same script
+outside ``make``. The largest difference of each model is given below,
+against the models that the single-RC extraction of the earlier views gave.
+
+=============================== =========== =========== ============ ============
+Functional models               Views' SPEF Views' SPEF Sign-off's   Sign-off's
+                                slow        fast        SPEF, slow   SPEF, fast
+=============================== =========== =========== ============ ============
+single-RC extraction, earlier   0.361 ns    0.150 ns    0.343 ns     0.193 ns
+scaled per corner, now          0.010 ns    0.003 ns    0.159 ns     0.049 ns
+=============================== =========== =========== ============ ============
+
+Against the sign-off's SPEF the largest differences lie on the ring's
+clock-to-output, where the models are up to 0.159 ns slower at the slow corner.
+The check compares values at zero slew and at the constraints' load only, and
+does not compare the clock-tree paths, pulse width and period limits or pin
+capacitances of the models. The shift models were not compared with the
+sign-off's SPEF.
+
+2.6 Netlists
+~~~~~~~~~~~~
+
+``vvp.v`` is the logical netlist, without supply ports, for timing,
+simulation and equivalence at the top. ``vvp_pg.v`` adds ``VDD`` and ``VSS``
+as ports and connects the supply pins of every instance to them, the SRAMs'
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` included, for the chip's LVS. Both
+contain the fill cells.
 
 3. Outline and pins
 -------------------
@@ -417,10 +546,11 @@ The block's sign-off leaves the checks below to the chip.
 * The top's share of the drop (section 4.3), the equal voltage of the five
   pins of each net, and electromigration in the connections to them. Dynamic
   drop was not analyzed in the block, and the block contains no decap cells.
-* Timing at the boundary with the real drivers, loads and clock balance, at
-  the slow and fast corners, and shift-mode timing, which the views leave out.
-* LVS of the chip with the block's supply connected through its pins, since
-  the view netlist has no supply ports.
+* Timing at the boundary with the real drivers, loads, slews and clock
+  balance, at the slow and fast corners and in both modes. The models were
+  checked at zero slew and at 20 fF only (section 2.5).
+* LVS of the chip with the block's supply connected through its pins, with
+  ``vvp_pg.v`` (section 2.6).
 
 The kit's density deck was run on run 28's GDS alone (run 30, record "Runs 29
 and 30: release sign-off and density"). The global density of each layer over
