@@ -62,7 +62,7 @@ $(FLOW_DIR)/8_eco.md5: flow/eco.tcl flow/extract.tcl $(FLOW_SETUP) $(FLOW_DIR)/8
 	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
 $(FLOW_DIR)/9_gds.md5: flow/gds.py $(FLOW_DIR)/final.def FORCE
 	$(call stamp)
-$(FLOW_DIR)/views.md5: flow/views.tcl $(FLOW_SETUP) $(FLOW_DIR)/final.odb $(SDC_FILES) FORCE
+$(FLOW_DIR)/views.md5: flow/views.tcl flow/extract.tcl $(FLOW_SETUP) $(FLOW_DIR)/final.odb $(SDC_FILES) FORCE
 	$(call stamp,corners=$(VIEW_CORNERS) modes=$(VIEW_MODES))
 
 # ==============================================================================

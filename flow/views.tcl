@@ -13,14 +13,10 @@ set view $::env(VIEW)
 # ==============================================================================
 # Parasitics, one SPEF a corner
 # ==============================================================================
-# The layout is extracted once, and each corner's SPEF is that extraction with
-# the corner's capacitance scale in its C_UNIT line, as sign-off writes its
-# own. Where sign-off's SPEF of a corner is at hand, its scale must be the same.
-
-# Sign-off scales the wire capacitance of the pattern rules by these factors
-# (max RC at the slow corner, min RC at the fast one), as the C_UNIT line of
-# each of its SPEF files shows. Resistance is not scaled.
-set corner_wire_scale {slow 1.12 typ 1 fast 0.88}
+# The layout is extracted once by OpenROAD's extractor, as sign-off extracts
+# it (flow/extract.tcl), and each corner's SPEF is that extraction with the
+# corner's capacitance scale in its C_UNIT line. Where sign-off's SPEF of a
+# corner is at hand, its scale must be the same.
 
 proc spef_capacitance_unit {text file} {
     set units [regexp -all -inline -line {^\*C_UNIT\s+(\S+)\s+PF\s*$} $text]
@@ -31,10 +27,10 @@ proc spef_capacitance_unit {text file} {
 }
 
 if {$view eq "parasitics"} {
-    extraction_setup
-    extract_parasitics -ext_model_file $extraction_rules
     set nominal_file $view_dir/vvp_nominal.spef
-    write_spef $nominal_file
+    if {![file readable $nominal_file]} {
+        error "views: no extraction $nominal_file"
+    }
     set stream [open $nominal_file]
     set nominal [read $stream]
     close $stream
@@ -44,7 +40,7 @@ if {$view eq "parasitics"} {
     }
 
     foreach corner $::env(VIEW_CORNERS) {
-        set scale [dict get $corner_wire_scale $corner]
+        set scale [dict get $corner_capacitance_scale $corner]
         set signoff_file $::env(SIGNOFF_SPEF_DIR)/[lindex [dict get $corner_libraries $corner] 0].spef
         if {[file exists $signoff_file]} {
             set stream [open $signoff_file]
