@@ -83,6 +83,9 @@ define run_views
 	@mkdir -p $(VIEW_DIR)/sdc $(FLOW_DIR)/logs
 	sed '/set_driving_cell/d' constraints/vvp.sdc > $(VIEW_DIR)/sdc/vvp.sdc
 	cp $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(VIEW_DIR)/sdc/
+	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_PREFIX=$(VIEW_DIR)/vvp $(FLOW_ENV) \
+	$(PINNED) $(EXTRACTOR) -no_splash -threads $(THREADS) -exit flow/extract.tcl > $(FLOW_DIR)/logs/views_extract.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/views_extract.log; exit 1; }
 	$(FLOW_ENV) VIEW=parasitics VIEW_CORNERS="$(VIEW_CORNERS)" SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF) \
 	$(VIEW_PNR) > $(FLOW_DIR)/logs/views_parasitics.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/views_parasitics.log; exit 1; }
