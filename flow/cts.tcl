@@ -53,7 +53,9 @@ set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_
 
 set delay_of      {}
 set tree_slew     0.15
-set lead_target   0.42
+# The tree's estimate reads the lead about 0.04 ns shorter than the clock check
+# does on the routed wires, so the target lies below the band's middle.
+set lead_target   0.38
 set lead_step     0.05
 set leaf_sizes    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set lead_min      0.3
@@ -407,10 +409,10 @@ set inserted    {}
 # them. Balanced at the slow corner, its branch still reached those registers
 # 0.15 ns after the merge branch at the fast corner, where its longer wires
 # shrink less than the merge branch's buffers, and the 1,536 paths took some
-# 1,300 hold cells. Its branch is therefore aimed 0.15 ns before the others.
-# Its own loads are the packer's output registers, whose paths have
-# nanoseconds to spare.
-set group_lead {u_pack.u_buffer_gate.u_cell 0.15}
+# 1,300 hold cells. Its branch is therefore aimed 0.25 ns before the others at
+# the slow corner. Its own loads are the packer's output registers, whose
+# paths keep more than 3 ns of setup slack.
+set group_lead {u_pack.u_buffer_gate.u_cell 0.25}
 
 proc group_target {entry} {
     global target group_lead
