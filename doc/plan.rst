@@ -50,6 +50,28 @@ is built at 4, which came nearer the planned 31,000 placed cells (35,121 against
 36,211 at 8 in the same flow) and gives a turnaround of 2,092 cycles, 8,368
 pixel-cycles against the bound of 8,800.
 
+The 31,000 placed cells of the first plan were an estimate made before
+synthesis. The planned size is now the measured one at ``MERGE_PIXELS`` = 4,
+about 36,700 placed cells without fill and decap, broken down in the table
+below (run 74, as counted by the ECO stage). The synthesized netlist
+holds 27,188 cells, 7,266 of them flip-flops. The layout's repair removes or
+rebuilds about 2,400 of its buffers and gates, and adds the cells of the other
+rows.
+
+=========================== ========== ==================================================
+Origin                      Cells      Content
+=========================== ========== ==================================================
+Logic from synthesis            17,508 gates, clock gates and synthesis buffers that remain
+Scan flip-flops                  7,266 every flip-flop, as sg13g2_sdfrbp_1
+Port buffers                       174 one at each port that switches, and the scan outputs
+Repair buffers                   8,669 slew, load, fanout and setup repair
+Clock tree                       1,282 trunk, branches, leaves, balance and lead cells
+Hold cells                       1,127
+Tie cells                          680 shared on the SRAMs' BIST data, mask and address pins
+SRAM macros                         15
+Total                           36,721
+=========================== ========== ==================================================
+
 3. Clocks, resets and modes
 ---------------------------
 
@@ -142,7 +164,14 @@ overhead.
 
 The macro read path binds. At the slow corner the 512x64 macro gives its data
 6.4 ns after the clock, which leaves about 1.9 ns of the 8.333 ns period for the
-read register's setup, the wire to it, 250 ps of uncertainty and 5% OCV. Each
+read register's setup, the wire to it, 250 ps of uncertainty and 5% OCV. The
+read registers of every macro are therefore placed in a strip six rows deep in
+front of its pins, as wide as the macro, and the next stage carries the
+distance to the loads with a whole cycle. The law table gives its data about
+5.3 ns after its clock, but its loads, the sequencer's staging registers, stand
+up to 3 mm away in the spine. Placed freely, its read registers stood 700 to
+1,500 um from the macro, and the buffered wire made this the block's worst path
+(+0.236 ns, run 53). Each
 macro's clock pin is therefore planned to lead its register rows by 0.3 to
 0.5 ns. The lead also covers most of the macro's input hold requirement at the
 slow corner (about 0.85 ns on ``A_ADDR`` and ``A_DIN``), which would otherwise
@@ -217,6 +246,25 @@ grid, so no space is left there. Band 4 of the east column holds only the law
 table, 64.36 um high. The slot of its missing upper macro and the space below
 it are blocked for placement, so that the sequencer's logic stands in the
 band's channel and not at the back of the top-view macros above.
+
+The law table stays in band 4 of the east column, the far corner from the
+sequencer. It is as wide as the slab macros (784.48 um), so it fits only a band
+slot, and every slot of bands 1 and 2 holds a lane slab whose single-cycle loop
+must stay at its lane. A west slot of band 3 or 4 would bring its pins only
+about 800 um nearer the spine, at the cost of splitting the end-view or
+top-view pairs. With the read register at the pins (section 6) the distance
+lies on the path from the read register to the staging registers, which has a
+whole cycle and kept 5.19 ns of slack in run 74.
+
+The macros' BIST data, mask and address inputs are tied inactive. The macro
+ignores them while ``A_BIST_EN`` is low, so neighbouring pins of one macro that
+take the same constant share one tie cell: at most eight pins, the library's
+fanout limit, within 45 um along the pin edge, which is four data bits at the
+macro's 11.24 um bit pitch. Each shared net is a short run on Metal2 and Metal3
+in the channel, whose metal area over the 0.2 um2 gate area of one pin stays far
+below the kit's antenna ratio. The BIST enables and clock, ``A_DLY`` and the law
+table's write mask keep one tie cell each, so that no glitch coupled into a
+shared net can reach a pin that acts on it.
 
 The bands are assigned as in the table below, north to south.
 
@@ -332,10 +380,22 @@ are never behind these gates, since both phases use them.
 
 The tree stage sets the lead, and balances the branches, on a global route.
 The routed clock wires still reach some registers earlier or later than that,
-so the ECO stage measures the lead again on the extracted wires, less the
-0.025 ns by which its extraction reads leads longer than sign-off's, and sets
-any macro that comes within 0.01 ns of either end of the band by the size of
-its leaf clock buffer and the cells in front of it.
+so the ECO stage measures the lead again as the project's clock check reads it
+with sign-off's parasitics: the routed wires extracted by OpenROAD's extractor
+with the kit's pattern rules, the wire capacitance scaled by 1.12 at the slow
+corner as sign-off scales it, and each register's clock taken midway between
+its early and late arrival at the slow corner. It sets any macro that comes
+within 0.03 ns of either end of the band by the size of its leaf clock buffer
+and the cells in front of it. The tree stage aims at 0.38 ns, since its
+estimate reads the lead about 0.04 ns shorter than the routed wires give.
+
+The packer's output buffer loads the engine's side and top accumulators
+directly, 1,536 paths with one clock-to-output and a short wire. Balanced at the
+slow corner, the packer's buffer branch reached its registers 0.15 ns after the
+merge branch at the fast corner, where its long wires shrink less than the
+merge branch's buffers. That branch is aimed 0.25 ns before the others at the
+slow corner, which its own paths to the output registers absorb with more than
+3 ns to spare.
 
 Below the trunk, every band branch and every clock gate is a group that the
 tree script brings to one mean arrival at the slow corner, within about 20 ps.

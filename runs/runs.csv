@@ -53,3 +53,8 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 52,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 6753632),mutants (seed 19),,,,,,,,,26 of 30 and 18 of 20; 28 of 30 and 19 of 20 after the bench changes
 53,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 53ef0c9),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS on run 28's layout with the changed bench; coverage 789/789 and 382/382; own checks pass
 54,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 53ef0c9),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
+70,22_closure_margin.rst,rtl 27188 cells (frozen; trial scripts not committed),eco (trial),0.493,0.000,0.493,0.094,9,0,40806,800697,read registers at the macro pins; law table read from +0.236 to over +1.8 ns; tie nets split again by later repair
+71,22_closure_margin.rst,rtl 27188 cells (frozen; trial scripts not committed),eco (trial),0.398,0.000,0.398,0.091,5,0,38510,783320,packer buffer branch 0.15 ns early; route-stage hold cells 984 to 347
+72,22_closure_margin.rst,rtl 27188 cells (frozen; scripts of commit ca7ecd8),eco (trial),0.649,0.000,0.649,0.091,4,0,37305,779007,shared tie nets held: 680 tie cells; two macros 0.03 ns off the lead aim
+73,22_closure_margin.rst,rtl 27188 cells (frozen; scripts of commit 375fafe),eco (trial),0.660,0.000,0.660,0.093,60,0,36721,771427,lead target 0.38 ns and packer branch 0.25 ns early; all 15 leads inside 0.33 to 0.47 ns
+74,22_closure_margin.rst,rtl 27188 cells (frozen; commit 375fafe),signoff,0.697,0.000,0.697,0.122,60,0,36721,771427,SIGNOFF PASS on the new layout; acquisition 46.2 mW; own checks pass; views within 8.6 ps of the netlist
