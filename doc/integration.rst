@@ -20,12 +20,13 @@ from ten TopMetal2 pins on its east edge. What the ports do is specified in
 the Interface specification, and the floorplan, clocking and grid are
 described in the Block specification.
 
-Figures marked run 28 come from the layout that passed the whole sign-off
-with ``SIGNOFF PASS`` and from the project's own checks on that layout, as
-recorded in the run record "Runs 23 to 28: ECO reroute, lead, peak and
-outline", section 8. Where a figure was read from that layout's DEF, GDS or
-grid reports, the text says so. Every figure must be read again after a new
-layout.
+Figures marked run 74 come from the layout that passed the whole sign-off
+with ``SIGNOFF PASS`` (29 checks) and from the project's own checks on that
+layout, as recorded in the run record "Runs 70 to 75: closure with margin on
+a new layout", section 6. Where a figure was read from that layout's DEF,
+GDS, netlist or grid reports, the text says so. The few figures that were
+not measured again on run 74 are marked run 28, the layout signed off before
+it. Every figure must be read again after a new layout.
 
 2. Hand-off views
 -----------------
@@ -53,8 +54,8 @@ vvp_func_typ.lib               functional timing model, 1.20 V, 25 C         flo
 vvp_func_fast.lib              functional timing model, 1.32 V, -40 C (SRAM  flow/views.tcl     fast
                                at -55 C)
 vvp_shift_slow.lib (typ, fast) shift-mode timing model (section 2.4)         flow/views.tcl     one each
-vvp_slow.spef (typ, fast)      parasitics of the final database, one file a  flow/views.tcl     one each
-                               corner (section 2.2)
+vvp_slow.spef (typ, fast)      parasitics of the final database, one file a  flow/extract.tcl,  one each
+                               corner (section 2.2)                          flow/views.tcl
 sdc/vvp.sdc, sdc/func.sdc,     inputs of the timing models (section 2.2)     make views         none
 sdc/shift.sdc
 vvp_model_check.rpt            each model against the netlist's timing       scripts/           one each
@@ -79,30 +80,32 @@ the model check. ``make views`` writes it after the check. Grid reports that
 Every view is made from the final database of the ECO stage, the same layout
 whose DEF and GDS the sign-off reads. ``make views`` must therefore run on the
 layout that passed ``make signoff``, so that views, reports and pin order
-describe one layout. On run 28's layout it took 236 s on three threads, 37 s
-for the views and the rest for the model check of section 2.5.
+describe one layout. On run 74's layout it took 3 min 8 s on six threads,
+66 s for the views and the rest for the model check of section 2.5.
 
-The layout is extracted once, with the kit's pattern rules and the cut
-resistances of the technology LEF, as the sign-off extracts it. Each corner's
-SPEF is that extraction with its wire capacitance scaled in the ``*C_UNIT``
-line, by 1.12 at the slow corner, 1 at the typical and 0.88 at the fast one.
-These are the sign-off's maximum, nominal and minimum RC scales, as the
-``*C_UNIT`` lines of its own SPEF files show. ``make views`` stops when a
-sign-off SPEF at hand (``SIGNOFF_SPEF``) has another scale. Resistance is not
-scaled. The wire capacitance of the views' SPEF files and of the sign-off's is
-compared below for run 28's layout.
+The layout is extracted once by OpenROAD's extractor (``flow/extract.tcl``),
+with the kit's pattern rules and the cut resistances of the technology LEF,
+which is the extraction the sign-off makes. Each corner's SPEF is that
+extraction with its wire capacitance scaled in the ``*C_UNIT`` line, by 1.12
+at the slow corner, 1 at the typical and 0.88 at the fast one. These are the
+sign-off's maximum, nominal and minimum RC scales, as the ``*C_UNIT`` lines of
+its own SPEF files show. ``make views`` stops when a sign-off SPEF at hand
+(``SIGNOFF_SPEF``) has another scale. Resistance is not scaled.
 
-======== ======= ============ ============= ===========
-Corner   Scale   Views        Sign-off      Difference
-======== ======= ============ ============= ===========
-slow     1.12    649.9 pF     633.5 pF      +2.6%
-typical  1       580.3 pF     565.6 pF      +2.6%
-fast     0.88    510.6 pF     497.7 pF      +2.6%
-======== ======= ============ ============= ===========
+The views' SPEF files of run 74 were compared with the sign-off's. The slow
+and fast files are equal apart from the date line, and the typical file
+differs only in writing its scale as ``1.0`` where the sign-off writes ``1``.
+The wire capacitance of both is given below.
 
-The layout tool's extraction reads 2.6% more wire capacitance than the
-sign-off's on the same wires, so the models are somewhat slower than timing
-with the sign-off's SPEF (section 2.5).
+======== ======= ============= ===============
+Corner   Scale   Views' SPEF   Sign-off's SPEF
+======== ======= ============= ===============
+slow     1.12    580.66 pF     580.66 pF
+typical  1       518.45 pF     518.45 pF
+fast     0.88    456.23 pF     456.23 pF
+======== ======= ============= ===============
+
+The models are therefore timed on the sign-off's parasitics.
 
 Each timing model is written in a session of its own that loads only its
 corner's cell and SRAM libraries and one mode's constraints. With several
@@ -138,7 +141,9 @@ areas).
 The project's own grid check computes static drop and electromigration at 1.25
 times the peak power that the sign-off measured on the sustained workload, at
 the typical and slow corners. ``make signoff`` runs it and then copies its
-reports into ``views/reports/``, as listed below.
+reports into ``views/reports/``, as listed below. In the views of run 74 the
+folder is empty, because that copy was not made. The figures of section 4 were
+read from the grid check's own reports of run 74.
 
 ======================= ==============================================================
 File                    Content
@@ -176,12 +181,12 @@ scan shift         vvp_shift_CORNER.lib    both at 20 MHz or less           1   
 In the shift model ``scan_in`` has setup and hold arcs and ``scan_out``
 clock-to-output arcs on the clock of its chain (section 8). The resets reach
 every register's reset pin directly, since ``test_mode`` bypasses the
-synchronizers, so their setup grows from 0.83 ns to 3.95 ns at the slow
-corner (run 28). The streams and the ring have the same arcs in both models.
-In the functional model ``scan_out`` has no arc, because ``scan_en`` at 0
-holds it low. No model covers scan capture (``test_mode`` 1 with ``scan_en``
-0), which the block's constraints do not define, nor a change of
-``scan_en``, which the tester makes with the clocks stopped.
+synchronizers, so their setup grows from 0.23 ns to 3.36 ns at the slow
+corner (run 74, model check). The streams and the ring have the same arcs in
+both models. In the functional model ``scan_out`` has no arc, because
+``scan_en`` at 0 holds it low. No model covers scan capture (``test_mode`` 1
+with ``scan_en`` 0), which the block's constraints do not define, nor a
+change of ``scan_en``, which the tester makes with the clocks stopped.
 
 2.5 Model check
 ~~~~~~~~~~~~~~~
@@ -200,47 +205,33 @@ timed in a wrapper with the constraints' derates, as the top will time it.
 Each port group, the worst value of each side and the largest difference are
 written to ``vvp_model_check.rpt``.
 
-The tolerance is 20 ps on every arc. On run 28's layout the largest
-difference of a correct model was 10.4 ps, which comes from the delay
-calculation of the two timers on the same SPEF, so the tolerance is twice
-that and 0.24% of the ``clk_core`` period. A model written from another
-corner's libraries or from the unscaled extraction is off by far more. The
-slow functional model given as the fast one is kept as a case in
-``tests/cases/``, and the check fails on it with every arc off, the DMA
-stream's clock-to-output by up to 1.9 ns. The results of ``make views`` on
-run 28's layout are given below.
+The tolerance is 20 ps on every arc, 0.24% of the ``clk_core`` period. A
+correct model differs from the netlist only by the delay calculation of the
+two timers on the same SPEF, at most 8.6 ps on run 74's layout, so the
+tolerance is more than twice that. A model written from another corner's
+libraries or from the unscaled extraction is off by far more. The slow
+functional model given as the fast one is kept as a case in ``tests/cases/``,
+and the check fails on it with every arc off. In run 74's views the slow
+model's latest DMA clock-to-output is 3.48 ns, where the netlist gives 1.40
+ns at the fast corner. The results of ``make views`` on run 74's layout are
+given below.
 
 ======== ======= ====== ======================== =============================
 Corner   Mode    Arcs   Largest difference       Where
 ======== ======= ====== ======================== =============================
-slow     func    562    10.4 ps                  hold of a ring input
-slow     shift   594    10.4 ps                  hold of a ring input
-typical  func    562    4.9 ps                   hold of a beamformer input
-typical  shift   594    4.9 ps                   hold of a beamformer input
-fast     func    562    3.3 ps                   hold of a ring input
-fast     shift   594    3.3 ps                   hold of a ring input
+slow     func    562    8.6 ps                   hold of a beamformer input
+slow     shift   594    8.6 ps                   hold of a beamformer input
+typical  func    562    5.6 ps                   setup of a beamformer input
+typical  shift   594    5.6 ps                   setup of a beamformer input
+fast     func    562    2.7 ps                   setup of a beamformer input
+fast     shift   594    2.7 ps                   setup of a beamformer input
 ======== ======= ====== ======================== =============================
 
-The check reads the views' own SPEF, so it cannot see the difference between
-the two extractions. The functional models were therefore also compared once
-with the netlist timed from the sign-off's SPEF of run 28, by the same script
-outside ``make``. The largest difference of each model is given below,
-against the models that the single-RC extraction of the earlier views gave.
-
-=============================== =========== =========== ============ ============
-Functional models               Views' SPEF Views' SPEF Sign-off's   Sign-off's
-                                slow        fast        SPEF, slow   SPEF, fast
-=============================== =========== =========== ============ ============
-single-RC extraction, earlier   0.361 ns    0.150 ns    0.343 ns     0.193 ns
-scaled per corner, now          0.010 ns    0.003 ns    0.159 ns     0.049 ns
-=============================== =========== =========== ============ ============
-
-Against the sign-off's SPEF the largest differences lie on the ring's
-clock-to-output, where the models are up to 0.159 ns slower at the slow corner.
+Because the views' SPEF is the sign-off's extraction, a model that passes
+the check also agrees with the netlist timed from the sign-off's parasitics.
 The check compares values at zero slew and at the constraints' load only, and
 does not compare the clock-tree paths, pulse width and period limits or pin
-capacitances of the models. The shift models were not compared with the
-sign-off's SPEF.
+capacitances of the models.
 
 2.6 Netlists
 ~~~~~~~~~~~~
@@ -261,7 +252,7 @@ The outline was fixed at RTL freeze (Block specification, section 7.1), and
 the origin is the south-west corner. The core stands one site (0.48 um) inside
 the west and east edges and one row (3.78 um) inside the south and north
 edges, so the cells of the outer rows, their wells and the via stacks on their
-rails end inside the outline. The outline, the core and the extent of run 28's
+rails end inside the outline. The outline, the core and the extent of run 74's
 GDS over all its layers are given below.
 
 ================================= ==========================================
@@ -271,7 +262,7 @@ Width, north and south edges      1,906.56 um
 Height, west and east edges       2,861.46 um
 Area                              5,455,545 um2
 Core, 755 rows                    (0.48, 3.78) to (1,906.08, 2,857.68) um
-GDS extent, run 28                (0, 0) to (1,906.56, 2,861.46) um
+GDS extent, run 74                (0, 0) to (1,906.56, 2,861.46) um
 ================================= ==========================================
 
 The GDS extent equals the outline, and no shape of any layer lies outside it.
@@ -284,7 +275,7 @@ the kit's spacing rules to these shapes across the outline.
 ~~~~~~~~
 
 Every signal pin is a 0.6 um square at the edge. The pins of each edge are
-listed below, from run 28's DEF.
+listed below, from run 74's DEF.
 
 ====== ====== ========= ========= ================================================
 Edge   Pins   Layer     Pitch     Content
@@ -317,22 +308,22 @@ spine.
 The block is fed through five VDD and five VSS pins on TopMetal2 at the east
 edge and through nothing else. Each pin is a square of 30 um, from x =
 1,876.56 um to the edge, on the end of one of the grid's TopMetal2 straps.
-The pins and the current that each carried in run 28's grid analysis at 1.25
+The pins and the current that each carried in run 74's grid analysis at 1.25
 times peak power at the slow corner are listed below. The currents were summed
 from the slow-corner current reports over the resistors that cross each pin's
-outline, and each net's five add up to its 84.7 mA.
+outline, and each net's five carry its 84.8 mA.
 
 ===== ============================= ==========
 Net   Pin, y from south edge        Current
 ===== ============================= ==========
-VSS   243.78 to 273.78 um           15.1 mA
-VDD   303.78 to 333.78 um           14.4 mA
+VSS   243.78 to 273.78 um           15.6 mA
+VDD   303.78 to 333.78 um           15.0 mA
 VDD   783.78 to 813.78 um           16.7 mA
 VSS   843.78 to 873.78 um           17.6 mA
-VDD   1,383.78 to 1,413.78 um       19.1 mA
-VSS   1,443.78 to 1,473.78 um       19.0 mA
-VDD   1,983.78 to 2,013.78 um       18.3 mA
-VSS   2,043.78 to 2,073.78 um       17.4 mA
+VDD   1,383.78 to 1,413.78 um       18.9 mA
+VSS   1,443.78 to 1,473.78 um       18.8 mA
+VDD   1,983.78 to 2,013.78 um       18.1 mA
+VSS   2,043.78 to 2,073.78 um       17.2 mA
 VSS   2,523.78 to 2,553.78 um       15.6 mA
 VDD   2,583.78 to 2,613.78 um       16.2 mA
 ===== ============================= ==========
@@ -354,8 +345,8 @@ shapes of the block.
 ~~~~~~~~~~
 
 Signals are routed on Metal1 to Metal5 and TopMetal1, and TopMetal2 carries
-supply only. The sign-off found no signal wire above TopMetal1 in run 28. The
-use of each layer is given below, with the cover from run 28's grid stage.
+supply only. The sign-off found no signal wire above TopMetal1 in run 74. The
+use of each layer is given below, with the cover from run 74's grid stage.
 
 =========== ===================================================================
 Layer       Use
@@ -385,27 +376,27 @@ rest to the top, as below.
 Item                                           Drop per rail
 ============================================== ================
 limit at 1.25 x peak, 1.08 V                   21.6 mV (2%)
-block, measured, slow, VDD (run 28)            5.44 mV (0.50%)
-block, measured, slow, VSS (run 28)            5.39 mV (0.50%)
+block, measured, slow, VDD (run 74)            5.27 mV (0.49%)
+block, measured, slow, VSS (run 74)            4.92 mV (0.46%)
 block share                                    6 mV (0.56%)
 top share, chip supply to the block's pins     15.6 mV (1.44%)
 ============================================== ================
 
 The sign-off measured power in both windows of the sustained workload at the
-typical corner in run 28, 73.2 mW in the turnaround and 46.3 mW in
+typical corner in run 74, 73.3 mW in the turnaround and 46.2 mW in
 acquisition. The grid analysis takes the heavier window, here the turnaround,
-as the peak, so at 1.25 times it works with 91.5 mW, or 76.3 mA a rail at
-1.20 V and 84.7 mA at 1.08 V. The slow corner uses the typical corner's
+as the peak, so at 1.25 times it works with 91.6 mW, or 76.3 mA a rail at
+1.20 V and 84.8 mA at 1.08 V. The slow corner uses the typical corner's
 power at the lower voltage. The sign-off analysis at the measured peak gave
-2.73 mV (0.23%) on VSS and 2.53 mV on VDD at the typical corner in run 28.
+2.77 mV (0.23%) on VSS and 2.40 mV on VDD at the typical corner in run 74.
 
 4.4 Electromigration
 ~~~~~~~~~~~~~~~~~~~~
 
 At the same current the highest share of the technology's DC limit was found
-on a Metal1 rail, 0.102 mA/um against 0.70 mA/um at 70% of the limit (slow,
-VSS, run 28). The TopMetal2 straps reach 0.633 mA/um against 11.2 mA/um and a
-TopVia2 cut 0.126 mA against 7 mA. Electromigration in the top's connections
+on a Metal1 rail, 0.108 mA/um against 0.70 mA/um at 70% of the limit (slow,
+VSS, run 74). The TopMetal2 straps reach 0.625 mA/um against 11.2 mA/um and a
+TopVia2 cut 0.125 mA against 7 mA. Electromigration in the top's connections
 to the pins is for the top to check with the currents of section 4.1.
 
 5. Clocks
@@ -416,21 +407,20 @@ to the pins is for the top to check with the currents of section 4.1.
 
 The block divides no clock, so each port is timed on ``clk_core`` or
 ``clk_ring`` as it arrives at the pin. Each clock pin drives one buffer at
-the root of the block's tree, an ``sg13g2_buf_16`` on ``clk_core`` and an
-``sg13g2_buf_8`` on ``clk_ring``. The mean arrival at the block's registers,
-from the clock pin and midway between early and late, is given below with the
-largest offset of a port register from that mean (run 28, sign-off, extracted
-parasitics).
+the root of the block's tree, an ``sg13g2_buf_16`` on each clock in run 74's
+netlist. The mean arrival at the block's registers, from the clock pin and
+midway between early and late, is given below with the largest offset of a
+port register from that mean (run 74, sign-off, extracted parasitics).
 
 =========== ======== ============= ===========================
 Clock       Corner   Mean arrival  Port register offset
 =========== ======== ============= ===========================
-clk_core    slow     1.856 ns      0.104 ns
-clk_core    typical  1.183 ns      0.053 ns
-clk_core    fast     0.801 ns      0.027 ns
-clk_ring    slow     1.192 ns      0.053 ns
-clk_ring    typical  0.757 ns      0.032 ns
-clk_ring    fast     0.508 ns      0.024 ns
+clk_core    slow     1.946 ns      0.160 ns
+clk_core    typical  1.242 ns      0.092 ns
+clk_core    fast     0.842 ns      0.071 ns
+clk_ring    slow     1.126 ns      0.009 ns
+clk_ring    typical  0.751 ns      0.005 ns
+clk_ring    fast     0.537 ns      0.004 ns
 =========== ======== ============= ===========================
 
 5.2 Balancing at the top
@@ -501,7 +491,7 @@ drives the resets directly. The tester must change ``scan_en`` only while
 both clocks are stopped, since no mode times that change. ``scan_out`` is 0
 while ``scan_en`` is low.
 
-The eight chains are listed below with their lengths in run 28. Chain i runs
+The eight chains are listed below with their lengths in run 74. Chain i runs
 from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes clocks.
 
 ======== ========= ==========
@@ -538,7 +528,7 @@ The block's sign-off leaves the checks below to the chip.
   densities are given in the table below.
 * DRC and LVS inside the SRAMs, which the block's checks treated as black
   boxes.
-* Antennas at the block edge. The block's check (no violation in run 28) saw
+* Antennas at the block edge. The block's check (no violation in run 74) saw
   only the block's wires, so the top's wire on each signal pin must be checked
   with the antenna data of the abstract or on the merged layout.
 * TopMetal2 spacing to the block's straps and pins, and spacing on every
@@ -553,10 +543,11 @@ The block's sign-off leaves the checks below to the chip.
   ``vvp_pg.v`` (section 2.6).
 
 The kit's density deck was run on run 28's GDS alone (run 30, record "Runs 29
-and 30: release sign-off and density"). The global density of each layer over
-the outline is given below. Activ and Metal1 to Metal5 are under the kit's
-minimum, and several 800 um windows are under 25% on Metal2 to Metal5. The
-lowest window, at the south-east corner, holds the law table and the empty
+and 30: release sign-off and density"), and not again on run 74's GDS, whose
+cells and wires differ. The global density of each layer over the outline is
+given below as run 28 measured it. Activ and Metal1 to Metal5 are under the
+kit's minimum, and several 800 um windows are under 25% on Metal2 to Metal5.
+The lowest window, at the south-east corner, holds the law table and the empty
 east slot of band 4, which the floorplan keeps free of cells, so most of it
 can take fill on every layer. No part of the block carries a no-fill marker,
 so the chip's fill step may fill it wherever the kit's spacing allows. The
