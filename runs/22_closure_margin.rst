@@ -188,7 +188,7 @@ It took 47 minutes. The acquisition window gave 46.2 mW (``--only power -D
 window=acquire``), so the turnaround stays the peak at 73.3 mW. The project's
 own checks passed on the layout with sign-off's parasitics and the heavier
 window: drop 0.39% (typical) and 0.49% (slow) at 1.25 times peak, the worst
-current share 0.102 mA/um on a Metal1 rail against 0.70, TopMetal2 spacing,
+current share 0.108 mA/um on a Metal1 rail (VSS) against 0.70, TopMetal2 spacing,
 the clock lead of all 15 macros between 0.336 and 0.470 ns at the slow corner
 and at least 0.128 ns at the fast corner, scan shift and the reset
 simulations.
