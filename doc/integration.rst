@@ -141,9 +141,9 @@ areas).
 The project's own grid check computes static drop and electromigration at 1.25
 times the peak power that the sign-off measured on the sustained workload, at
 the typical and slow corners. ``make signoff`` runs it and then copies its
-reports into ``views/reports/``, as listed below. In the views of run 74 the
-folder is empty, because that copy was not made. The figures of section 4 were
-read from the grid check's own reports of run 74.
+reports into ``views/reports/``, as listed below. The reports of run 74 were
+copied with ``make views-reports`` after the own checks, and the figures of
+section 4 come from them.
 
 ======================= ==============================================================
 File                    Content
