@@ -542,27 +542,26 @@ The block's sign-off leaves the checks below to the chip.
 * LVS of the chip with the block's supply connected through its pins, with
   ``vvp_pg.v`` (section 2.6).
 
-The kit's density deck was run on run 28's GDS alone (run 30, record "Runs 29
-and 30: release sign-off and density"), and not again on run 74's GDS, whose
-cells and wires differ. The global density of each layer over the outline is
-given below as run 28 measured it. Activ and Metal1 to Metal5 are under the
-kit's minimum, and several 800 um windows are under 25% on Metal2 to Metal5.
-The lowest window, at the south-east corner, holds the law table and the empty
-east slot of band 4, which the floorplan keeps free of cells, so most of it
-can take fill on every layer. No part of the block carries a no-fill marker,
-so the chip's fill step may fill it wherever the kit's spacing allows. The
-timing effect of that fill was not analyzed in the block.
+The kit's density deck was run on run 74's GDS (``run_drc.py --density_only``,
+16 minutes on five threads). The global density of each layer over the
+outline is given below. Activ and Metal1 to Metal5 are under the kit's
+minimum, and several 800 um windows are under 25% on Activ and Metal1 to
+Metal5. The lowest window, at the south-east corner, holds the law table and
+the empty east slot of band 4, which the floorplan keeps free of cells, so
+most of it can take fill on every layer. No part of the block carries a
+no-fill marker, so the chip's fill step may fill it wherever the kit's spacing
+allows. The timing effect of that fill was not analyzed in the block.
 
 =========== ========== ================ ==================================
 Layer       Density    Kit's bounds     Windows under 25% (lowest)
 =========== ========== ================ ==================================
-Activ       30.87%     35% to 55%       3 (17.8%)
-GatPoly     23.62%     15% or more      none
-Metal1      26.62%     35% to 60%       5 (17.6%)
-Metal2      17.96%     35% to 60%       26 (8.1%)
-Metal3      21.52%     35% to 60%       11 (8.7%)
-Metal4      21.46%     35% to 60%       11 (9.5%)
-Metal5      17.77%     35% to 60%       26 (8.1%)
-TopMetal1   44.80%     25% to 70%       none
+Activ       30.85%     35% to 55%       3 (18.7%)
+GatPoly     23.69%     15% or more      none
+Metal1      26.65%     35% to 60%       6 (19.6%)
+Metal2      18.00%     35% to 60%       25 (8.9%)
+Metal3      21.24%     35% to 60%       12 (10.3%)
+Metal4      21.60%     35% to 60%       11 (9.8%)
+Metal5      17.86%     35% to 60%       25 (8.4%)
+TopMetal1   44.76%     25% to 70%       none
 TopMetal2   50.32%     25% to 70%       none
 =========== ========== ================ ==================================

@@ -242,6 +242,18 @@ with OpenROAD: its SPEF files carry the same wire capacitance as sign-off's
 models matched the netlist's timing within 8.6 ps against the 20 ps
 tolerance.
 
+The kit's density deck on run 74's GDS (``run_drc.py --density_only``, 16
+minutes on five threads) gives global densities within 0.3 points of run 30's
+on run 28's GDS: Activ 30.85%, Metal1 26.65%, Metal2 18.00%, Metal5 17.86%
+against the kit's 35%, with the lowest 800 um window at the south-east corner
+(Metal5 8.4%). The block is still handed off without fill.
+
+The project's seen-to-fail target on run 74's layout showed each own check
+fail on its bad input. The TopMetal2 spacing case had matched no strap since
+the core moved one row inside the outline (run 27), and the target reported
+it as not shown; its strap is now taken at y = 2,718.78 um, and the check
+prints ``MISS VDD ... and VSS ...: 3.00 um apart``.
+
 7. What was not run or stays open
 =================================
 
