@@ -1728,6 +1728,9 @@ module vvp_tb;
         // moves that land across the end of a turnaround, five cycles apart
         set_register(REG_ORIGIN, 64'd2000);
         for (int step = 0; step < 12; step++) move_at_row_update(16'(2000 + step), 1996 + 5 * step);
+
+        // moves late in a sweep that take the scan's position out of the window
+        repeat (2) move_out_before_row_check();
         random_laws();
         for (int l = 0; l < LANES; l++) write_law_now(l, law_set[l]);
         set_register(REG_ORIGIN, 64'd0);
@@ -2930,6 +2933,31 @@ module vvp_tb;
         last_result      = result;
         write_taken(REG_ORIGIN, 64'(origin));
         for (int c = 0; c < COLUMNS; c++) model.top_view[position[7:0]][c] = result.top[c];
+    endtask
+
+    // The same late move, by 257 positions, takes the scan's position out of
+    // the window instead, while its slot holds a higher row. The row check
+    // waits for the clear and then finds the position outside, so the top row
+    // must carry this scan alone and the window flag must be clear.
+    task automatic move_out_before_row_check();
+        logic [15:0] origin;
+        logic [15:0] position;
+        vvp_model    aimed;
+
+        origin   = model.shadow_origin + 16'd257;
+        position = origin - 16'd2;
+        slot_scan(position, 1'b1);
+        settle_outputs();
+
+        model_alt = model.copy();
+        model.set_origin(origin);
+        aimed = model;
+        level_scan(position, 1, 50);
+        while (core_cycle < scan_close_cycle + MOVE_DELAY) @(posedge clk_core);
+        write_taken(REG_ORIGIN, 64'(origin));
+        settle_outputs();
+        if (model != aimed) fail("an ORIGIN move landed after the row check of its scan, so its wait went unchecked");
+        model_alt = null;
     endtask
 
     // =======================================================================
