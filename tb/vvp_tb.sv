@@ -2355,12 +2355,14 @@ module vvp_tb;
 
         // D2: mid-sweep, then a scan with no stale data
         // A sweep beat pipeline without reset is empty six clk_core edges into
-        // the reset, and a lane read strobe or step flag without reset is 0
-        // after one, all far inside the 160 ns minimum. A step flag that is
-        // still set holds its own lane clock open for that edge. Until then
+        // the reset, and a lane read strobe, step flag or write flag without
+        // reset is 0 after one, all far inside the 160 ns minimum. A step flag
+        // that is still set holds its own lane clock open for that edge, and
+        // the write flag follows the merge flag on the free clock. Until then
         // the power-up clear drives every end-view macro input, the merge
-        // clock is stopped, sweep mode keeps the strobe off the slab macros
-        // and the fold stage is held in reset, so none of them can be seen.
+        // clock is stopped, sweep mode keeps the strobe and the write flag off
+        // the slab macros and the fold stage is held in reset, so none of them
+        // can be seen.
         for (int i = 0; i < 3; i++) begin
             @(posedge clk_core);
             send_scan(16'(7 + i), 16, 60);
