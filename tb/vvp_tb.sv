@@ -1728,6 +1728,9 @@ module vvp_tb;
         // moves that land across the end of a turnaround, five cycles apart
         set_register(REG_ORIGIN, 64'd2000);
         for (int step = 0; step < 12; step++) move_at_row_update(16'(2000 + step), 1996 + 5 * step);
+
+        // moves late in a sweep that take the scan's position out of the window
+        repeat (2) move_out_before_row_check();
         random_laws();
         for (int l = 0; l < LANES; l++) write_law_now(l, law_set[l]);
         set_register(REG_ORIGIN, 64'd0);
@@ -2352,12 +2355,14 @@ module vvp_tb;
 
         // D2: mid-sweep, then a scan with no stale data
         // A sweep beat pipeline without reset is empty six clk_core edges into
-        // the reset, and a lane read strobe or step flag without reset is 0
-        // after one, all far inside the 160 ns minimum. A step flag that is
-        // still set holds its own lane clock open for that edge. Until then
+        // the reset, and a lane read strobe, step flag or write flag without
+        // reset is 0 after one, all far inside the 160 ns minimum. A step flag
+        // that is still set holds its own lane clock open for that edge, and
+        // the write flag follows the merge flag on the free clock. Until then
         // the power-up clear drives every end-view macro input, the merge
-        // clock is stopped, sweep mode keeps the strobe off the slab macros
-        // and the fold stage is held in reset, so none of them can be seen.
+        // clock is stopped, sweep mode keeps the strobe and the write flag off
+        // the slab macros and the fold stage is held in reset, so none of them
+        // can be seen.
         for (int i = 0; i < 3; i++) begin
             @(posedge clk_core);
             send_scan(16'(7 + i), 16, 60);
@@ -2930,6 +2935,31 @@ module vvp_tb;
         last_result      = result;
         write_taken(REG_ORIGIN, 64'(origin));
         for (int c = 0; c < COLUMNS; c++) model.top_view[position[7:0]][c] = result.top[c];
+    endtask
+
+    // The same late move, by 257 positions, takes the scan's position out of
+    // the window instead, while its slot holds a higher row. The row check
+    // waits for the clear and then finds the position outside, so the top row
+    // must carry this scan alone and the window flag must be clear.
+    task automatic move_out_before_row_check();
+        logic [15:0] origin;
+        logic [15:0] position;
+        vvp_model    aimed;
+
+        origin   = model.shadow_origin + 16'd257;
+        position = origin - 16'd2;
+        slot_scan(position, 1'b1);
+        settle_outputs();
+
+        model_alt = model.copy();
+        model.set_origin(origin);
+        aimed = model;
+        level_scan(position, 1, 50);
+        while (core_cycle < scan_close_cycle + MOVE_DELAY) @(posedge clk_core);
+        write_taken(REG_ORIGIN, 64'(origin));
+        settle_outputs();
+        if (model != aimed) fail("an ORIGIN move landed after the row check of its scan, so its wait went unchecked");
+        model_alt = null;
     endtask
 
     // =======================================================================
