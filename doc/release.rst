@@ -16,7 +16,7 @@ Release 1.0 hands the flat block ``vvp`` to chip integration. Its layout is
 the one that the scripts of commit 375fafe build from the frozen RTL, and it
 is recorded as run 74 (runs/22_closure_margin.rst). Commits after 375fafe
 change documents, run records and the testbench only, and the layout that
-``make all`` builds from them is the same, cell for cell. RELEASE_RUN_PARAGRAPH
+``make all`` builds from them is the same, cell for cell.
 
 2. Results
 ----------
@@ -35,7 +35,7 @@ Turnaround                          <= 8,800 pixel-cycles 8,368 (2,092 cycles at
 Acquisition stall cycles            0                     0
 Static drop, typical (sign-off)     <= 1.6% at peak       0.23% at 73.3 mW
 Static drop at 1.25 x peak (own)    <= 2% per rail        0.39% typical, 0.49% slow
-Straps and vias at 1.25 x peak      < 70% of LEF limit    0.102 against 0.70 mA/um (Metal1)
+Straps and vias at 1.25 x peak      < 70% of LEF limit    0.108 against 0.70 mA/um (Metal1)
 Starting utilization                52%                   52.1% of the core
 DRC, LVS                            clean                 0 violations, pass
 =================================== ===================== ===================================
@@ -70,10 +70,11 @@ section 2.
 4. Known limitations
 --------------------
 
-* The GDS holds no metal fill. On run 28's GDS the kit's density deck found
+* The GDS holds no metal fill. On run 74's GDS the kit's density deck found
   Activ and Metal1 to Metal5 below the kit's global minimum of 35% (Activ
-  30.9%, Metal2 18.0%, Metal5 17.8%), which the chip's fill step must make up
-  (integration notes, section 10). DENSITY_SENTENCE
+  30.9%, Metal1 26.7%, Metal2 18.0%, Metal5 17.9%) and 800 um windows under
+  25% on those layers, which the chip's fill step must make up (integration
+  notes, section 10).
 * DRC and LVS see the SRAMs as black boxes.
 * The route stage leaves 60 gcell edges over the router's adjusted capacity
   at global route. Detailed routing ends without violation.
