@@ -87,6 +87,7 @@ seed 3   91     The in-window flag of a row loading outside its check shows
                 only when an ORIGIN move lands while the row update waits for
                 the window clear. From the ports that cannot be told from a
                 move that lands after the update, which gives the same result.
+                (This reason did not hold: record 21.)
 seed 3   94     The dump's scan count loading in every state shows only if a
                 row read before a turnaround were sent after it. The packer
                 reads its row buffer directly and frees it at the row's last

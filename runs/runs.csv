@@ -53,3 +53,15 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 52,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 6753632),mutants (seed 19),,,,,,,,,26 of 30 and 18 of 20; 28 of 30 and 19 of 20 after the bench changes
 53,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 53ef0c9),signoff,0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS on run 28's layout with the changed bench; coverage 789/789 and 382/382; own checks pass
 54,20_mutant_draws_14_19.rst,rtl 27188 cells (frozen; commit 53ef0c9),signoff (release),0.236,0.000,0.236,0.094,0,0,38387,783835,SIGNOFF PASS with the release bars; record within 2%
+55,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 2),,,,,,,,,26 of 30 and 20 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+56,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 3),,,,,,,,,29 of 30 and 19 of 20; 29 of 30 and 20 of 20 with the bench of 6ca7e31 (mutant 91 caught by test=window)
+57,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 4),,,,,,,,,30 of 30 and 19 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+58,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 5),,,,,,,,,27 of 30 and 20 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+59,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 6),,,,,,,,,29 of 30 and 19 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+60,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 7),,,,,,,,,28 of 30 and 20 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+61,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 8),,,,,,,,,27 of 30 and 18 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+62,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 9),,,,,,,,,28 of 30 and 17 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+63,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 10),,,,,,,,,26 of 30 and 17 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+64,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 11),,,,,,,,,30 of 30 and 19 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+65,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 12),,,,,,,,,28 of 30 and 19 of 20; unchanged with the bench of 6ca7e31 (survivors explained)
+66,21_mutant_draws_2_13.rst,rtl 27188 cells (frozen; commit 53ef0c9),mutants (seed 13),,,,,,,,,29 of 30 and 17 of 20 (mutant 112 left unproved); 29 of 30 and 18 of 20 with the bench of 6ca7e31
