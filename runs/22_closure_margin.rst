@@ -12,10 +12,10 @@ Runs 70 to 75: closure with margin on a new layout
 A review of run 28's layout found three causes of lost margin or cells: the
 law table's read registers stood far from the macro, the ECO stage set the
 macro clock lead with a fitted constant, and every constant pin had a tie cell
-of its own. Four trial layouts (runs 70 to 73, in a scratch folder at 4
-and 6 threads; numbers 67 to 69 were not used) led to the scripts of commit 375fafe. Run 74 built that
-layout with ``make all`` at 8 threads, cell for cell the same as run 73,
-and ran the whole sign-off on it. The RTL did not change.
+of its own. Four trial layouts (runs 70 to 73, in a scratch folder at 4 and 6
+threads; numbers 67 to 69 were not used) led to the scripts of commit 375fafe.
+Run 74 built that layout with ``make all`` at 8 threads, cell for cell the
+same as run 73, and ran the whole sign-off on it. The RTL did not change.
 
 ==================================== ================= =================
 Figure                               Run 28 / 53       Run 74
