@@ -1215,9 +1215,9 @@ module vvp_tb;
     // Lane l of group g lights column 16l + g, and amplitudes rise with g, so
     // a lane left on group g - 1 raises that group's pixels.
     //
-    // A law write may also land a few cycles later in the core than usual,
-    // while the table idles. Nothing here can see that, because the
-    // interface gives no latency from byte 10 to the core.
+    // A law write that lands a few cycles late in the core cannot be seen
+    // here, because every write repeats the entry's value. The window test
+    // races new entries against the law start that takes them.
     task automatic law_write_scan(logic [15:0] position, int rounds);
         beat_t      beats[$];
         logic [7:0] a[LANES];
@@ -1686,6 +1686,73 @@ module vvp_tb;
         model_alt = null;
     endtask
 
+    // New entries for the staged group, each written inside a scan and
+    // followed at once by the law start that must take it. The quiet law
+    // before each write starts 0 to 7 cycles after a clk_ring edge, so the
+    // writes land at several points of the fetch that its law start begins.
+    // An entry taken late puts the loud lane's pixel in another column and row.
+    localparam int RACE_PROBES = 8;
+
+    function automatic logic [63:0] race_law(int probe, bit changed);
+        int lane;
+        lane = probe % LANES;
+        return law_word(((16 * lane + 8 * changed + probe / LANES) << 10) + 512,
+                        (10 + 4 * probe + 2 * changed) * 128 + 64, 0, 0);
+    endfunction
+
+    function automatic void add_race_law(ref beat_t beats[$], input int lane, logic [7:0] level,
+                                         bit last);
+        logic [7:0] a[LANES];
+        for (int l = 0; l < LANES; l++) a[l] = (l == lane) ? level : 8'd0;
+        for (int n = 0; n < 3; n++) begin
+            beats.push_back(make_beat(sample_word(a[0], a[1], a[2], a[3]),
+                                      n == 0 ? BEAT_LAW_START : BEAT_SAMPLE, last && n == 2));
+        end
+    endfunction
+
+    task automatic law_write_before_start(logic [15:0] position);
+        beat_t beats[$];
+        int    entry;
+
+        for (int p = 0; p < RACE_PROBES; p++) begin
+            entry = 4 * (2 * p + 1) + p % LANES;
+            law_set[entry] = race_law(p, 1'b0);
+            write_law_now(entry, law_set[entry]);
+        end
+        wait_ring(8);
+
+        stall_allowed = 1'b1;
+        longest_wait  = 0;
+        @(posedge clk_core);
+        beats.push_back(header_beat(position));
+        send_beats(beats);
+
+        // quiet law of group 2p, loud law of group 2p + 1
+        for (int p = 0; p < RACE_PROBES; p++) begin
+            entry = 4 * (2 * p + 1) + p % LANES;
+            law_set[entry] = race_law(p, 1'b1);
+            @(negedge clk_ring);
+            fork
+                write_law_now(entry, law_set[entry]);
+                begin
+                    beat_t quiet[$];
+                    add_race_law(quiet, 0, 8'd0, 1'b0);
+                    wait_core(p);
+                    send_beats(quiet);
+                end
+            join
+            beats.delete();
+            add_race_law(beats, p % LANES, 8'd200, p == RACE_PROBES - 1);
+            send_beats(beats);
+        end
+        stall_allowed = 1'b0;
+        settle_outputs();
+
+        if (longest_wait > LAW_WRITE_WAIT) begin
+            fail($sformatf("beat waited %0d cycles behind a law write, limit %0d", longest_wait, LAW_WRITE_WAIT));
+        end
+    endtask
+
     task automatic test_window();
         logic [15:0] first[$]  = '{16'd0, 16'd1, 16'd255, 16'd256, 16'd65535, 16'd1, 16'd10, 16'd100,
                                    16'd100, 16'd99, 16'd100};
@@ -1774,6 +1841,10 @@ module vvp_tb;
         write_taken(REG_COMMAND, 64'd1);
         check_status_flags(6'b101000, 6'b101000, "with a view clear behind a sweep");
         window_scan(16'd352);
+
+        // law writes just ahead of the law start that takes them
+        settle_outputs();
+        law_write_before_start(16'd360);
 
         // clears landing at each cycle around the end of a scan
         // A drain count that wraps below zero cannot be seen. It only delays
