@@ -16,7 +16,12 @@ Release 1.0 hands the flat block ``vvp`` to chip integration. Its layout is
 the one that the scripts of commit 375fafe build from the frozen RTL, and it
 is recorded as run 74 (runs/22_closure_margin.rst). Commits after 375fafe
 change documents, run records and the testbench only, and the layout that
-``make all`` builds from them is the same, cell for cell.
+``make all`` builds from them is the same, cell for cell. Run 75, ``make
+release`` on a clean clone of commit 74f6f42 with ``build/`` empty, rebuilt
+that layout (the same ``final.def``) and passed the sign-off with its release
+bars in 32 min 25 s on eight threads. Run 76 repeated the bench, gate-level,
+mutant and coverage checks with the testbench of commit 94751fc, the last
+change before the release, and all passed.
 
 2. Results
 ----------

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================
-Runs 70 to 75: closure with margin on a new layout
+Runs 70 to 76: closure with margin on a new layout
 ==================================================
 
 1. Summary
@@ -254,7 +254,54 @@ the core moved one row inside the outline (run 27), and the target reported
 it as not shown; its strap is now taken at y = 2,718.78 um, and the check
 prints ``MISS VDD ... and VSS ...: 3.00 um apart``.
 
-7. What was not run or stays open
+7. Run 75: release on a clean clone
+===================================
+
+Run 75 is ``make release`` on a clean clone of commit 74f6f42 (the scripts of
+375fafe, the testbench of 6ca7e31) with ``build/`` empty, as the release note
+gives it:
+
+::
+
+    make release CHECK_THREADS=8 FIRST_CPU=7 THREADS=8
+    SIGNOFF PASS vvp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       23 of 23 items passed, 0 s
+
+It took 32 min 25 s on eight threads, synthesis to GDS included, and built
+run 74's layout again (``final.def`` md5 2845be645e992030e7ad258e4a3a27db in
+both). The lock check had nothing to compare in the clone, whose parent folder
+holds no lock. Every recorded figure is within 2% of runs/signoff.csv, and
+equal to run 74's. The default mutant draw with the testbench of 6ca7e31 gave
+27 of 30 and 18 of 20. Mutant 93 (the law table's read strobe held high), which
+``test=window`` had caught in run 74, survived it.
+
+The mutant only delays a law write. With the fetch read held high the fetch
+count wraps every eight cycles, and a write is taken only in the cycle in
+which the count passes 4, so a law start that follows the write closely runs
+on the old entry. The earlier kill came from the table load before the first
+``clear_at_scan_end`` scan and depended on the phase between the ring and core
+clocks, which the window check of commit 4c8b308 shifted. ``test=window`` now
+races eight new entries against the law start that takes them, with the
+preceding law start moved across 0 to 7 core cycles (commit 94751fc). The
+mutant's netlist fails in 5 or 6 of the 8 probes at each of 11 ring phases
+tried, the RTL passes all twelve runs, and the test gains 29.8 us of simulated
+time. Run 76 repeated the sign-off's bench, gate-level, mutant and coverage
+checks with this bench on run 74's layout, all passed:
+
+::
+
+    signoff run signoff/vvp.toml -j 8 -D flow_dir=build/flow --only bench,gatesim,mutants,coverage --out build/signoff/vvp-bench76
+    PASS  mutants      2 of 2 items passed, 1161 s
+    SIGNOFF PARTIAL vvp (not signed off): 4 passed
+
+The default draw gave 27 of 30 and 19 of 20 with mutant 93 caught (survivors
+19, 24, 30 and 99, explained as before), coverage 789 of 789 lines and 382 of
+382 branches, and the bench figures of run 74.
+
+``.ci/run`` on a clean clone of the same commit with an empty HOME passed in
+19 min 42 s.
+
+8. What was not run or stays open
 =================================
 
 * The trial runs 70 to 73 were judged on the ECO stage's figures; only

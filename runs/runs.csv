@@ -70,3 +70,5 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 72,22_closure_margin.rst,rtl 27188 cells (frozen; scripts of commit ca7ecd8),eco (trial),0.649,0.000,0.649,0.091,4,0,37305,779007,shared tie nets held: 680 tie cells; two macros 0.03 ns off the lead aim
 73,22_closure_margin.rst,rtl 27188 cells (frozen; scripts of commit 375fafe),eco (trial),0.660,0.000,0.660,0.093,60,0,36721,771427,lead target 0.38 ns and packer branch 0.25 ns early; all 15 leads inside 0.33 to 0.47 ns
 74,22_closure_margin.rst,rtl 27188 cells (frozen; commit 375fafe),signoff,0.697,0.000,0.697,0.122,60,0,36721,771427,SIGNOFF PASS on the new layout; acquisition 46.2 mW; own checks pass; views within 8.6 ps of the netlist
+75,22_closure_margin.rst,rtl 27188 cells (frozen; commit 74f6f42),signoff (release; clean clone),0.697,0.000,0.697,0.122,60,0,36721,771427,SIGNOFF PASS with the release bars in 32 min 25 s from an empty build; same layout as run 74; default draw 27 of 30 and 18 of 20
+76,22_closure_margin.rst,rtl 27188 cells (frozen; commit 94751fc),signoff (bench gatesim mutants coverage),,,,,,,36721,771427,PASS; default draw 27 of 30 and 19 of 20 with mutant 93 caught; coverage 789/789 and 382/382
