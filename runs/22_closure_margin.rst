@@ -298,8 +298,9 @@ The default draw gave 27 of 30 and 19 of 20 with mutant 93 caught (survivors
 19, 24, 30 and 99, explained as before), coverage 789 of 789 lines and 382 of
 382 branches, and the bench figures of run 74.
 
-``.ci/run`` on a clean clone of the same commit with an empty HOME passed in
-19 min 42 s.
+``.ci/run`` on a clean clone with an empty HOME passed in 19 min 42 s on
+commit 74f6f42, and in 22 min 25 s on commit 94751fc, the last change to code
+or testbench, while run 76 shared the machine.
 
 8. What was not run or stays open
 =================================
