@@ -30,6 +30,13 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
 
+# Clocks, scan capture at the shift clock's 20 MHz (stuck-at test of full scan)
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.25]
+
 # Beamformer stream
 [[timing.port]]
 name = "s_axis_*"
