@@ -296,6 +296,7 @@ Addr    Name       Access Reset          Fields
 6'h03   COMMAND    w      0              [0] clear end and top views, [1] dump end view
 6'h04   STATUS     r                     see below
 6'h05   NOT_TAKEN  r      0              [15:0] writes not taken since the ring reset
+6'h06   MEMTEST    w      0              [0] start memory test, [1] diagnostic invert, [7:4] diagnostic macro
 ======= ========== ====== ============== =====================================================
 
 STATUS is a copy of the core's status that is renewed continuously through the
@@ -315,13 +316,17 @@ Bits     Field
 [35]     turnaround running
 [36]     dump running, until row 127 has been handed to the packer
 [37]     view or window clear running
+[38]     memory test running (section 6.5)
+[39]     memory test done: a test has run to its end since the last core reset
+[54:40]  memory test fail, bit 40+m for macro m (section 6.5), valid when [39] is set
+[63:55]  memory test first failing address, valid when any of [54:40] is set
 ======== ==================================================================
 
 CONTROL, WALL and ORIGIN are held in shadow registers in the ring node and are
 passed to the core through a request and acknowledge handshake with held data.
-A law write (byte 1 bit 6 set) writes entry [5:0] with the data bytes. COMMAND
-and law writes are passed to the core and not shadowed; reading a law index
-returns 0.
+A law write (byte 1 bit 6 set) writes entry [5:0] with the data bytes. COMMAND,
+MEMTEST and law writes are passed to the core and not shadowed; reading a law
+index returns 0.
 
 6.3 Writes not taken
 ~~~~~~~~~~~~~~~~~~~~
@@ -330,7 +335,10 @@ A write (register, command or law) is not taken while the handshake still
 carries the previous transfer, while the core is in reset, and while the replay
 after either reset is running, until the handshake is idle after the replayed
 CONTROL. The core counts as ready once it has taken that CONTROL, so STATUS can
-show it ready a few clk_ring cycles before writes are taken again. A write that is not taken changes no shadow and
+show it ready a few clk_ring cycles before writes are taken again. From a taken
+memory test start until the node sees the core reset that ends the test
+(section 6.5), every write is not taken as well. A MEMTEST write with bit 0 set
+is in addition not taken unless the conditions of section 6.5 hold. A write that is not taken changes no shadow and
 no core state, sets response bit 1 and increments NOT_TAKEN. No write is lost
 without this mark, except that a command or law write taken just before a core
 reset can be lost with the core state it was meant for. Reads are always
@@ -353,6 +361,74 @@ frame is taken when frames are at least 11 bytes apart.
   run before or after that scan's sweep. A clear that waits for a sweep already
   counts as running in STATUS.
 
+6.5 Memory test
+~~~~~~~~~~~~~~~
+
+The memory test writes and reads all fifteen macros together at the core clock
+with a March C- test and reports pass or fail for each macro. It is started by a
+MEMTEST write and its result is read in STATUS. The macros are numbered as
+follows.
+
+======= ==================================================
+Macro   Memory
+======= ==================================================
+0, 1    lane 0 slab, even and odd words
+2, 3    lane 1 slab, even and odd words
+4, 5    lane 2 slab, even and odd words
+6, 7    lane 3 slab, even and odd words
+8, 9    end view, even and odd words
+10..13  top view macros 0 to 3
+14      law table
+======= ==================================================
+
+A MEMTEST write with bit 0 set is taken only when, besides the rule of section
+6.3, run is clear in the CONTROL shadow and the node's STATUS copy, renewed after
+the last taken write took effect, shows the core ready and bits [34] to [38]
+clear. Otherwise it is not taken and changes nothing. A start whose byte 10
+passes 16 or more clk_ring cycles after byte 10 of the last taken write, while
+the core is ready and no scan, turnaround, dump, clear or memory test runs, is
+taken. A MEMTEST write with bit 0 clear changes nothing.
+
+From the start until its end the test holds ``s_axis_tready`` low, STATUS shows
+[38] set and [32] clear, and every ring write is not taken. Packets already
+handed to the output packer are still sent.
+
+The data backgrounds are B1 = 64'hAAAA_AAAA_AAAA_AAAA, B2 =
+64'hCCCC_CCCC_CCCC_CCCC and B0 = 0. For each background B, in the order B1, B2,
+B0, the test runs the six March C- elements below, where up counts addresses 0
+to 511, down counts 511 to 0, r reads and compares, w writes the whole word, and
+~B is the inverse of B.
+
+1. up (w B)
+2. up (r B, w ~B)
+3. up (r ~B, w B)
+4. down (r B, w ~B)
+5. down (r ~B, w B)
+6. up (r B)
+
+Two mask elements follow on the zero background: up (w all ones with bit mask
+B1, r B1), then up (w all ones with bit mask ~B1, r all ones). Each operation
+takes one cycle, so the elements take 17,408 cycles. The law table takes part
+only at addresses 0 to 63 and idles at the others.
+
+A read whose data differs from the expected word in any bit sets the fail bit of
+its macro. The first failing address is the address of the first read at which
+any macro failed. With MEMTEST bit 1 set, the expected data of macro [7:4] is
+inverted in every read of that test, so a good macro fails at its first read
+(address 0 of element 2 of B1). Macro numbers 15 select none.
+
+The test ends with a core reset of every unit except the output packer and the
+test's result, held for at least 160 ns. It has the outcomes of section 7.1: run
+is cleared, the law table is invalid, the fourteen 512x64 macros are cleared in
+512 cycles, the scan count and dropped-rows count restart at 0, and the node
+replays its shadows. STATUS reads 0 while the node sees that reset. Once the
+core is ready again, STATUS shows [39] set, [38] clear and the result, which
+stays until the next start or core reset.
+
+Bit pairs whose indices differ in bit 0 or bit 1 hold opposite data in some
+element. Pairs whose indices are equal modulo 4 always hold equal data, so a
+coupling fault between them inside one word is not targeted.
+
 7. Resets
 ---------
 
@@ -360,7 +436,8 @@ frame is taken when frames are at least 11 bytes apart.
 ~~~~~~~~~~~~~~
 
 rst_core_n is asserted asynchronously and released through a two-stage
-synchronizer on clk_core. While it is asserted, and until the core is ready,
+synchronizer on clk_core. A core reset ends a memory test that is running and
+clears the test's result (STATUS [63:39]). While it is asserted, and until the core is ready,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. While it is asserted,
 ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` are 0 as well. A scan in
 progress is lost, and a packet in progress ends without ``tlast``, so the DMA
