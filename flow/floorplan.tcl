@@ -196,6 +196,40 @@ for {set band 1} {$band <= 4} {incr band} {
 }
 
 # ==============================================================================
+# Column gaps closed to vertical signals
+# ==============================================================================
+# The 10 um gaps between the columns and at the east edge hold about 27 vertical
+# tracks, and routes between the east channels of two bands took them as the
+# shortest way, until some gap edges overflowed. Beside every macro the gaps are
+# closed on the vertical layers below the grid, so a route between bands takes
+# the spine or TopMetal1 over the macros. At channel height they stay open for
+# the horizontal buses.
+
+set tech [$db getTech]
+set gap_layers {Metal2 Metal4}
+set closed_gaps 0
+foreach entry [plan_macros] {
+    set box [[$block findInst [lindex $entry 3]] getBBox]
+    set gap_x1 [$box xMax]
+    set gap_x2 [dbu $width]
+    foreach other [plan_macros] {
+        set other_box [[$block findInst [lindex $other 3]] getBBox]
+        set other_x [$other_box xMin]
+        if {$other_x >= $gap_x1 && $other_x < $gap_x2 && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            set gap_x2 $other_x
+        }
+    }
+    if {$gap_x2 - $gap_x1 > [dbu [expr {2 * $macro_gap}]]} {
+        continue
+    }
+    foreach layer $gap_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $gap_x1 [$box yMin] $gap_x2 [$box yMax]
+    }
+    incr closed_gaps
+}
+puts "floorplan: column gaps closed on [join $gap_layers { and }] beside $closed_gaps macros"
+
+# ==============================================================================
 # Checks and output
 # ==============================================================================
 

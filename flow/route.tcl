@@ -76,6 +76,13 @@ timing_figures $summary global_route
 
 figure $summary overflow_edges $overflow
 
+# Detailed routing starts only from a global route within capacity, because an
+# overflowed edge comes back as shorts or long detours there.
+if {$overflow > 0} {
+    close $summary
+    error "route: $overflow gcell edges over capacity after repair (reports/congestion.rpt)"
+}
+
 # ==============================================================================
 # Antennas and fill
 # ==============================================================================

@@ -192,9 +192,10 @@ proc check_supply_pins {stage} {
 # Global routing layers and capacity, the same in the route and ECO stages.
 # Signals use Metal1 to TopMetal1. Metal2 and Metal3 keep some capacity for
 # pin access, which the cells' Metal1 pins reach through them. Metal4 keeps
-# none, since the vertical routes between the bands pass the 10 um column
-# gaps on Metal2 and Metal4 only. Over the macros only Metal5 and TopMetal1
-# are left, and their straps are already out of the capacity.
+# all of it, since it carries the spine's vertical routes between the bands
+# (the column gaps are closed to them, flow/floorplan.tcl). Over the macros
+# only Metal5 and TopMetal1 are left, and their straps are already out of the
+# capacity.
 proc set_global_routing {} {
     global signal_layers
     set_routing_layers -signal $signal_layers
