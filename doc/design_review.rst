@@ -140,26 +140,26 @@ I15   low      A view clear that reaches the core between a scan's last     None
 I16   low      After a ring reset alone a STATUS read returned 0 for a core None in the design. A STATUS read whose byte 1 arrives at the  bench ``test=registers``
                that stayed ready, and the specification set no bound on how eighth clk_ring edge after the release, or later, returns the
                long the copy stays stale.                                   copy (Interface specification, section 6.2).
-I17   medium   The law table's read registers stood 700 to 1,500 um north   Every macro's read registers are held in six rows in front of  run RUN_FINAL, law table read +1.887 ns,
+I17   medium   The law table's read registers stood 700 to 1,500 um north   Every macro's read registers are held in six rows in front of  run 74, law table read +1.887 ns,
                of the macro, and buffers on that wire made its read the     its pins, and the next stage carries the distance. The law     and the sign-off slack check
                block's worst path, +0.236 ns at the slow corner (run 53),   table stays in band 4 (Block specification, sections 6 and
                although the macro gives its data a nanosecond before the    7.2).
                slab macros.
 I18   low      The ECO stage set the macro leads on its own extraction less The ECO stage extracts with OpenROAD, one file a corner with   own clock check with sign-off's
-               a fitted 0.025 ns, and lane 1's upper slab ended at 0.483 ns sign-off's scale, and reads each clock midway between its      parasitics, run RUN_FINAL
+               a fitted 0.025 ns, and lane 1's upper slab ended at 0.483 ns sign-off's scale, and reads each clock midway between its      parasitics, run 74
                against the 0.5 ns bound. The router's extraction read 2.6%  early and late arrival at the slow corner, as the clock check
                more wire capacitance than OpenROAD's (7% on clock nets),    does. On run 28's layout both read the same 15 leads. It keeps
                the stage left out sign-off's 1.12 capacitance scale at the  every macro 0.03 ns inside the band (Block specification,
                slow corner, and it read late arrivals without derates.      section 9).
-I19   low      2,463 of the 38,387 placed cells were tie cells, one for     Up to eight BIST data, mask and address pins within 45 um of   run RUN_FINAL, 680 tie cells; sign-off
+I19   low      2,463 of the 38,387 placed cells were tie cells, one for     Up to eight BIST data, mask and address pins within 45 um of   run 74, 680 tie cells; sign-off
                each constant pin, most on the SRAMs' BIST inputs.           one macro share a tie cell, and the shared nets are held from  fanout and antenna checks
                                                                             later repair. Enables, clocks, A_DLY and the law table's write
                                                                             mask keep their own (Block specification, section 7.2).
-I20   low      Balanced at the slow corner, the packer's output-buffer      That branch is aimed 0.25 ns before the others, and the tree's run RUN_FINAL, 1,127 hold cells; sign-off
+I20   low      Balanced at the slow corner, the packer's output-buffer      That branch is aimed 0.25 ns before the others, and the tree's run 74, 1,127 hold cells; sign-off
                branch reached its registers 0.15 ns after the merge branch  lead target is 0.38 ns, so the ECO stage moves fewer leads     hold at the fast corner
                at the fast corner, and the 1,536 direct paths from the      (Block specification, section 9).
-               accumulators took about 1,300 hold cells (run RUN_C).
-I21   medium   The views' SPEF and timing models came from one extraction   Each corner's SPEF is OpenROAD's extraction with sign-off's    ``make views`` in run RUN_VIEWS; case
+               accumulators took 1,321 hold cells (run 70).
+I21   medium   The views' SPEF and timing models came from one extraction   Each corner's SPEF is OpenROAD's extraction with sign-off's    ``make views`` in run 74; case
                without corner scale, so the slow and fast models carried    capacitance scale, shift-mode models are added, and the views  ``model_slow_as_fast``
                the same wires and were up to 0.36 ns off the block's own    target compares every model with the netlist timed by OpenSTA
                timing.                                                      within 20 ps (Integration notes, section 2).
