@@ -207,15 +207,22 @@ foreach band {1 2 3 4} {
 # Sinks of clk_core
 # ==============================================================================
 # Macro clock pins and clock gates leave the port net. Registers stay on it
-# until the trunk takes them over.
+# until the trunk takes them over. A macro's BIST clock pin follows its A_CLK
+# onto the same leaf net: the kit's Liberty times A_DOUT from A_CLK alone, so
+# a BIST clock balanced as a sink of its own would move the read's lead unseen.
 
 set port_net [[$block findBTerm clk_core] getNet]
 set macros   {}
 set gates    {}
+set macro_followers {}
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-        lappend macros [list $inst [[$iterm getMTerm] getName]]
+        if {[[$iterm getMTerm] getName] eq "A_CLK"} {
+            lappend macros [list $inst A_CLK]
+        } else {
+            dict lappend macro_followers [$inst getName] $iterm
+        }
         $iterm disconnect
     } elseif {[[$inst getMaster] getName] eq $clock_gate_master} {
         lappend gates $iterm
@@ -234,6 +241,8 @@ foreach entry $macros {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
         if {[[$iterm getMTerm] getName] eq $clock_pin} continue
+        # the BIST pins come from the test controller, not the register rows
+        if {[string match A_BIST_* [[$iterm getMTerm] getName]]} continue
         set pin [sta_pin $inst [[$iterm getMTerm] getName]]
         if {[$iterm isOutputSignal]} {
             lappend outputs $pin
@@ -574,6 +583,11 @@ foreach entry $macros {
     set name  [string map {. _ / _} [$inst getName]]
     set leaf  [clock_buffer clock_macro_$name $leaf_master [dict get $channel_nets $band $column] $pin_x $pin_y]
     [$inst findITerm $clock_pin] connect $leaf
+    if {[dict exists $macro_followers [$inst getName]]} {
+        foreach iterm [dict get $macro_followers [$inst getName]] {
+            $iterm connect $leaf
+        }
+    }
 }
 
 # The middle of each macro's register spread is set to the target lead: delay

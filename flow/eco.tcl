@@ -196,6 +196,8 @@ proc macro_lead_registers {} {
             set pin [sta_pin $inst [[$iterm getMTerm] getName]]
             if {[[$iterm getMTerm] getName] eq "A_CLK"} {
                 set clock_pin $pin
+            } elseif {[string match A_BIST_* [[$iterm getMTerm] getName]]} {
+                continue
             } elseif {[$iterm isOutputSignal]} {
                 lappend outputs $pin
             } else {

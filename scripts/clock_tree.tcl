@@ -296,7 +296,12 @@ foreach bterm $clock_ports {
 # ==============================================================================
 # The registers of a macro are its read registers, which its data outputs
 # reach, and the write, mask and address registers that reach its inputs. Each
-# should see the clock 0.3 to 0.5 ns after the macro's clock pin.
+# should see the clock 0.3 to 0.5 ns after the macro's clock pin. A_DOUT is
+# timed from A_CLK alone, so the lead is taken at A_CLK, and A_BIST_CLK must
+# sit on the same leaf net at the same arrival. The BIST inputs come from the
+# test controller and are left out of the register rows.
+
+set bist_clock_skew 0.005
 
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -307,8 +312,13 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
         set pin_name [pin_name $iterm]
-        if {[dict exists $macro_clock_pins [string map {\\ {}} $pin_name]]} {
-            set clock_pin [string map {\\ {}} $pin_name]
+        set mterm [[$iterm getMTerm] getName]
+        if {$mterm eq "A_CLK"} {
+            if {[dict exists $macro_clock_pins [string map {\\ {}} $pin_name]]} {
+                set clock_pin [string map {\\ {}} $pin_name]
+            }
+        } elseif {[string match A_BIST_* $mterm]} {
+            continue
         } elseif {[$iterm isOutputSignal]} {
             lappend outputs [sta_pin $pin_name]
         } else {
@@ -318,6 +328,18 @@ foreach inst [$block getInsts] {
     if {$clock_pin eq ""} {
         item "lead $name" 0 "its clock pin is on no clock tree"
         continue
+    }
+    set bist_clock [$inst findITerm A_BIST_CLK]
+    if {$bist_clock ne "NULL"} {
+        set bist_pin [string map {\\ {}} [pin_name $bist_clock]]
+        set clock_net [[$inst findITerm A_CLK] getNet]
+        if {[$bist_clock getNet] ne $clock_net || ![dict exists $arrival_of $bist_pin]} {
+            item "bist clock $name" 0 "A_BIST_CLK is not on the leaf net of A_CLK ([$clock_net getName])"
+        } else {
+            set skew [expr {[dict get $arrival_of $bist_pin] - [dict get $arrival_of $clock_pin]}]
+            item "bist clock $name" [expr {abs($skew) <= $bist_clock_skew}] \
+                [format "A_BIST_CLK on %s, %.3f ns from A_CLK (limit %.3f)" [$clock_net getName] $skew $bist_clock_skew]
+        }
     }
     set launch_pins {}
     foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
