@@ -24,7 +24,7 @@ SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 include tools/flow.mk
 -include tools/check.mk
 
-.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views views-reports views-manifest layout-run check-views picture check-floorplan clean-flow FORCE
+.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final congestion-map views views-reports views-manifest layout-run check-views picture check-floorplan clean-flow FORCE
 
 all: gds
 
@@ -132,6 +132,11 @@ eco:       $(FLOW_DIR)/8_eco.odb
 final:     $(FLOW_DIR)/final.def
 gds:       $(FLOW_DIR)/final.gds
 picture:   $(FLOW_DIR)/6_place.png runs/routed.png runs/layout.png
+
+# vertical route usage of the repaired global route, from its guides
+congestion-map: $(FLOW_DIR)/8_route.odb
+	python3 scripts/congestion_map.py --def $(FLOW_DIR)/8_route.def --guides $(FLOW_DIR)/reports/route_guides.txt \
+	    --png runs/congestion.png
 
 # ==============================================================================
 # Views

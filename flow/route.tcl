@@ -75,6 +75,7 @@ estimate_parasitics -global_routing
 timing_figures $summary global_route
 
 figure $summary overflow_edges $overflow
+write_guides $report_dir/route_guides.txt
 
 # Detailed routing starts only from a global route within capacity, because an
 # overflowed edge comes back as shorts or long detours there.
