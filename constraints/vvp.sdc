@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# vvp.sdc : clocks, port budgets and crossings of both modes
+# vvp.sdc : clocks, port budgets and crossings of every mode
 # -----------------------------------------------------------------------------
 
 # -- Clocks -------------------------------------------------------------------
@@ -20,10 +20,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # shift and the reset bypass are timed at the functional clocks and get hold
 # repair. Sign-off reads the modes as written.
 if {![info exists ::test_ports_free] || !$::test_ports_free} {
-    # test_mode selects the reset synchronizer bypass, 0 in func and 1 in shift
-    set_case_analysis $test_level [get_ports test_mode]
-    # scan_en selects the scan input of every flop and opens the clock gates in shift
-    set_case_analysis $test_level [get_ports scan_en]
+    # test_mode selects the reset synchronizer bypass, 0 in func and 1 in shift and capture
+    set_case_analysis $test_mode_level [get_ports test_mode]
+    # scan_en selects the scan input of every flop and opens the clock gates, 1 in shift only
+    set_case_analysis $scan_enable_level [get_ports scan_en]
 }
 
 # -- On-chip variation --------------------------------------------------------
@@ -61,7 +61,7 @@ set_input_delay  {*}$core_outside -min 0.0 [get_ports m_axis_tready]
 
 # -- Core reset and test ports, clk_core --------------------------------------
 
-# Test ports get 40% of their clock period in either mode, near the share of
+# Test ports get 40% of their clock period in every mode, near the share of
 # the streams. test_mode and scan_en are timed on clk_core alone, so their
 # paths into clk_ring registers fall under the crossing bounds below.
 set core_test_budget  [expr {0.4 * $core_period}]
@@ -111,6 +111,9 @@ set_false_path -hold -from [get_ports rst_ring_n]
 # running flag pass through a two-stage synchronizer, and held fields are taken
 # only under the synchronized request, at least one destination period later.
 # Each direction is therefore bounded to one clk_core period, with no hold check.
+# In capture the tester pulses only one of the two clocks in each pattern and
+# holds the other, at least one period after the last shift edge, so no
+# crossing is launched and captured in one capture cycle and the bounds stand.
 
 # Ring to core: configuration request, held fields and status acknowledge, within one clk_core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ring] -to [get_clocks clk_core]
@@ -127,7 +130,7 @@ if {[info exists ::test_ports_free] && $::test_ports_free} {
     # Flow view only: scan_en gates every scan_out and reaches it through the
     # whole scan_en buffer tree, and scan_out[7] belongs to clk_ring. The tester
     # changes scan_en only with the clocks held, and sign-off holds scan_en
-    # constant in both modes, where these paths do not exist. Left in, they
+    # constant in every mode, where these paths do not exist. Left in, they
     # would have the flow's repair buffer the tree for a path that never runs.
     set_false_path -from [get_ports scan_en] -to [get_ports {scan_out*}]
 }

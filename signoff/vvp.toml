@@ -24,30 +24,34 @@ sdc  = ["constraints/func.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # -- Port budgets beyond the specification's ----------------------------------
 
-# Every port takes the specification's driver and load in both modes.
+# Every port takes the specification's driver and load in every mode.
 [[timing.port]]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 20
 
-# The streams and the ring keep their functional budgets in shift mode.
+# The streams and the ring keep their functional budgets in both test modes.
 [[timing.port]]
 name      = "s_axis_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 3.75]
 output_ns = [0.0, 3.75]
 
 [[timing.port]]
 name      = "m_axis_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
 [[timing.port]]
 name      = "ring_*"
-modes     = ["shift"]
+modes     = ["shift", "capture"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -79,12 +83,12 @@ reason = "scan flops and the eight chains are inserted and stitched in the layou
 
 # -- Crossings ----------------------------------------------------------------
 
-# Test mode comes first, since its entry leaves out the main mode.
+# Test modes come first, since their entry leaves out the main mode.
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_ring_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives every reset pin directly and holds the resets inactive while the chains shift"
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives every reset pin directly and holds the resets inactive while the chains shift and while either clock captures"
 
 [[crossing]]
 scheme = "reset"
