@@ -62,10 +62,13 @@ equivalence: $(PLACED_NETLIST)
 # layout with the heavier of the two and the run's extracted parasitics, then
 # the copy of the grid reports to the
 # views. All always run; any failing fails the target.
+# Both runs build the views first, since their rebuilt check compares the
+# committed views with those of the layout in FLOW_DIR.
 POWER_TABLES = build/signoff/vvp/power/instances.tsv build/signoff/vvp-acquire/power/instances.tsv
 SIGNOFF_SPEF = build/signoff/vvp/parasitics
+BUILT_VIEWS  = $(FLOW_DIR)/views/vvp.gds
 
-signoff: $(SIGNOFF_FILES)
+signoff: $(SIGNOFF_FILES) $(BUILT_VIEWS)
 	@status=0; \
 	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) --out build/signoff/vvp || status=1; \
 	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) -D window=acquire --only power --out build/signoff/vvp-acquire || status=1; \
@@ -75,5 +78,5 @@ signoff: $(SIGNOFF_FILES)
 	exit $$status
 
 # The release bars on the same layout: nothing may stand on the pending list.
-release: $(SIGNOFF_FILES)
+release: $(SIGNOFF_FILES) $(BUILT_VIEWS)
 	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) --release --out build/signoff/vvp-release

@@ -34,7 +34,7 @@ WORKLOAD_LOG   ?=
 ESTIMATE_MW    ?= 200
 TM2_DEF        ?= $(firstword $(wildcard $(LATEST_DB:.odb=.def)) $(OWN_CHECK_DIR)/$(notdir $(LATEST_DB:.odb=.def)))
 CLOCK_DB       ?= $(LATEST_DB)
-CLOCK_MODES    ?= constraints/func.sdc constraints/shift.sdc
+CLOCK_MODES    ?= constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 CLOCK_CORNERS  ?= slow fast
 SCAN_NETLIST   ?= $(shell ls -t $(wildcard $(FLOW_DIR)/[6-9]_*.v $(FLOW_DIR)/final.v) /dev/null 2>/dev/null | head -1 | grep -v /dev/null)
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt

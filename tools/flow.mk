@@ -6,6 +6,9 @@ SYNTH   := gatesyn
 PNR     := laypnr
 VIEWER  := openroad
 
+# tool names, which no committed view may carry
+TOOL_NAMES := $(SYNTH) $(PNR) poppy eqcheck
+
 # every run is pinned to THREADS cores, counted from FIRST_CPU
 CPUS    = $(FIRST_CPU)-$(shell echo $$(($(FIRST_CPU) + $(THREADS) - 1)))
 PINNED  = taskset -c $(CPUS)
