@@ -18,13 +18,13 @@ SDC = constraints/func.sdc
 # timing corners from the clock tree on, and corners and modes of the hand-off views
 CORNERS      ?= slow fast
 VIEW_CORNERS ?= slow typ fast
-VIEW_MODES   ?= func shift
+VIEW_MODES   ?= func shift capture
 SDC_FILES = $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
 
 include tools/flow.mk
 -include tools/check.mk
 
-.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views views-reports views-manifest layout-run check-views picture check-floorplan clean-flow FORCE
+.PHONY: all flow synth floorplan pins scan pdn place cts route eco gds final views views-reports views-manifest views-format views-commit layout-run check-views picture check-floorplan clean-flow FORCE
 
 all: gds
 
@@ -62,7 +62,7 @@ $(FLOW_DIR)/8_eco.md5: flow/eco.tcl flow/extract.tcl $(FLOW_SETUP) $(FLOW_DIR)/8
 	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
 $(FLOW_DIR)/9_gds.md5: flow/gds.py $(FLOW_DIR)/final.def FORCE
 	$(call stamp)
-$(FLOW_DIR)/views.md5: flow/views.tcl flow/extract.tcl $(FLOW_SETUP) $(FLOW_DIR)/final.odb $(SDC_FILES) FORCE
+$(FLOW_DIR)/views.md5: flow/views.tcl flow/extract.tcl scripts/view_header.py $(FLOW_SETUP) $(FLOW_DIR)/final.odb $(SDC_FILES) FORCE
 	$(call stamp,corners=$(VIEW_CORNERS) modes=$(VIEW_MODES))
 
 # ==============================================================================
@@ -104,11 +104,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.md5
 	$(run_gds)
 
 # Views of an older run are cleared first. Grid reports of an older layout are
-# dropped, since only make signoff writes them for the current one.
+# dropped, since only make signoff writes them for the current one. The views
+# that are committed lose the writer's banner and get a header of their own.
 $(FLOW_DIR)/views/vvp.gds: $(FLOW_DIR)/views.md5 $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	find $(VIEW_DIR) -mindepth 1 -maxdepth 1 ! -name reports -exec rm -rf {} +
 	$(run_views)
+	$(MAKE) --no-print-directory views-format || { rm -f $@; exit 1; }
 	@if [ -d $(HANDOFF_REPORT_DIR) ]; then find $(HANDOFF_REPORT_DIR) -type f ! -newer $(FLOW_DIR)/final.odb -delete; fi
 
 $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl
@@ -153,6 +155,29 @@ layout-run:
 
 views-manifest: layout-run
 	python3 scripts/view_manifest.py --views $(VIEW_DIR) --database $(FLOW_DIR)/final.odb --run $(LAYOUT_RUN)
+
+# ==============================================================================
+# Committed views
+# ==============================================================================
+# The abstract, every model and the constraints of every mode are kept in
+# views/, and the release run compares them with the ones built here. After a
+# new layout they are built and copied over, then committed.
+
+COMMITTED_VIEW_DIR = views
+COMMITTED_VIEWS    = vvp.lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),vvp_$(mode)_$(corner).lib)) \
+                     $(foreach mode,$(VIEW_MODES),vvp_$(mode).sdc)
+VIEW_FORMAT_FILES ?= $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS))
+
+# The writer's banner gives way to a header of the project's, without date or
+# tool name, and a view that still names a tool of the flow fails.
+views-format:
+	python3 scripts/view_header.py --forbid "$(TOOL_NAMES)" $(VIEW_FORMAT_FILES)
+
+views-commit: $(FLOW_DIR)/views/vvp.gds
+	@mkdir -p $(COMMITTED_VIEW_DIR)
+	rm -f $(COMMITTED_VIEW_DIR)/vvp*.lef $(COMMITTED_VIEW_DIR)/vvp*.lib $(COMMITTED_VIEW_DIR)/vvp*.sdc
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_VIEW_DIR)/
+	@echo "views-commit: $(words $(COMMITTED_VIEWS)) views in $(COMMITTED_VIEW_DIR)/, to be committed"
 
 # ==============================================================================
 # Timing model check

@@ -14,14 +14,14 @@ import sys
 # file name, then the step that writes it
 GENERATORS = [
     (r"vvp\.gds", "final.gds of flow/gds.py, copied by make views"),
-    (r"vvp\.lef", "flow/views.tcl, abstract"),
+    (r"vvp\.lef", "flow/views.tcl, abstract, and scripts/view_header.py"),
     (r"vvp\.v", "flow/views.tcl, abstract"),
     (r"vvp_pg\.v", "flow/views.tcl, abstract"),
     (r"vvp_(slow|typ|fast)\.spef", r"flow/views.tcl, parasitics \1"),
-    (r"vvp_(func|shift)_(slow|typ|fast)\.lib", r"flow/views.tcl, timing \1 \2"),
-    (r"vvp_(func|shift)\.sdc", r"flow/views.tcl, constraints \1"),
+    (r"vvp_(func|shift|capture)_(slow|typ|fast)\.lib", r"flow/views.tcl, timing \1 \2, and scripts/view_header.py"),
+    (r"vvp_(func|shift|capture)\.sdc", r"flow/views.tcl, constraints \1, and scripts/view_header.py"),
     (r"sdc/vvp\.sdc", "constraints/vvp.sdc without set_driving_cell, make views"),
-    (r"sdc/(func|shift)\.sdc", r"constraints/\1.sdc, copied by make views"),
+    (r"sdc/(func|shift|capture)\.sdc", r"constraints/\1.sdc, copied by make views"),
     (r"vvp_model_check\.rpt", "scripts/model_check.tcl, make check-views"),
     (r"reports/.*", "scripts/ir_em.tcl, copied by make signoff"),
 ]
@@ -84,12 +84,18 @@ def main():
         print(f"view_manifest: no generator known for {', '.join(unknown)}", file=sys.stderr)
         return 1
 
+    gds_sums = [row[2] for row in rows if row[0] == "vvp.gds"]
+    if not gds_sums:
+        print(f"view_manifest: no vvp.gds in {arguments.views}", file=sys.stderr)
+        return 1
+
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     lines = [
         "# vvp hand-off views",
         f"# layout run    {arguments.run}",
         f"# commit        {checkout_commit()}",
         f"# database      {arguments.database} md5 {md5(arguments.database)}",
+        f"# layout        vvp.gds md5 {gds_sums[0]}",
         f"# model check   {model_check_verdict(arguments.views)}",
         f"# written       {written}, by scripts/view_manifest.py",
         "file\tbytes\tmd5\tgenerator",

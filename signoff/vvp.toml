@@ -110,6 +110,23 @@ from   = ["u_ring.u_node.config_law", "u_ring.u_node.config_final",
           "u_ring.u_core.status_data"]
 reason = "held configuration and status fields, stable from request to acknowledge and taken under the synchronized request"
 
+# -- Committed views ----------------------------------------------------------
+
+# The abstract, the timing model of every corner and mode and the constraints
+# of every mode are committed in views/, and equal those that make views
+# builds from the layout in flow_dir.
+[[rebuilt]]
+committed = "views/vvp.lef"
+built     = "$flow_dir/views/vvp.lef"
+
+[[rebuilt]]
+committed = "views/vvp_*.lib"
+built     = "$flow_dir/views/vvp_*.lib"
+
+[[rebuilt]]
+committed = "views/vvp_*.sdc"
+built     = "$flow_dir/views/vvp_*.sdc"
+
 # -- Coverage exclusions ------------------------------------------------------
 
 [[coverage.exclude]]

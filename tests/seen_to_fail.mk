@@ -6,7 +6,7 @@ CASE_DIR = tests/cases
 
 SEEN_FLOORPLAN = floorplan_macro_r180 floorplan_pin_south
 SEEN_CASES     = $(SEEN_FLOORPLAN) ir_power_x20 tm2_strap_moved clock_slew_limit \
-                 scan_chain_broken reset_flop_unreset model_slow_as_fast
+                 scan_chain_broken reset_flop_unreset model_slow_as_fast view_tool_named
 
 # folder of the case in hand, under OWN_CHECK_DIR
 SEEN = $(OWN_CHECK_DIR)/$(@:seen-%=%)
@@ -80,6 +80,14 @@ seen-model_slow_as_fast: SEEN_BAD   = $(SEEN)/vvp_func_fast.lib
 seen-model_slow_as_fast: SEEN_MAKE  = sed -f $(CASE_DIR)/model_slow_as_fast.sed $(SEEN_FROM) > $(SEEN_BAD)
 seen-model_slow_as_fast: SEEN_CHECK = check-views VIEW_CHECK_CORNERS=fast VIEW_CHECK_MODES=func VIEW_MODEL_DIR=$(SEEN)
 seen-model_slow_as_fast: SEEN_LINE  = MISS fast func m_axis clock_to_output_max: .* difference \+
+
+# The abstract names the router in a comment below its first statement, where
+# the banner is not looked for.
+seen-view_tool_named: SEEN_FROM  = $(VIEW_DIR)/vvp.lef
+seen-view_tool_named: SEEN_BAD   = $(SEEN)/vvp.lef
+seen-view_tool_named: SEEN_MAKE  = awk -v name=$(PNR) -f $(CASE_DIR)/view_tool_named.awk $(SEEN_FROM) > $(SEEN_BAD)
+seen-view_tool_named: SEEN_CHECK = views-format VIEW_FORMAT_FILES=$(SEEN_BAD)
+seen-view_tool_named: SEEN_LINE  = view_header: .*vvp.lef line [0-9]+ names
 
 # ==============================================================================
 # One case
