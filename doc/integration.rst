@@ -34,10 +34,12 @@ it. Every figure must be read again after a new layout.
 2.1 Files
 ~~~~~~~~~
 
-``make views LAYOUT_RUN=N`` writes the views into ``views/`` beside the final
-database of the layout, and ``make signoff`` adds the grid reports in
-``views/reports/``. The west pin order is kept in the repository. The files
-are listed below with the step that writes each.
+``make views LAYOUT_RUN=N`` writes the views into ``build/flow/views/``
+beside the final database of the layout, and ``make signoff`` adds the grid
+reports in ``build/flow/views/reports/``. The abstract, the timing models and
+the constraints are also committed in the repository (section 2.7), and the
+west pin order is kept there too. The files are listed below with the step
+that writes each.
 
 ============================== ============================================= ================== ==============
 File                           Content                                       Written by         Corner
@@ -47,17 +49,19 @@ vvp.gds                        layout, the final DEF merged with the kit's   flo
 vvp.lef                        abstract of the final database                flow/views.tcl     none
 vvp.v                          netlist without supplies (section 2.6)        flow/views.tcl     none
 vvp_pg.v                       netlist with VDD and VSS (section 2.6)        flow/views.tcl     none
-vvp_func.sdc, vvp_shift.sdc    constraints of each mode as read with the     flow/views.tcl     none
-                               final database, written back out
+vvp_func.sdc, vvp_shift.sdc,   constraints of each mode as read with the     flow/views.tcl     none
+vvp_capture.sdc                final database, written back out
 vvp_func_slow.lib              functional timing model, 1.08 V, 125 C        flow/views.tcl     slow
 vvp_func_typ.lib               functional timing model, 1.20 V, 25 C         flow/views.tcl     typical
 vvp_func_fast.lib              functional timing model, 1.32 V, -40 C (SRAM  flow/views.tcl     fast
                                at -55 C)
 vvp_shift_slow.lib (typ, fast) shift-mode timing model (section 2.4)         flow/views.tcl     one each
+vvp_capture_slow.lib (typ,     capture-mode timing model (section 2.4)       flow/views.tcl     one each
+fast)
 vvp_slow.spef (typ, fast)      parasitics of the final database, one file a  flow/extract.tcl,  one each
                                corner (section 2.2)                          flow/views.tcl
 sdc/vvp.sdc, sdc/func.sdc,     inputs of the timing models (section 2.2)     make views         none
-sdc/shift.sdc
+sdc/shift.sdc, sdc/capture.sdc
 vvp_model_check.rpt            each model against the netlist's timing       scripts/           one each
                                (section 2.5)                                 model_check.tcl
 manifest.tsv                   list of the views                             scripts/           none
@@ -68,11 +72,12 @@ doc/west_pin_order.txt         west pins from north to south with their      pin
                                heights
 ============================== ============================================= ================== ==============
 
-``manifest.tsv`` lists every file in ``views/`` with its size, MD5 sum and
-the step that wrote it, and names the run of the layout (``LAYOUT_RUN``), the
-commit of the checkout, the MD5 sum of the final database and the verdict of
-the model check. ``make views`` writes it after the check. Grid reports that
-``make signoff`` copies later are listed once ``make views`` runs again.
+``manifest.tsv`` lists every file in ``build/flow/views/`` with its size,
+MD5 sum and the step that wrote it, and names the run of the layout
+(``LAYOUT_RUN``), the commit of the checkout, the MD5 sums of the final
+database and of the GDS, and the verdict of the model check. ``make views``
+writes it after the check. Grid reports that ``make signoff`` copies later
+are listed once ``make views`` runs again.
 
 2.2 How the views are made
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -80,8 +85,9 @@ the model check. ``make views`` writes it after the check. Grid reports that
 Every view is made from the final database of the ECO stage, the same layout
 whose DEF and GDS the sign-off reads. ``make views`` must therefore run on the
 layout that passed ``make signoff``, so that views, reports and pin order
-describe one layout. On run 74's layout it took 3 min 8 s on six threads,
-66 s for the views and the rest for the model check of section 2.5.
+describe one layout. With the three modes it took 5 min 56 s on three threads
+on run 74's layout, 73 s for the views and the rest for the model check of
+section 2.5.
 
 The layout is extracted once by OpenROAD's extractor (``flow/extract.tcl``),
 with the kit's pattern rules and the cut resistances of the technology LEF,
@@ -125,8 +131,8 @@ are not derated and carry an early and a late delay, so the top's own derates
 apply to them. The copies in ``sdc/`` call the sign-off command's
 clock-arrival procedures and are not meant for the top.
 
-``vvp_func.sdc`` and ``vvp_shift.sdc`` hold one mode each, with ``test_mode``
-and ``scan_en`` at 0 in the functional mode and at 1 in shift. Their port
+``vvp_func.sdc``, ``vvp_shift.sdc`` and ``vvp_capture.sdc`` hold one mode
+each, with ``test_mode`` and ``scan_en`` at the levels of section 2.4. Their port
 delays refer to the clock pin of one register for each clock, the one nearest
 the mean arrival, so they serve to time the block netlist with its SPEF.
 
@@ -167,7 +173,7 @@ reports older than the final database.
 
 The chip times the block with the model of the mode that the top is in, as
 listed below. Each model holds ``test_mode`` and ``scan_en`` constant, so
-neither port has an arc in either model, and the top must hold both at the
+neither port has an arc in any model, and the top must hold both at the
 block's pins at the values given for its mode.
 
 ================== ======================= ================================ =========== =========
@@ -176,17 +182,18 @@ Top-level mode     Model                   Clocks at the block              test
 functional         vvp_func_CORNER.lib     clk_core 120 MHz, clk_ring       0           0
                                            25 MHz
 scan shift         vvp_shift_CORNER.lib    both at 20 MHz or less           1           1
+scan capture       vvp_capture_CORNER.lib  one of the two at 20 MHz or      1           0
+                                           less, the other held (section 8)
 ================== ======================= ================================ =========== =========
 
-In the shift model ``scan_in`` has setup and hold arcs and ``scan_out``
-clock-to-output arcs on the clock of its chain (section 8). The resets reach
-every register's reset pin directly, since ``test_mode`` bypasses the
-synchronizers, so their setup grows from 0.23 ns to 3.36 ns at the slow
-corner (run 74, model check). The streams and the ring have the same arcs in
-both models. In the functional model ``scan_out`` has no arc, because
-``scan_en`` at 0 holds it low. No model covers scan capture (``test_mode`` 1
-with ``scan_en`` 0), which the block's constraints do not define, nor a
-change of ``scan_en``, which the tester makes with the clocks stopped.
+In the shift model ``scan_out`` has clock-to-output arcs on the clock of its
+chain (section 8). In the functional and capture models ``scan_out`` has no
+arc, because ``scan_en`` at 0 holds it low. In the shift and capture models
+the resets reach every register's reset pin directly, since ``test_mode``
+bypasses the synchronizers, so their setup grows from 0.23 ns to 3.36 ns at
+the slow corner (run 74, model check). The streams, the ring and ``scan_in``
+have the same arcs in all three models. No model covers a change of
+``scan_en``, which the tester makes with the clocks stopped (section 8.2).
 
 2.5 Model check
 ~~~~~~~~~~~~~~~
@@ -221,10 +228,13 @@ Corner   Mode    Arcs   Largest difference       Where
 ======== ======= ====== ======================== =============================
 slow     func    562    8.6 ps                   hold of a beamformer input
 slow     shift   594    8.6 ps                   hold of a beamformer input
+slow     capture 562    8.6 ps                   hold of a beamformer input
 typical  func    562    5.6 ps                   setup of a beamformer input
 typical  shift   594    5.6 ps                   setup of a beamformer input
+typical  capture 562    5.6 ps                   setup of a beamformer input
 fast     func    562    2.7 ps                   setup of a beamformer input
 fast     shift   594    2.7 ps                   setup of a beamformer input
+fast     capture 562    2.7 ps                   setup of a beamformer input
 ======== ======= ====== ======================== =============================
 
 Because the views' SPEF is the sign-off's extraction, a model that passes
@@ -241,6 +251,33 @@ simulation and equivalence at the top. ``vvp_pg.v`` adds ``VDD`` and ``VSS``
 as ports and connects the supply pins of every instance to them, the SRAMs'
 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` included, for the chip's LVS. Both
 contain the fill cells.
+
+2.7 Committed views
+~~~~~~~~~~~~~~~~~~~
+
+The abstract, the nine timing models and the constraints of the three modes
+are committed in the repository's ``views/`` folder, so that a commit names
+the views of its layout. They are the files that ``make views`` writes into
+``build/flow/views/``, in the same form. ``scripts/view_header.py`` gives each
+a header that names the file, ``make views`` and the scripts that wrote it,
+in place of the writer's banner, and takes out the Liberty comments. The
+files therefore hold no date, version or tool name, and ``make views``
+fails on a view that still names a tool of the flow. Two builds of the views
+from one layout give the same bytes. The GDS, both netlists, the SPEF files,
+the model check report and the manifest stay in ``build/`` and are not
+committed, and the manifest identifies the GDS by its MD5 sum.
+
+The sign-off compares each committed view with the one built from the layout
+in ``build/flow`` (``[[rebuilt]]`` in ``signoff/vvp.toml``, Liberty figures
+within 1% or 0.5 ps), so a layout whose views differ from the committed ones
+fails ``make signoff`` and ``make release``. Both targets build the views
+first. After a new layout the views are committed again as follows.
+
+::
+
+    make views LAYOUT_RUN=N            # views, model check and manifest
+    make views-commit                  # copies the 13 files into views/
+    git add views
 
 3. Outline and pins
 -------------------
@@ -445,20 +482,20 @@ boundary, as they are in the block.
 
 The constraints assume the delays below outside the block, counted from the
 mean clock arrival at its registers. Minimum delays are 0 on all ports. The
-resets and test ports take 40% of their clock period in either mode. In shift
-mode both clocks run at 20 MHz, and the streams and the ring keep their
-functional budgets.
+resets and test ports take 40% of their clock period in every mode. In shift
+and capture mode both clocks run at 20 MHz, and the streams and the ring keep
+their functional budgets.
 
-================================================== ========= ============ ============
-Ports                                              Clock     Func, max    Shift, max
-================================================== ========= ============ ============
+================================================== ========= ============ ===================
+Ports                                              Clock     Func, max    Shift, capture, max
+================================================== ========= ============ ===================
 ``s_axis_*`` inputs, ``s_axis_tready`` output      clk_core  3.75 ns      3.75 ns
 ``m_axis_*`` outputs, ``m_axis_tready`` input      clk_core  3.3 ns       3.3 ns
 ``ring_in_*`` inputs, ``ring_out_*`` outputs       clk_ring  20 ns        20 ns
 ``rst_core_n``, ``test_mode``, ``scan_en``         clk_core  3.333 ns     20 ns
 ``scan_in[6:0]``, ``scan_out[6:0]``                clk_core  3.333 ns     20 ns
 ``rst_ring_n``, ``scan_in[7]``, ``scan_out[7]``    clk_ring  16 ns        20 ns
-================================================== ========= ============ ============
+================================================== ========= ============ ===================
 
 The constraints also assume an ``sg13g2_buf_4`` driving each input and a
 load of 20 fF on each output. Each stream port is registered next to its pin.
@@ -483,12 +520,13 @@ specification.
 8. Scan and test
 ----------------
 
-``test_mode`` and ``scan_en`` must both be 0 in functional mode. For shift both
-are 1 and both clocks run at up to 20 MHz. ``scan_en`` opens the clock gates
-and selects the scan input of each scan flop, and it reaches them through a
-buffer tree. ``test_mode`` bypasses the reset synchronizers, so the tester
-drives the resets directly. The tester must change ``scan_en`` only while
-both clocks are stopped, since no mode times that change. ``scan_out`` is 0
+8.1 Chains
+~~~~~~~~~~
+
+``test_mode`` and ``scan_en`` must both be 0 in functional mode. ``scan_en``
+opens the clock gates and selects the scan input of each scan flop, and it
+reaches them through a buffer tree. ``test_mode`` bypasses the reset
+synchronizers, so the tester drives the resets directly. ``scan_out`` is 0
 while ``scan_en`` is low.
 
 The eight chains are listed below with their lengths in run 74. Chain i runs
@@ -506,6 +544,48 @@ A full load at 20 MHz therefore takes 1,003 x 50 ns = 50.15 us. The order of
 the flops in each chain is written by the scan stage into ``scan_chains.txt``
 beside the final database and is not among the views. The SRAMs are in no
 chain.
+
+8.2 Test protocol
+~~~~~~~~~~~~~~~~~
+
+A scan test alternates the shift and capture modes of section 2.4. The chip's
+test program must apply every pattern in the steps below, since the
+constraints time only these.
+
+1. ``test_mode`` is 1 for the whole test. The tester holds ``rst_core_n`` and
+   ``rst_ring_n`` high (inactive) in shift and in capture.
+2. Shift: ``scan_en`` is 1, and both clocks run at 20 MHz or less until the
+   chains are loaded.
+3. Both clocks are stopped low, and ``scan_en`` goes to 0.
+4. Capture: exactly one of ``clk_core`` and ``clk_ring`` gives one pulse, at
+   least 50 ns after the last shift edge, and the other clock stays low. The
+   next pattern may capture on the other clock.
+5. Both clocks are stopped low, and ``scan_en`` returns to 1. The next shift
+   unloads the captured values while it loads the next pattern.
+
+Only one domain captures in a pattern because the constraints bound the
+crossings between ``clk_core`` and ``clk_ring`` to one ``clk_core`` period
+with no hold check, in capture as in the functional mode. With both clocks
+pulsed in one capture, a crossing could be launched and captured at edges
+that no mode times. The resets must stay inactive, because ``test_mode``
+connects each reset input straight to the reset pins of its domain, and no
+removal is checked from either input. ``scan_en`` changes only while both clocks are stopped,
+since no mode times that change either.
+
+The sign-off timed the capture mode on run 74's layout at all three corners
+with the slack below. The figures equal those of shift mode, because the
+timer keeps the data and the scan input checks of every scan flop in both
+modes. The two modes differ only in ``scan_out`` and in the clock gates'
+test enable, and neither is on a worst path.
+
+=========== =============== =============== ============================================
+Corner      Setup slack     Hold slack      Worst hold path
+=========== =============== =============== ============================================
+slow        +22.315 ns      +0.250 ns       ring core transfer data to the law table's
+                                            A_DIN
+typical     +25.352 ns      +0.184 ns       top-view write enable to its macro
+fast        +26.958 ns      +0.122 ns       window slot flag to a neighbour's scan input
+=========== =============== =============== ============================================
 
 9. SRAM test and delay pins
 ---------------------------
@@ -537,7 +617,7 @@ The block's sign-off leaves the checks below to the chip.
   pins of each net, and electromigration in the connections to them. Dynamic
   drop was not analyzed in the block, and the block contains no decap cells.
 * Timing at the boundary with the real drivers, loads, slews and clock
-  balance, at the slow and fast corners and in both modes. The models were
+  balance, at the slow and fast corners and in every mode. The models were
   checked at zero slew and at 20 fF only (section 2.5).
 * LVS of the chip with the block's supply connected through its pins, with
   ``vvp_pg.v`` (section 2.6).

@@ -59,7 +59,8 @@ file with its size, MD5 sum, the step that wrote it, the layout run and the
 commit. The hand-off holds the following, described in the integration notes,
 section 2.
 
-* ``vvp.gds``, the layout.
+* ``vvp.gds``, the layout, with the MD5 sum 7fedb57bccb69d706ec09e35beff117b
+  for run 74.
 * ``vvp.lef``, the abstract.
 * ``vvp.v`` (logical) and ``vvp_pg.v`` (with VDD and VSS, for the chip's LVS).
 * ``vvp_func.sdc`` and ``vvp_shift.sdc``, the constraints of each mode.
