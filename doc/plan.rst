@@ -30,8 +30,9 @@ specification, which this document does not repeat.
 
 The block contains the units below. The macros are the kit's single-port
 RM_IHPSG13_1P_512x64_c2_bm_bist (fourteen) and RM_IHPSG13_1P_64x64_c2_bm_bist
-(one), each behind a wrapper that ties the BIST inputs inactive and ``A_DLY`` to
-1 and registers the read data at the macro's pins.
+(one), each behind a wrapper that drives the BIST inputs from the memory test
+bus (section 2.1), ties ``A_DLY`` to 1 and registers the read data at the
+macro's pins.
 
 ============== =================== ======================================================== ==========================
 Unit           Instance            Function                                                 Macros
@@ -41,6 +42,7 @@ Lane x4        u_lane0 to u_lane3  position stepping, back-wall fold, read-max-w
 Engine         u_proj              sweep, four-way maximum, views, clears, dump reads       end view 2, top view 4
 Packer         u_pack              output buffer, packets on m_axis                          none
 Ring           u_ring              ring node, shadows, handshakes to clk_core               none
+Memory test    u_mbist             March C- sequence, test bus, result registers            all fifteen, through wrappers
 ============== =================== ======================================================== ==========================
 
 ``MERGE_PIXELS`` takes 8 or 4 and sets the engine's width. The sweep reads whole
@@ -71,6 +73,128 @@ Tie cells                          680 shared on the SRAMs' BIST data, mask and 
 SRAM macros                         15
 Total                           36,721
 =========================== ========== ==================================================
+
+2.1 Memory test
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds a memory test of all fifteen macros at 120 MHz, whose
+outcome at the ports and registers is given in the Interface specification,
+section 6.5. The controller ``u_mbist`` runs in the clk_core domain behind its
+own clock gate, which is enabled from the start to the end of the test. It is
+placed in the spine opposite bands 3 and 4 and drives one test bus from
+registers. The bus runs along every channel and is shared by all macros, so no
+multiplexer stands on a functional pin. Each wrapper connects the bus to its
+macro's BIST pins as listed below.
+
+======================= ===================================================
+Macro pin               Driven by
+======================= ===================================================
+``A_BIST_CLK``          the wrapper's clock, the same net as ``A_CLK``
+``A_BIST_EN``           bus enable
+``A_BIST_MEN``          bus memory enable (law table: its own enable)
+``A_BIST_WEN``          bus write
+``A_BIST_REN``          bus read
+``A_BIST_ADDR``         bus address (law table: bits 5 to 0)
+``A_BIST_DIN[i]``       data class i mod 4
+``A_BIST_BM[i]``        mask class i mod 4
+``A_MEN``               functional enable, forced low by the bus hold
+======================= ===================================================
+
+Four data classes express the backgrounds 4'hA, 4'hC and 0 and their
+inverses, and four mask classes the two mask elements. The law table's enable
+is set only at addresses 0 to 63. The test runs 20 elements, one operation a
+cycle, 17,408 cycles in all.
+
+The kit's Liberty times ``A_DOUT`` only from ``A_CLK``. ``A_BIST_CLK`` carries
+only the setup and hold of the BIST inputs, and ``A_BIST_EN`` has no timing
+check at all. ``A_BIST_CLK`` is therefore the same net as ``A_CLK``, so it takes
+the same leaf and keeps the lead of section 6, and a read in test mode is timed
+by the ``A_CLK`` arc into the read register as in function. The read register
+and its path from ``A_DOUT`` are unchanged, and only its load enable also takes
+the bus read. Because ``A_BIST_EN`` is unchecked, its changes are kept away
+from every macro operation: a hold register forces the functional ``A_MEN`` low
+from one cycle before ``A_BIST_EN`` rises to one cycle after it falls, and the
+controller issues no BIST operation in the cycle on either side of a change.
+
+Each wrapper compares its registered read word. For each class it forms the AND
+and the OR of the class's sixteen bits, and the class fails when the expected
+value (inverted for the diagnostic macro) is 1 and the AND is 0, or is 0 and
+the OR is 1. A read on the bus in cycle t has its word in the read register in
+cycle t + 2, so the controller delays the expected classes, the compare enable
+and the address by two stages. The wrapper's fail signal reaches the
+controller in the same cycle, where it sets the macro's sticky fail flag and,
+with the first fail of any macro, the first failing address. This path
+(read register, two gate levels of the class trees, select, the wire to the
+spine and the flag) has the whole cycle.
+
+At the end the controller drops the bus enable and hold and requests a core
+reset for 32 cycles. The request enters the data input of the core reset
+synchronizer, so the reset asserts and releases on clock edges and every
+functional unit sees an ordinary core reset. The packer and the test result
+keep a second synchronizer on ``rst_core_n`` alone, and the drop count takes the
+functional reset. In test mode the request is blocked, since the tester drives
+the resets. The ring node sees the reset through ``core_running`` and replays
+its shadows as after any core reset.
+
+The cycles from the edge at which the ring crossing accepts the start are
+listed below.
+
+=============================================== ===========
+Event                                           Cycle
+=============================================== ===========
+start decoded and taken by the controller       2
+hold raised, then ``A_BIST_EN`` raised          2 to 3
+first operation at the macros                   5
+last operation at the macros                    17,412
+functional core reset asserted                  17,416
+result done, request released                   17,446
+functional core reset released                  17,448
+core ready (512-cycle clear)                    17,961
+=============================================== ===========
+
+The ring node refuses a start unless run is clear in its shadow and its
+STATUS copy shows the core ready and idle. The copy must be taken at least
+five clk_ring edges after the last transfer to the core. A status request that
+the node sees first at edge X was raised in clk_core after edge X - 3, so such
+a copy was loaded after the transfer took effect. The copy is renewed within
+about eight clk_ring cycles, so a start 16 cycles after the last write taken
+finds a renewed copy. From a taken start the node refuses every write until
+it sees the core reset, and it also refuses writes while its copy shows the
+test running, which covers a ring reset inside a test. STATUS grows to 64
+bits, so the held status of both handshake directions grows by 26 bits. Both
+sides now load behind a clock gate in place of a load multiplexer.
+
+The area is derived cell by cell in the table below, with every flip-flop
+counted as sg13g2_sdfrbp_1 (68.9 um2), and set against the synthesized
+netlist. A wrapper's compare takes 40 nand4 and nor4 cells for the class trees
+(436 um2), four xor2 for the expected classes (58), four class selects (65), the
+OR and enable (18), the read register's enable or2 (9) and the hold gate on
+``A_MEN`` (7).
+
+=================================================== =========== ============
+Part                                                Derived um2 Netlist um2
+=================================================== =========== ============
+compare, fifteen wrappers of 593 um2                      8,895
+controller, 89 flip-flops                                 6,132        6,132
+controller, counters, decode, invert select, gate           900
+ring, 58 flip-flops                                       3,996        3,996
+ring, two gates and refusal less 76 load muxes             -340
+base reset synchronizer, 2 flip-flops                       138          138
+bus buffers (240 loads on each class line)                  730
+total                                                    20,451       20,735
+=================================================== =========== ============
+
+The ring's flip-flops are the 26 new held status bits on each side of the
+handshake, the write lock, the four freshness bits and the start pulse. The
+controller's are the sequence (21), the bus registers (10), the compare
+alignment (28), the result (25) and the diagnostic select (5).
+
+The netlist holds 702,759 um2 of cells against 682,024 um2 for release 1.0,
+which puts the starting utilization at 52.49% of the fixed core. That leaves
+about 470 um2 under the 52.5% limit for the spare cells, which need about
+5,000 um2, so the memory test must shed about 4,500 um2 more before the spares
+fit. The budget of about 15,500 um2 for the test did not count the 52 held
+status bits and the 18-bit address alignment, which take 4,823 um2 together.
 
 3. Clocks, resets and modes
 ---------------------------
@@ -256,15 +380,12 @@ top-view pairs. With the read register at the pins (section 6) the distance
 lies on the path from the read register to the staging registers, which has a
 whole cycle and kept 5.19 ns of slack in run 74.
 
-The macros' BIST data, mask and address inputs are tied inactive. The macro
-ignores them while ``A_BIST_EN`` is low, so neighbouring pins of one macro that
-take the same constant share one tie cell: at most eight pins, the library's
-fanout limit, within 45 um along the pin edge, which is four data bits at the
-macro's 11.24 um bit pitch. Each shared net is a short run on Metal2 and Metal3
-in the channel, whose metal area over the 0.2 um2 gate area of one pin stays far
-below the kit's antenna ratio. The BIST enables and clock, ``A_DLY`` and the law
-table's write mask keep one tie cell each, so that no glitch coupled into a
-shared net can reach a pin that acts on it.
+In release 1.0 the macros' BIST data, mask and address inputs were tied
+inactive, and neighbouring pins of one macro that took the same constant
+shared one tie cell: at most eight pins, the library's fanout limit, within
+45 um along the pin edge. Release 1.1 drives these pins from the memory test
+bus (section 2.1), so only ``A_DLY`` and the constant write masks keep tie
+cells.
 
 The bands are assigned as in the table below, north to south.
 
