@@ -4,6 +4,7 @@
 module reset_sync (
     input  logic clk,
     input  logic rst_in_n,
+    input  logic request,
     input  logic test_mode,
     output logic rst_out_n
 );
@@ -11,12 +12,13 @@ module reset_sync (
     logic stage1;
     logic stage2;
 
+    // a request asserts and releases the reset synchronously
     always_ff @(posedge clk or negedge rst_in_n) begin
         if (!rst_in_n) begin
             stage1 <= 1'b0;
             stage2 <= 1'b0;
         end else begin
-            stage1 <= 1'b1;
+            stage1 <= ~request;
             stage2 <= stage1;
         end
     end

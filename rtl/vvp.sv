@@ -43,18 +43,31 @@ module vvp #(
     // Resets
     // -----------------------------------------------------------------------
     logic core_rst_n;
+    logic base_rst_n;
     logic ring_rst_n;
 
+    // The packer keeps rst_core_n alone, so a core reset that the core
+    // requests for itself lets packets already handed to it finish.
     reset_sync u_core_reset_sync (
         .clk       (clk_core),
         .rst_in_n  (rst_core_n),
+        .request   (1'b0),
         .test_mode (test_mode),
         .rst_out_n (core_rst_n)
+    );
+
+    reset_sync u_base_reset_sync (
+        .clk       (clk_core),
+        .rst_in_n  (rst_core_n),
+        .request   (1'b0),
+        .test_mode (test_mode),
+        .rst_out_n (base_rst_n)
     );
 
     reset_sync u_ring_reset_sync (
         .clk       (clk_ring),
         .rst_in_n  (rst_ring_n),
+        .request   (1'b0),
         .test_mode (test_mode),
         .rst_out_n (ring_rst_n)
     );
@@ -301,7 +314,8 @@ module vvp #(
     // -----------------------------------------------------------------------
     vvp_pack u_pack (
         .clk                 (clk_core),
-        .rst_n               (core_rst_n),
+        .rst_n               (base_rst_n),
+        .count_rst_n         (core_rst_n),
         .scan_en             (scan_en),
         .rows_valid          (rows_valid),
         .side_row            (side_row),

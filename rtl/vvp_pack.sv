@@ -4,6 +4,7 @@
 module vvp_pack (
     input  logic          clk,
     input  logic          rst_n,
+    input  logic          count_rst_n,
     input  logic          scan_en,
 
     // scan rows from the engine
@@ -102,9 +103,10 @@ module vvp_pack (
         buffer_scan_count <= row_scan_count;
     end
 
-    // drop count
-    always_ff @(posedge pack_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The drop count restarts with the core reset that ends a memory test,
+    // which the rest of the packer does not see.
+    always_ff @(posedge pack_clk or negedge count_rst_n) begin
+        if (!count_rst_n) begin
             dropped_count <= 16'd0;
         end else if (rows_valid && !buffer_free) begin
             dropped_count <= dropped_count + 16'd1;
