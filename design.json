@@ -1,6 +1,7 @@
 {
   "top": "vvp",
   "files": [
+    "rtl/sram_compare.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_64x64.sv",
     "rtl/clock_gate.sv",
@@ -15,6 +16,7 @@
     "rtl/vvp_proj_window.sv",
     "rtl/vvp_proj.sv",
     "rtl/vvp_pack.sv",
+    "rtl/vvp_mbist.sv",
     "rtl/vvp.sv"
   ],
   "inc": [],

@@ -45,13 +45,15 @@ module vvp #(
     logic core_rst_n;
     logic base_rst_n;
     logic ring_rst_n;
+    logic test_reset_request;
 
-    // The packer keeps rst_core_n alone, so a core reset that the core
-    // requests for itself lets packets already handed to it finish.
+    // The memory test ends with a core reset of every unit except the
+    // packer and the test result, which keep rst_core_n alone. In test mode
+    // the tester owns the resets, so the request is blocked.
     reset_sync u_core_reset_sync (
         .clk       (clk_core),
         .rst_in_n  (rst_core_n),
-        .request   (1'b0),
+        .request   (test_reset_request & ~test_mode),
         .test_mode (test_mode),
         .rst_out_n (core_rst_n)
     );
@@ -84,10 +86,13 @@ module vvp #(
     logic        cfg_replayed;
     logic        cmd_clear_views;
     logic        cmd_dump;
+    logic        memtest_start;
+    logic        memtest_invert;
+    logic [3:0]  memtest_macro;
     logic        law_write;
     logic [5:0]  law_index;
     logic [63:0] law_data;
-    logic [37:0] core_status;
+    logic [63:0] core_status;
     logic        core_ready;
 
     logic        clear_done;
@@ -98,10 +103,18 @@ module vvp #(
     logic        clear_running;
     logic        dump_running;
     logic [15:0] dropped_count;
+    logic        memtest_running;
+    logic        memtest_done;
+    logic [14:0] memtest_fail;
+    logic [8:0]  memtest_fail_address;
 
-    assign core_ready = clear_done & cfg_replayed;
+    assign core_ready = clear_done & cfg_replayed & ~memtest_running;
 
     assign core_status = {
+        memtest_fail_address,
+        memtest_fail,
+        memtest_done,
+        memtest_running,
         clear_running,
         dump_running,
         turnaround_running,
@@ -115,6 +128,7 @@ module vvp #(
     vvp_ring u_ring (
         .clk_ring         (clk_ring),
         .ring_rst_n       (ring_rst_n),
+        .scan_en          (scan_en),
         .ring_in_data     (ring_in_data),
         .ring_in_valid    (ring_in_valid),
         .ring_out_data    (ring_out_data),
@@ -128,9 +142,60 @@ module vvp #(
         .cfg_replayed     (cfg_replayed),
         .cmd_clear_views  (cmd_clear_views),
         .cmd_dump         (cmd_dump),
+        .memtest_start    (memtest_start),
+        .memtest_invert   (memtest_invert),
+        .memtest_macro    (memtest_macro),
         .law_write        (law_write),
         .law_index        (law_index),
         .law_data         (law_data)
+    );
+
+    // -----------------------------------------------------------------------
+    // Memory test
+    // -----------------------------------------------------------------------
+    // Macros 0 to 7 are the lanes' slab halves, 8 and 9 the end view, 10 to
+    // 13 the top view and 14 the law table.
+    logic        bist_enable;
+    logic        bist_hold;
+    logic        bist_memory_enable;
+    logic        bist_law_enable;
+    logic        bist_write;
+    logic        bist_read;
+    logic [8:0]  bist_address;
+    logic [3:0]  bist_data;
+    logic [3:0]  bist_mask;
+    logic [3:0]  bist_expected;
+    logic        bist_compare;
+    logic        bist_law_compare;
+    logic [14:0] bist_invert;
+    logic [14:0] bist_fail;
+
+    vvp_mbist u_mbist (
+        .clk                (clk_core),
+        .rst_n              (base_rst_n),
+        .scan_en            (scan_en),
+        .start              (memtest_start),
+        .diag_invert        (memtest_invert),
+        .diag_macro         (memtest_macro),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_law_enable    (bist_law_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_law_compare   (bist_law_compare),
+        .bist_invert        (bist_invert),
+        .bist_fail          (bist_fail),
+        .reset_request      (test_reset_request),
+        .running            (memtest_running),
+        .done               (memtest_done),
+        .fail               (memtest_fail),
+        .fail_address       (memtest_fail_address)
     );
 
     // -----------------------------------------------------------------------
@@ -146,28 +211,40 @@ module vvp #(
     logic             turnaround_done;
 
     vvp_seq u_seq (
-        .clk              (clk_core),
-        .rst_n            (core_rst_n),
-        .s_axis_tdata     (s_axis_tdata),
-        .s_axis_tuser     (s_axis_tuser),
-        .s_axis_tlast     (s_axis_tlast),
-        .s_axis_tvalid    (s_axis_tvalid),
-        .s_axis_tready    (s_axis_tready),
-        .core_ready       (core_ready),
-        .cfg_run          (cfg_run),
-        .law_write        (law_write),
-        .law_index        (law_index),
-        .law_data         (law_data),
-        .sample_valid     (sample_valid),
-        .law_start        (law_start),
-        .law_active       (law_active),
-        .law_entry        (law_entry),
-        .amplitude        (amplitude),
-        .scan_end         (scan_end),
-        .scan_position    (scan_position),
-        .turnaround_done  (turnaround_done),
-        .law_table_valid  (law_table_valid),
-        .scan_in_progress (scan_in_progress)
+        .clk                (clk_core),
+        .rst_n              (core_rst_n),
+        .s_axis_tdata       (s_axis_tdata),
+        .s_axis_tuser       (s_axis_tuser),
+        .s_axis_tlast       (s_axis_tlast),
+        .s_axis_tvalid      (s_axis_tvalid),
+        .s_axis_tready      (s_axis_tready),
+        .core_ready         (core_ready),
+        .cfg_run            (cfg_run),
+        .law_write          (law_write),
+        .law_index          (law_index),
+        .law_data           (law_data),
+        .sample_valid       (sample_valid),
+        .law_start          (law_start),
+        .law_active         (law_active),
+        .law_entry          (law_entry),
+        .amplitude          (amplitude),
+        .scan_end           (scan_end),
+        .scan_position      (scan_position),
+        .turnaround_done    (turnaround_done),
+        .law_table_valid    (law_table_valid),
+        .scan_in_progress   (scan_in_progress),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_law_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address[5:0]),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_law_compare),
+        .bist_invert        (bist_invert[14]),
+        .bist_fail          (bist_fail[14])
     );
 
     // -----------------------------------------------------------------------
@@ -182,79 +259,127 @@ module vvp #(
     logic [3:0]           lane_busy;
 
     vvp_lane u_lane0 (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .sample_valid  (sample_valid),
-        .law_start     (law_start),
-        .law_active    (law_active),
-        .law_entry     (law_entry[0]),
-        .amplitude     (amplitude[0]),
-        .wall          (cfg_wall),
-        .sweep_mode    (sweep_mode),
-        .sweep_read    (sweep_read),
-        .sweep_write   (sweep_write),
-        .sweep_address (sweep_address),
-        .slab_data0    (slab_data0[0]),
-        .slab_data1    (slab_data1[0]),
-        .lane_busy     (lane_busy[0])
+        .clk                (clk_core),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .sample_valid       (sample_valid),
+        .law_start          (law_start),
+        .law_active         (law_active),
+        .law_entry          (law_entry[0]),
+        .amplitude          (amplitude[0]),
+        .wall               (cfg_wall),
+        .sweep_mode         (sweep_mode),
+        .sweep_read         (sweep_read),
+        .sweep_write        (sweep_write),
+        .sweep_address      (sweep_address),
+        .slab_data0         (slab_data0[0]),
+        .slab_data1         (slab_data1[0]),
+        .lane_busy          (lane_busy[0]),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[1:0]),
+        .bist_fail          (bist_fail[1:0])
     );
 
     vvp_lane u_lane1 (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .sample_valid  (sample_valid),
-        .law_start     (law_start),
-        .law_active    (law_active),
-        .law_entry     (law_entry[1]),
-        .amplitude     (amplitude[1]),
-        .wall          (cfg_wall),
-        .sweep_mode    (sweep_mode),
-        .sweep_read    (sweep_read),
-        .sweep_write   (sweep_write),
-        .sweep_address (sweep_address),
-        .slab_data0    (slab_data0[1]),
-        .slab_data1    (slab_data1[1]),
-        .lane_busy     (lane_busy[1])
+        .clk                (clk_core),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .sample_valid       (sample_valid),
+        .law_start          (law_start),
+        .law_active         (law_active),
+        .law_entry          (law_entry[1]),
+        .amplitude          (amplitude[1]),
+        .wall               (cfg_wall),
+        .sweep_mode         (sweep_mode),
+        .sweep_read         (sweep_read),
+        .sweep_write        (sweep_write),
+        .sweep_address      (sweep_address),
+        .slab_data0         (slab_data0[1]),
+        .slab_data1         (slab_data1[1]),
+        .lane_busy          (lane_busy[1]),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[3:2]),
+        .bist_fail          (bist_fail[3:2])
     );
 
     vvp_lane u_lane2 (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .sample_valid  (sample_valid),
-        .law_start     (law_start),
-        .law_active    (law_active),
-        .law_entry     (law_entry[2]),
-        .amplitude     (amplitude[2]),
-        .wall          (cfg_wall),
-        .sweep_mode    (sweep_mode),
-        .sweep_read    (sweep_read),
-        .sweep_write   (sweep_write),
-        .sweep_address (sweep_address),
-        .slab_data0    (slab_data0[2]),
-        .slab_data1    (slab_data1[2]),
-        .lane_busy     (lane_busy[2])
+        .clk                (clk_core),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .sample_valid       (sample_valid),
+        .law_start          (law_start),
+        .law_active         (law_active),
+        .law_entry          (law_entry[2]),
+        .amplitude          (amplitude[2]),
+        .wall               (cfg_wall),
+        .sweep_mode         (sweep_mode),
+        .sweep_read         (sweep_read),
+        .sweep_write        (sweep_write),
+        .sweep_address      (sweep_address),
+        .slab_data0         (slab_data0[2]),
+        .slab_data1         (slab_data1[2]),
+        .lane_busy          (lane_busy[2]),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[5:4]),
+        .bist_fail          (bist_fail[5:4])
     );
 
     vvp_lane u_lane3 (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .scan_en       (scan_en),
-        .sample_valid  (sample_valid),
-        .law_start     (law_start),
-        .law_active    (law_active),
-        .law_entry     (law_entry[3]),
-        .amplitude     (amplitude[3]),
-        .wall          (cfg_wall),
-        .sweep_mode    (sweep_mode),
-        .sweep_read    (sweep_read),
-        .sweep_write   (sweep_write),
-        .sweep_address (sweep_address),
-        .slab_data0    (slab_data0[3]),
-        .slab_data1    (slab_data1[3]),
-        .lane_busy     (lane_busy[3])
+        .clk                (clk_core),
+        .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
+        .sample_valid       (sample_valid),
+        .law_start          (law_start),
+        .law_active         (law_active),
+        .law_entry          (law_entry[3]),
+        .amplitude          (amplitude[3]),
+        .wall               (cfg_wall),
+        .sweep_mode         (sweep_mode),
+        .sweep_read         (sweep_read),
+        .sweep_write        (sweep_write),
+        .sweep_address      (sweep_address),
+        .slab_data0         (slab_data0[3]),
+        .slab_data1         (slab_data1[3]),
+        .lane_busy          (lane_busy[3]),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[7:6]),
+        .bist_fail          (bist_fail[7:6])
     );
 
     // -----------------------------------------------------------------------
@@ -306,7 +431,19 @@ module vvp #(
         .dump_row_ready      (dump_row_ready),
         .dump_row_data       (dump_row_data),
         .dump_row_number     (dump_row_number),
-        .dump_row_scan_count (dump_row_scan_count)
+        .dump_row_scan_count (dump_row_scan_count),
+        .bist_enable         (bist_enable),
+        .bist_hold           (bist_hold),
+        .bist_memory_enable  (bist_memory_enable),
+        .bist_write          (bist_write),
+        .bist_read           (bist_read),
+        .bist_address        (bist_address),
+        .bist_data           (bist_data),
+        .bist_mask           (bist_mask),
+        .bist_expected       (bist_expected),
+        .bist_compare        (bist_compare),
+        .bist_invert         (bist_invert[13:8]),
+        .bist_fail           (bist_fail[13:8])
     );
 
     // -----------------------------------------------------------------------

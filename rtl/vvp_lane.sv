@@ -22,7 +22,21 @@ module vvp_lane (
     output logic [63:0]     slab_data0,
     output logic [63:0]     slab_data1,
 
-    output logic            lane_busy
+    output logic            lane_busy,
+
+    // memory test bus
+    input  logic            bist_enable,
+    input  logic            bist_hold,
+    input  logic            bist_memory_enable,
+    input  logic            bist_write,
+    input  logic            bist_read,
+    input  logic [8:0]      bist_address,
+    input  logic [3:0]      bist_data,
+    input  logic [3:0]      bist_mask,
+    input  logic [3:0]      bist_expected,
+    input  logic            bist_compare,
+    input  logic [1:0]      bist_invert,
+    output logic [1:0]      bist_fail
 );
 
     // A sample_valid in cycle S (slot_phase = 1) reads its macro in S+3
@@ -274,23 +288,47 @@ module vvp_lane (
     end
 
     sram_512x64 u_slab0 (
-        .clk        (clk),
-        .read       (slab_read[0]),
-        .write      (slab_write[0]),
-        .address    (slab_address[0]),
-        .write_data (slab_write_data),
-        .write_mask (slab_write_mask),
-        .read_data  (slab_data0)
+        .clk                (clk),
+        .read               (slab_read[0]),
+        .write              (slab_write[0]),
+        .address            (slab_address[0]),
+        .write_data         (slab_write_data),
+        .write_mask         (slab_write_mask),
+        .read_data          (slab_data0),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[0]),
+        .bist_fail          (bist_fail[0])
     );
 
     sram_512x64 u_slab1 (
-        .clk        (clk),
-        .read       (slab_read[1]),
-        .write      (slab_write[1]),
-        .address    (slab_address[1]),
-        .write_data (slab_write_data),
-        .write_mask (slab_write_mask),
-        .read_data  (slab_data1)
+        .clk                (clk),
+        .read               (slab_read[1]),
+        .write              (slab_write[1]),
+        .address            (slab_address[1]),
+        .write_data         (slab_write_data),
+        .write_mask         (slab_write_mask),
+        .read_data          (slab_data1),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[1]),
+        .bist_fail          (bist_fail[1])
     );
 
 endmodule

@@ -48,7 +48,21 @@ module vvp_proj #(
     input  logic                 dump_row_ready,
     output logic [511:0]         dump_row_data,
     output logic [6:0]           dump_row_number,
-    output logic [15:0]          dump_row_scan_count
+    output logic [15:0]          dump_row_scan_count,
+
+    // memory test bus
+    input  logic                 bist_enable,
+    input  logic                 bist_hold,
+    input  logic                 bist_memory_enable,
+    input  logic                 bist_write,
+    input  logic                 bist_read,
+    input  logic [8:0]           bist_address,
+    input  logic [3:0]           bist_data,
+    input  logic [3:0]           bist_mask,
+    input  logic [3:0]           bist_expected,
+    input  logic                 bist_compare,
+    input  logic [5:0]           bist_invert,
+    output logic [5:0]           bist_fail
 );
 
     // -----------------------------------------------------------------------
@@ -418,23 +432,47 @@ module vvp_proj #(
     end
 
     sram_512x64 u_end0 (
-        .clk        (clk),
-        .read       (end_read[0]),
-        .write      (end_write[0]),
-        .address    (end_address[0]),
-        .write_data (end_write_data),
-        .write_mask (end_write_mask),
-        .read_data  (end_data0)
+        .clk                (clk),
+        .read               (end_read[0]),
+        .write              (end_write[0]),
+        .address            (end_address[0]),
+        .write_data         (end_write_data),
+        .write_mask         (end_write_mask),
+        .read_data          (end_data0),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[0]),
+        .bist_fail          (bist_fail[0])
     );
 
     sram_512x64 u_end1 (
-        .clk        (clk),
-        .read       (end_read[1]),
-        .write      (end_write[1]),
-        .address    (end_address[1]),
-        .write_data (end_write_data),
-        .write_mask (end_write_mask),
-        .read_data  (end_data1)
+        .clk                (clk),
+        .read               (end_read[1]),
+        .write              (end_write[1]),
+        .address            (end_address[1]),
+        .write_data         (end_write_data),
+        .write_mask         (end_write_mask),
+        .read_data          (end_data1),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[1]),
+        .bist_fail          (bist_fail[1])
     );
 
     // -----------------------------------------------------------------------
@@ -477,43 +515,91 @@ module vvp_proj #(
     end
 
     sram_512x64 u_top0 (
-        .clk        (clk),
-        .read       (top_read[0]),
-        .write      (top_write[0]),
-        .address    (top_address),
-        .write_data (top_write_data),
-        .write_mask ({64{1'b1}}),
-        .read_data  (top_data[0])
+        .clk                (clk),
+        .read               (top_read[0]),
+        .write              (top_write[0]),
+        .address            (top_address),
+        .write_data         (top_write_data),
+        .write_mask         ({64{1'b1}}),
+        .read_data          (top_data[0]),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[2]),
+        .bist_fail          (bist_fail[2])
     );
 
     sram_512x64 u_top1 (
-        .clk        (clk),
-        .read       (top_read[1]),
-        .write      (top_write[1]),
-        .address    (top_address),
-        .write_data (top_write_data),
-        .write_mask ({64{1'b1}}),
-        .read_data  (top_data[1])
+        .clk                (clk),
+        .read               (top_read[1]),
+        .write              (top_write[1]),
+        .address            (top_address),
+        .write_data         (top_write_data),
+        .write_mask         ({64{1'b1}}),
+        .read_data          (top_data[1]),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[3]),
+        .bist_fail          (bist_fail[3])
     );
 
     sram_512x64 u_top2 (
-        .clk        (clk),
-        .read       (top_read[2]),
-        .write      (top_write[2]),
-        .address    (top_address),
-        .write_data (top_write_data),
-        .write_mask ({64{1'b1}}),
-        .read_data  (top_data[2])
+        .clk                (clk),
+        .read               (top_read[2]),
+        .write              (top_write[2]),
+        .address            (top_address),
+        .write_data         (top_write_data),
+        .write_mask         ({64{1'b1}}),
+        .read_data          (top_data[2]),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[4]),
+        .bist_fail          (bist_fail[4])
     );
 
     sram_512x64 u_top3 (
-        .clk        (clk),
-        .read       (top_read[3]),
-        .write      (top_write[3]),
-        .address    (top_address),
-        .write_data (top_write_data),
-        .write_mask ({64{1'b1}}),
-        .read_data  (top_data[3])
+        .clk                (clk),
+        .read               (top_read[3]),
+        .write              (top_write[3]),
+        .address            (top_address),
+        .write_data         (top_write_data),
+        .write_mask         ({64{1'b1}}),
+        .read_data          (top_data[3]),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert[5]),
+        .bist_fail          (bist_fail[5])
     );
 
     // -----------------------------------------------------------------------

@@ -5,6 +5,7 @@ module vvp_ring (
     // ring clock domain
     input  logic        clk_ring,
     input  logic        ring_rst_n,
+    input  logic        scan_en,
     input  logic [7:0]  ring_in_data,
     input  logic        ring_in_valid,
     output logic [7:0]  ring_out_data,
@@ -13,13 +14,16 @@ module vvp_ring (
     // core clock domain
     input  logic        clk_core,
     input  logic        core_rst_n,
-    input  logic [37:0] core_status,
+    input  logic [63:0] core_status,
     output logic        cfg_run,
     output logic [6:0]  cfg_wall,
     output logic [15:0] cfg_origin,
     output logic        cfg_replayed,
     output logic        cmd_clear_views,
     output logic        cmd_dump,
+    output logic        memtest_start,
+    output logic        memtest_invert,
+    output logic [3:0]  memtest_macro,
     output logic        law_write,
     output logic [5:0]  law_index,
     output logic [63:0] law_data
@@ -35,11 +39,12 @@ module vvp_ring (
     logic        core_running;
     logic        status_request;
     logic        status_acknowledge;
-    logic [37:0] status_data;
+    logic [63:0] status_data;
 
     vvp_ring_node u_node (
         .clk                (clk_ring),
         .rst_n              (ring_rst_n),
+        .scan_en            (scan_en),
         .ring_in_data       (ring_in_data),
         .ring_in_valid      (ring_in_valid),
         .ring_out_data      (ring_out_data),
@@ -59,6 +64,7 @@ module vvp_ring (
     vvp_ring_core u_core (
         .clk                (clk_core),
         .rst_n              (core_rst_n),
+        .scan_en            (scan_en),
         .config_request     (config_request),
         .config_acknowledge (config_acknowledge),
         .config_law         (config_law),
@@ -76,6 +82,9 @@ module vvp_ring (
         .cfg_replayed       (cfg_replayed),
         .cmd_clear_views    (cmd_clear_views),
         .cmd_dump           (cmd_dump),
+        .memtest_start      (memtest_start),
+        .memtest_invert     (memtest_invert),
+        .memtest_macro      (memtest_macro),
         .law_write          (law_write),
         .law_index          (law_index),
         .law_data           (law_data)

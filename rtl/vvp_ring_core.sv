@@ -4,6 +4,7 @@
 module vvp_ring_core (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // configuration transfer from clk_ring
     input  logic        config_request,
@@ -17,16 +18,19 @@ module vvp_ring_core (
     output logic        core_running,
     output logic        status_request,
     input  logic        status_acknowledge,
-    output logic [37:0] status_data,
+    output logic [63:0] status_data,
 
     // core side
-    input  logic [37:0] core_status,
+    input  logic [63:0] core_status,
     output logic        cfg_run,
     output logic [6:0]  cfg_wall,
     output logic [15:0] cfg_origin,
     output logic        cfg_replayed,
     output logic        cmd_clear_views,
     output logic        cmd_dump,
+    output logic        memtest_start,
+    output logic        memtest_invert,
+    output logic [3:0]  memtest_macro,
     output logic        law_write,
     output logic [5:0]  law_index,
     output logic [63:0] law_data
@@ -86,6 +90,10 @@ module vvp_ring_core (
     assign law_index = transfer_address;
     assign law_data  = transfer_data;
 
+    // the memory test reads its diagnostic fields from the start's capture
+    assign memtest_invert = transfer_data[1];
+    assign memtest_macro  = transfer_data[7:4];
+
     // register decode
     logic register_write;
 
@@ -99,9 +107,11 @@ module vvp_ring_core (
             cfg_replayed    <= 1'b0;
             cmd_clear_views <= 1'b0;
             cmd_dump        <= 1'b0;
+            memtest_start   <= 1'b0;
         end else begin
             cmd_clear_views <= 1'b0;
             cmd_dump        <= 1'b0;
+            memtest_start   <= 1'b0;
             if (register_write) begin
                 case (transfer_address)
                     6'h00: cfg_run    <= transfer_data[0];
@@ -111,6 +121,7 @@ module vvp_ring_core (
                         cmd_clear_views <= transfer_data[0];
                         cmd_dump        <= transfer_data[1];
                     end
+                    6'h06: memtest_start <= transfer_data[0];
                     default: ;
                 endcase
             end
@@ -154,11 +165,22 @@ module vvp_ring_core (
 
     // The held status has no reset and loads only while the handshake is
     // idle out of reset, so clk_ring captures it intact even across a core
-    // reset that drops the request just before the capture edge.
-    always_ff @(posedge clk) begin
-        if (!status_request && !status_acknowledge_seen && core_running) begin
-            status_data <= core_status;
-        end
+    // reset that drops the request just before the capture edge. Its clock
+    // gate stands in for the load enable.
+    logic status_load;
+    logic status_clk;
+
+    assign status_load = ~status_request & ~status_acknowledge_seen & core_running;
+
+    clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (status_load),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
+        status_data <= core_status;
     end
 
 endmodule

@@ -4,6 +4,7 @@
 module vvp_ring_node (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // ring bytes
     input  logic [7:0]  ring_in_data,
@@ -25,7 +26,7 @@ module vvp_ring_node (
     // status transfer from clk_core
     input  logic        status_request,
     output logic        status_acknowledge,
-    input  logic [37:0] status_data
+    input  logic [63:0] status_data
 );
 
     // -----------------------------------------------------------------------
@@ -39,6 +40,7 @@ module vvp_ring_node (
     localparam logic [5:0] ADDRESS_COMMAND   = 6'h03;
     localparam logic [5:0] ADDRESS_STATUS    = 6'h04;
     localparam logic [5:0] ADDRESS_NOT_TAKEN = 6'h05;
+    localparam logic [5:0] ADDRESS_MEMTEST   = 6'h06;
 
     localparam logic [6:0] WALL_RESET        = 7'd127;
 
@@ -139,7 +141,7 @@ module vvp_ring_node (
     logic [6:0]  wall_shadow;
     logic [15:0] origin_shadow;
     logic [15:0] not_taken_count;
-    logic [37:0] status_value;
+    logic [63:0] status_value;
 
     // read value by address
     logic [63:0] read_value;
@@ -151,7 +153,7 @@ module vvp_ring_node (
                 ADDRESS_CONTROL:   read_value[0]     = run_shadow;
                 ADDRESS_WALL:      read_value[6:0]   = wall_shadow;
                 ADDRESS_ORIGIN:    read_value[15:0]  = origin_shadow;
-                ADDRESS_STATUS:    read_value[37:0]  = status_value;
+                ADDRESS_STATUS:    read_value        = status_value;
                 ADDRESS_NOT_TAKEN: read_value[15:0]  = not_taken_count;
                 default:           read_value        = 64'd0;
             endcase
@@ -183,13 +185,37 @@ module vvp_ring_node (
     logic write_taken;
     logic write_refused;
     logic register_transfer;
+    logic memtest_write;
+    logic memtest_allowed;
+    logic memtest_lock;
+    logic status_fresh;
 
     assign transfer_idle = ~config_request & ~config_acknowledge_seen;
     assign write_commit  = byte_ours & frame_write & response_byte;
-    assign write_taken   = write_commit & core_alive & transfer_idle & ~replay_pending;
+
+    // A memory test start needs run clear and a status copy, renewed since
+    // the last transfer, that shows the core ready and idle. The copy's
+    // running bit also refuses writes after a ring reset inside a test.
+    assign memtest_write   = ~frame_law & (frame_address == ADDRESS_MEMTEST) & frame_data[0];
+    assign memtest_allowed = ~run_shadow & status_fresh & status_value[32] & (status_value[38:34] == 5'd0);
+
+    assign write_taken   = write_commit & core_alive & transfer_idle & ~replay_pending &
+                           ~memtest_lock & ~status_value[38] & (~memtest_write | memtest_allowed);
     assign write_refused = write_commit & ~write_taken;
 
-    assign register_transfer = frame_law | (frame_address <= ADDRESS_COMMAND);
+    assign register_transfer = frame_law | (frame_address <= ADDRESS_COMMAND) | memtest_write;
+
+    // From a taken start every write is refused until the core reset that
+    // ends the test is seen.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            memtest_lock <= 1'b0;
+        end else if (!core_alive) begin
+            memtest_lock <= 1'b0;
+        end else if (write_taken && memtest_write) begin
+            memtest_lock <= 1'b1;
+        end
+    end
 
     // shadows
     always_ff @(posedge clk or negedge rst_n) begin
@@ -344,14 +370,44 @@ module vvp_ring_node (
         end
     end
 
-    // reads as zero while the core is in reset
+    // Reads as zero while the core is in reset. The clock gate stands in
+    // for the load enable.
+    logic status_clk;
+
+    clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (status_accept | ~core_alive),
+        .test_enable (scan_en),
+        .gated_clk   (status_clk)
+    );
+
+    always_ff @(posedge status_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            status_value <= 64'd0;
+        end else begin
+            status_value <= status_data & {64{core_alive}};
+        end
+    end
+
+    // Status freshness. A status request seen first at edge X was raised
+    // after edge X - 3, so a copy taken five edges or more after a transfer
+    // was loaded in clk_core well after the transfer took effect.
+    logic [2:0] status_wait;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            status_value <= 38'd0;
-        end else if (!core_alive) begin
-            status_value <= 38'd0;
-        end else if (status_accept) begin
-            status_value <= status_data;
+            status_wait  <= 3'd5;
+            status_fresh <= 1'b0;
+        end else if (transfer_load) begin
+            status_wait  <= 3'd5;
+            status_fresh <= 1'b0;
+        end else begin
+            if (status_wait != 3'd0) begin
+                status_wait <= status_wait - 3'd1;
+            end
+            if (status_accept && status_wait == 3'd0) begin
+                status_fresh <= 1'b1;
+            end
         end
     end
 

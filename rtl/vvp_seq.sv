@@ -33,7 +33,21 @@ module vvp_seq (
 
     // status
     output logic             law_table_valid,
-    output logic             scan_in_progress
+    output logic             scan_in_progress,
+
+    // memory test bus
+    input  logic             bist_enable,
+    input  logic             bist_hold,
+    input  logic             bist_memory_enable,
+    input  logic             bist_write,
+    input  logic             bist_read,
+    input  logic [5:0]       bist_address,
+    input  logic [3:0]       bist_data,
+    input  logic [3:0]       bist_mask,
+    input  logic [3:0]       bist_expected,
+    input  logic             bist_compare,
+    input  logic             bist_invert,
+    output logic             bist_fail
 );
 
     // -----------------------------------------------------------------------
@@ -276,13 +290,25 @@ module vvp_seq (
     assign table_address = write_go ? law_index : fetch_address;
 
     sram_64x64 u_law (
-        .clk        (clk),
-        .read       (table_read),
-        .write      (write_go),
-        .address    (table_address),
-        .write_data (law_data),
-        .write_mask ({64{1'b1}}),
-        .read_data  (table_read_data)
+        .clk                (clk),
+        .read               (table_read),
+        .write              (write_go),
+        .address            (table_address),
+        .write_data         (law_data),
+        .write_mask         ({64{1'b1}}),
+        .read_data          (table_read_data),
+        .bist_enable        (bist_enable),
+        .bist_hold          (bist_hold),
+        .bist_memory_enable (bist_memory_enable),
+        .bist_write         (bist_write),
+        .bist_read          (bist_read),
+        .bist_address       (bist_address),
+        .bist_data          (bist_data),
+        .bist_mask          (bist_mask),
+        .bist_expected      (bist_expected),
+        .bist_compare       (bist_compare),
+        .bist_invert        (bist_invert),
+        .bist_fail          (bist_fail)
     );
 
     // The ring holds law_index and law_data until its next transfer, which
