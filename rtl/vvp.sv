@@ -92,7 +92,7 @@ module vvp #(
     logic        law_write;
     logic [5:0]  law_index;
     logic [63:0] law_data;
-    logic [63:0] core_status;
+    logic [54:0] core_status;
     logic        core_ready;
 
     logic        clear_done;
@@ -106,12 +106,10 @@ module vvp #(
     logic        memtest_running;
     logic        memtest_done;
     logic [14:0] memtest_fail;
-    logic [8:0]  memtest_fail_address;
 
     assign core_ready = clear_done & cfg_replayed & ~memtest_running;
 
     assign core_status = {
-        memtest_fail_address,
         memtest_fail,
         memtest_done,
         memtest_running,
@@ -194,8 +192,7 @@ module vvp #(
         .reset_request      (test_reset_request),
         .running            (memtest_running),
         .done               (memtest_done),
-        .fail               (memtest_fail),
-        .fail_address       (memtest_fail_address)
+        .fail               (memtest_fail)
     );
 
     // -----------------------------------------------------------------------

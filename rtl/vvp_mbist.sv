@@ -31,8 +31,7 @@ module vvp_mbist (
     output logic        reset_request,
     output logic        running,
     output logic        done,
-    output logic [14:0] fail,
-    output logic [8:0]  fail_address
+    output logic [14:0] fail
 );
 
     // -----------------------------------------------------------------------
@@ -278,27 +277,27 @@ module vvp_mbist (
     // Compare alignment
     // -----------------------------------------------------------------------
     // A read on the bus in cycle t has its word in the wrapper's read
-    // register and its compare in cycle t + 2, so the expected word, compare
-    // enable and address follow it through two stages.
+    // register and its compare in cycle t + 2, so the expected word and the
+    // compare enables follow it through two stages.
     logic [1:0]      compare_stage;
+    logic [1:0]      law_compare_stage;
     logic [1:0][3:0] expected_stage;
-    logic [1:0][8:0] address_stage;
 
     always_ff @(posedge test_clk or negedge rst_n) begin
         if (!rst_n) begin
-            compare_stage  <= '0;
-            expected_stage <= '0;
-            address_stage  <= '0;
+            compare_stage     <= '0;
+            law_compare_stage <= '0;
+            expected_stage    <= '0;
         end else begin
-            compare_stage  <= {compare_stage[0], bist_read};
-            expected_stage <= {expected_stage[0], bist_data};
-            address_stage  <= {address_stage[0], bist_address};
+            compare_stage     <= {compare_stage[0], bist_read};
+            law_compare_stage <= {law_compare_stage[0], bist_read & (bist_address[8:6] == 3'd0)};
+            expected_stage    <= {expected_stage[0], bist_data};
         end
     end
 
     assign bist_compare     = compare_stage[1];
     assign bist_expected    = expected_stage[1];
-    assign bist_law_compare = compare_stage[1] & (address_stage[1][8:6] == 3'd0);
+    assign bist_law_compare = law_compare_stage[1];
 
     // -----------------------------------------------------------------------
     // Diagnostic invert
@@ -325,21 +324,15 @@ module vvp_mbist (
     // -----------------------------------------------------------------------
     // Result
     // -----------------------------------------------------------------------
-    // The first failing address is taken with the first fail of any macro.
     always_ff @(posedge test_clk or negedge rst_n) begin
         if (!rst_n) begin
-            done         <= 1'b0;
-            fail         <= 15'd0;
-            fail_address <= 9'd0;
+            done <= 1'b0;
+            fail <= 15'd0;
         end else if ((state == IDLE) && start) begin
-            done         <= 1'b0;
-            fail         <= 15'd0;
-            fail_address <= 9'd0;
+            done <= 1'b0;
+            fail <= 15'd0;
         end else begin
             fail <= fail | bist_fail;
-            if ((bist_fail != 15'd0) && (fail == 15'd0)) begin
-                fail_address <= address_stage[1];
-            end
             if ((state == RESET) && (bist_address[4:0] == RESET_CYCLES)) begin
                 done <= 1'b1;
             end

@@ -14,7 +14,7 @@ module vvp_ring (
     // core clock domain
     input  logic        clk_core,
     input  logic        core_rst_n,
-    input  logic [63:0] core_status,
+    input  logic [54:0] core_status,
     output logic        cfg_run,
     output logic [6:0]  cfg_wall,
     output logic [15:0] cfg_origin,
@@ -39,7 +39,7 @@ module vvp_ring (
     logic        core_running;
     logic        status_request;
     logic        status_acknowledge;
-    logic [63:0] status_data;
+    logic [54:0] status_data;
 
     vvp_ring_node u_node (
         .clk                (clk_ring),

@@ -18,10 +18,10 @@ module vvp_ring_core (
     output logic        core_running,
     output logic        status_request,
     input  logic        status_acknowledge,
-    output logic [63:0] status_data,
+    output logic [54:0] status_data,
 
     // core side
-    input  logic [63:0] core_status,
+    input  logic [54:0] core_status,
     output logic        cfg_run,
     output logic [6:0]  cfg_wall,
     output logic [15:0] cfg_origin,

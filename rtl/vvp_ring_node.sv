@@ -26,7 +26,7 @@ module vvp_ring_node (
     // status transfer from clk_core
     input  logic        status_request,
     output logic        status_acknowledge,
-    input  logic [63:0] status_data
+    input  logic [54:0] status_data
 );
 
     // -----------------------------------------------------------------------
@@ -141,7 +141,7 @@ module vvp_ring_node (
     logic [6:0]  wall_shadow;
     logic [15:0] origin_shadow;
     logic [15:0] not_taken_count;
-    logic [63:0] status_value;
+    logic [54:0] status_value;
 
     // read value by address
     logic [63:0] read_value;
@@ -153,7 +153,7 @@ module vvp_ring_node (
                 ADDRESS_CONTROL:   read_value[0]     = run_shadow;
                 ADDRESS_WALL:      read_value[6:0]   = wall_shadow;
                 ADDRESS_ORIGIN:    read_value[15:0]  = origin_shadow;
-                ADDRESS_STATUS:    read_value        = status_value;
+                ADDRESS_STATUS:    read_value[54:0]  = status_value;
                 ADDRESS_NOT_TAKEN: read_value[15:0]  = not_taken_count;
                 default:           read_value        = 64'd0;
             endcase
@@ -383,9 +383,9 @@ module vvp_ring_node (
 
     always_ff @(posedge status_clk or negedge rst_n) begin
         if (!rst_n) begin
-            status_value <= 64'd0;
+            status_value <= 55'd0;
         end else begin
-            status_value <= status_data & {64{core_alive}};
+            status_value <= status_data & {55{core_alive}};
         end
     end
 
