@@ -319,7 +319,6 @@ Bits     Field
 [38]     memory test running (section 6.5)
 [39]     memory test done: a test has run to its end since the last core reset
 [54:40]  memory test fail, bit 40+m for macro m (section 6.5), valid when [39] is set
-[63:55]  memory test first failing address, valid when any of [54:40] is set
 ======== ==================================================================
 
 CONTROL, WALL and ORIGIN are held in shadow registers in the ring node and are
@@ -412,10 +411,9 @@ takes one cycle, so the elements take 17,408 cycles. The law table takes part
 only at addresses 0 to 63 and idles at the others.
 
 A read whose data differs from the expected word in any bit sets the fail bit of
-its macro. The first failing address is the address of the first read at which
-any macro failed. With MEMTEST bit 1 set, the expected data of macro [7:4] is
-inverted in every read of that test, so a good macro fails at its first read
-(address 0 of element 2 of B1). Macro numbers 15 select none.
+its macro. With MEMTEST bit 1 set, the expected data of macro [7:4] is inverted
+in every read of that test, so a good macro fails from its first read on.
+Macro number 15 selects none.
 
 The test ends with a core reset of every unit except the output packer and the
 test's result, held for at least 160 ns. It has the outcomes of section 7.1: run
@@ -437,7 +435,7 @@ coupling fault between them inside one word is not targeted.
 
 rst_core_n is asserted asynchronously and released through a two-stage
 synchronizer on clk_core. A core reset ends a memory test that is running and
-clears the test's result (STATUS [63:39]). While it is asserted, and until the core is ready,
+clears the test's result (STATUS [54:39]). While it is asserted, and until the core is ready,
 ``s_axis_tready`` and ``m_axis_tvalid`` are low. While it is asserted,
 ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` are 0 as well. A scan in
 progress is lost, and a packet in progress ends without ``tlast``, so the DMA

@@ -120,10 +120,9 @@ Each wrapper compares its registered read word. For each class it forms the AND
 and the OR of the class's sixteen bits, and the class fails when the expected
 value (inverted for the diagnostic macro) is 1 and the AND is 0, or is 0 and
 the OR is 1. A read on the bus in cycle t has its word in the read register in
-cycle t + 2, so the controller delays the expected classes, the compare enable
-and the address by two stages. The wrapper's fail signal reaches the
-controller in the same cycle, where it sets the macro's sticky fail flag and,
-with the first fail of any macro, the first failing address. This path
+cycle t + 2, so the controller delays the expected classes and the compare
+enables by two stages. The wrapper's fail signal reaches the controller in the
+same cycle, where it sets the macro's sticky fail flag. This path
 (read register, two gate levels of the class trees, select, the wire to the
 spine and the flag) has the whole cycle.
 
@@ -160,8 +159,8 @@ a copy was loaded after the transfer took effect. The copy is renewed within
 about eight clk_ring cycles, so a start 16 cycles after the last write taken
 finds a renewed copy. From a taken start the node refuses every write until
 it sees the core reset, and it also refuses writes while its copy shows the
-test running, which covers a ring reset inside a test. STATUS grows to 64
-bits, so the held status of both handshake directions grows by 26 bits. Both
+test running, which covers a ring reset inside a test. STATUS grows to 55
+bits, so the held status of both handshake directions grows by 17 bits. Both
 sides now load behind a clock gate in place of a load multiplexer.
 
 The area is derived cell by cell in the table below, with every flip-flop
@@ -175,26 +174,27 @@ OR and enable (18), the read register's enable or2 (9) and the hold gate on
 Part                                                Derived um2 Netlist um2
 =================================================== =========== ============
 compare, fifteen wrappers of 593 um2                      8,895
-controller, 89 flip-flops                                 6,132        6,132
+controller, 64 flip-flops                                 4,410        4,410
 controller, counters, decode, invert select, gate           900
-ring, 58 flip-flops                                       3,996        3,996
+ring, 40 flip-flops                                       2,756        2,756
 ring, two gates and refusal less 76 load muxes             -340
 base reset synchronizer, 2 flip-flops                       138          138
 bus buffers (240 loads on each class line)                  730
-total                                                    20,451       20,735
+total                                                    17,489       17,979
 =================================================== =========== ============
 
-The ring's flip-flops are the 26 new held status bits on each side of the
+The ring's flip-flops are the 17 new held status bits on each side of the
 handshake, the write lock, the four freshness bits and the start pulse. The
 controller's are the sequence (21), the bus registers (10), the compare
-alignment (28), the result (25) and the diagnostic select (5).
+alignment (12), the result (16) and the diagnostic select (5).
 
-The netlist holds 702,759 um2 of cells against 682,024 um2 for release 1.0,
-which puts the starting utilization at 52.49% of the fixed core. That leaves
-about 470 um2 under the 52.5% limit for the spare cells, which need about
-5,000 um2, so the memory test must shed about 4,500 um2 more before the spares
-fit. The budget of about 15,500 um2 for the test did not count the 52 held
-status bits and the 18-bit address alignment, which take 4,823 um2 together.
+The netlist holds 700,003 um2 of cells against 682,024 um2 for release 1.0,
+which puts the starting utilization at 52.44% of the fixed core and leaves
+about 3,200 um2 under the 52.5% limit for the spare cells (section 7.4). A
+first failing address in STATUS was dropped for that room. It took 45
+flip-flops (the address's two alignment stages, its register and nine held
+status bits on each side of the handshake), 2,756 um2 in the netlist, while
+the fail bits already name the failing macro.
 
 3. Clocks, resets and modes
 ---------------------------
