@@ -252,6 +252,7 @@ foreach entry $macros {
     }
     set pins {}
     foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[string match $test_controller.* [get_full_name [get_cells -of_objects $pin]]]} continue
         if {[get_property $pin is_register_clock]} { lappend pins $pin }
     }
     foreach pin [get_fanout -from $outputs -endpoints_only -flat] {

@@ -65,6 +65,9 @@ set supply_only_layer  TopMetal2
 set scan_flop_master   sg13g2_sdfrbp_1
 set clock_gate_master  sg13g2_slgcp_1
 set sram_masters       {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+# memory test controller, whose bus and hold register reach every macro
+set test_controller    u_mbist
 set cells_not_counted  {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 
 # macro plan: band (1 is north), column, place in the band, instance path

@@ -303,6 +303,10 @@ foreach bterm $clock_ports {
 
 set bist_clock_skew 0.005
 
+# The memory test controller's hold register gates every macro's A_MEN from
+# the spine, so it is no register of the rows either.
+set test_controller u_mbist
+
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
@@ -343,6 +347,7 @@ foreach inst [$block getInsts] {
     }
     set launch_pins {}
     foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[string match $test_controller.* [get_full_name [get_cells -of_objects $pin]]]} continue
         lappend launch_pins [string map {\\ {}} [get_full_name $pin]]
     }
     set capture_pins {}
