@@ -5,7 +5,7 @@
 CASE_DIR = tests/cases
 
 SEEN_FLOORPLAN = floorplan_macro_r180 floorplan_pin_south
-SEEN_CASES     = $(SEEN_FLOORPLAN) ir_power_x20 tm2_strap_moved clock_slew_limit \
+SEEN_CASES     = $(SEEN_FLOORPLAN) ir_power_x20 tm2_strap_moved clock_slew_limit macro_bist_clock_cut \
                  scan_chain_broken reset_flop_unreset model_slow_as_fast view_tool_named
 
 # folder of the case in hand, under OWN_CHECK_DIR
@@ -57,6 +57,12 @@ seen-tm2_strap_moved: SEEN_LINE  = MISS VDD .* and VSS .*: 3\.00 um apart
 seen-clock_slew_limit: SEEN_FROM  = $(CASE_DIR)/clock_slew_limit.sdc
 seen-clock_slew_limit: SEEN_CHECK = check-clock CLOCK_MODES=$(SEEN_FROM) CLOCK_CORNERS=slow
 seen-clock_slew_limit: SEEN_LINE  = MISS clk_core slew .* [1-9][0-9]* over
+
+seen-macro_bist_clock_cut: SEEN_FROM  = $(LATEST_DB:.odb=.def)
+seen-macro_bist_clock_cut: SEEN_BAD   = $(SEEN)/bad.def
+seen-macro_bist_clock_cut: SEEN_MAKE  = sed -f $(CASE_DIR)/macro_bist_clock_cut.sed $(SEEN_FROM) > $(SEEN_BAD)
+seen-macro_bist_clock_cut: SEEN_CHECK = check-clock CLOCK_DB=$(SEEN_BAD) CLOCK_CORNERS=slow CLOCK_MODES=constraints/func.sdc
+seen-macro_bist_clock_cut: SEEN_LINE  = MISS bist clock u_lane0.u_slab0.u_macro
 
 seen-scan_chain_broken: SEEN_FROM  = $(SCAN_NETLIST) $(SCAN_CHAINS)
 seen-scan_chain_broken: SEEN_BAD   = $(SEEN)/bad.v
