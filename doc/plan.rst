@@ -387,6 +387,15 @@ shared one tie cell: at most eight pins, the library's fanout limit, within
 bus (section 2.1), so only ``A_DLY`` and the constant write masks keep tie
 cells.
 
+The 10 um gaps between the columns and at the east edge hold about 27 vertical
+tracks in a 7.2 um gcell. In release 1.0 routes between the east channels of
+two bands took them as the shortest way north and south, and the repaired
+global route left 60 gcell edges over capacity there (run 74). The gaps are
+closed on Metal2 and Metal4 beside every macro, so a route between bands runs
+in the spine or on TopMetal1 over the macros, and the route stage stops when
+its global route ends over capacity. At channel height the gaps stay open for
+the horizontal buses.
+
 The bands are assigned as in the table below, north to south.
 
 ====== ====================== ======================
