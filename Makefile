@@ -52,7 +52,7 @@ $(FLOW_DIR)/4_scan.md5: flow/scan.tcl $(FLOW_SETUP) $(FLOW_DIR)/3_pins.odb FORCE
 	$(call stamp)
 $(FLOW_DIR)/5_pdn.md5: flow/pdn.tcl $(FLOW_SETUP) $(FLOW_DIR)/4_scan.odb FORCE
 	$(call stamp)
-$(FLOW_DIR)/6_place.md5: flow/place.tcl flow/scan.tcl $(FLOW_SETUP) $(FLOW_DIR)/5_pdn.odb $(SDC_FILES) FORCE
+$(FLOW_DIR)/6_place.md5: flow/place.tcl flow/scan.tcl flow/spares.tcl $(FLOW_SETUP) $(FLOW_DIR)/5_pdn.odb $(SDC_FILES) FORCE
 	$(call stamp,sdc=$(SDC))
 $(FLOW_DIR)/7_cts.md5: flow/cts.tcl $(FLOW_SETUP) $(FLOW_DIR)/6_place.odb $(SDC_FILES) FORCE
 	$(call stamp,sdc=$(SDC) corners=$(CORNERS))
@@ -104,11 +104,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/9_gds.md5
 	$(run_gds)
 
 # Views of an older run are cleared first. Grid reports of an older layout are
-# dropped, since only make signoff writes them for the current one.
+# dropped, since only make signoff writes them for the current one. The spare
+# cell list of the ECO stage goes with the views.
 $(FLOW_DIR)/views/vvp.gds: $(FLOW_DIR)/views.md5 $(FLOW_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	find $(VIEW_DIR) -mindepth 1 -maxdepth 1 ! -name reports -exec rm -rf {} +
 	$(run_views)
+	cp $(FLOW_DIR)/spare_cells.tsv $(VIEW_DIR)/vvp_spare_cells.tsv
 	@if [ -d $(HANDOFF_REPORT_DIR) ]; then find $(HANDOFF_REPORT_DIR) -type f ! -newer $(FLOW_DIR)/final.odb -delete; fi
 
 $(FLOW_DIR)/6_place.png: $(FLOW_DIR)/6_place.odb flow/picture.tcl

@@ -289,6 +289,16 @@ foreach iterm $gates {
     $iterm connect $gate_net
 }
 
+# Spare flops leave the clock until the tree is built and balanced, so that
+# the tree and the macro clock leads come out as without them.
+set spare_flops [lsearch -all -inline -not [lmap inst [concat {*}[dict values [spare_clusters]]] {
+    expr {[[$inst getMaster] isSequential] ? $inst : ""}
+}] {}]
+foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+    [$inst findITerm $spare_clock_pin] disconnect
+}
+
 # registers move to the branch of their stripe
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
@@ -664,6 +674,53 @@ if {$lead_misses} {
 }
 
 # ==============================================================================
+# Spare flop clocks
+# ==============================================================================
+# Each spare flop joins the leaf of the nearest register on an ungated band
+# branch that has room under the fanout limit, where it adds one pin's load.
+# Leaves of macro registers are left alone, so the leads stay as set.
+
+proc register_of {pin} {
+    [ord::get_db_block] findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+}
+
+set lead_nets {}
+dict for {name pins} $macro_registers {
+    foreach pin $pins {
+        dict set lead_nets [[[register_of $pin] findITerm CLK] getNet] 1
+    }
+}
+set band_leaves {}
+dict for {entry pins} $groups {
+    if {![string match clock_band_* [[$entry getInst] getName]]} continue
+    foreach pin $pins {
+        set inst [register_of $pin]
+        set net  [[$inst findITerm CLK] getNet]
+        if {![dict exists $lead_nets $net]} {
+            lappend band_leaves [list {*}[center $inst] $net]
+        }
+    }
+}
+foreach inst $spare_flops {
+    lassign [center $inst] x y
+    set nearest {}
+    foreach leaf $band_leaves {
+        lassign $leaf leaf_x leaf_y net
+        if {[llength [$net getITerms]] > $spare_fanout} continue
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $net]
+        }
+    }
+    if {$nearest eq ""} {
+        error "cts: no clock leaf has room for [$inst getName]"
+    }
+    [$inst findITerm $spare_clock_pin] connect [lindex $nearest 1]
+    $inst setDoNotTouch 1
+}
+puts "cts: [llength $spare_flops] spare flops on the leaves of their nearest registers"
+
+# ==============================================================================
 # Timing repair at both corners
 # ==============================================================================
 # The constraints are read again with the tree built, which restores the
@@ -736,14 +793,22 @@ close $stream
 figure $summary lead_misses $lead_misses
 read_flow_sdc
 
+# spare cells apart from the function's
+lassign [check_spares] spare_faults spare_cells spare_area
+if {[llength $spare_faults]} {
+    error "cts: spare cells: [join [lrange $spare_faults 0 4] {, }]"
+}
+
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-figure $summary cells [llength [$block getInsts]]
-figure $summary cell_area_um2 [format %.0f $area]
+figure $summary cells [expr {[llength [$block getInsts]] - $spare_cells}]
+figure $summary cell_area_um2 [format %.0f [expr {$area - $spare_area}]]
+figure $summary spare_cells $spare_cells
+figure $summary spare_area_um2 [format %.0f $spare_area]
 close $summary
 
 stage_done 7_cts

@@ -438,21 +438,33 @@ for {set round 1} {$round <= 3 && [tcl::mathop::+ {*}$found] > 0} {incr round} {
 }
 figure $summary misses_setup_hold_limits_clocks_leads [join $found /]
 
+# spare cells apart from the function's
+lassign [check_spares] spare_faults spare_cells spare_area
+if {[llength $spare_faults]} {
+    error "eco: spare cells: [join [lrange $spare_faults 0 4] {, }]"
+}
+lassign [spare_reach] reach reach_cell
+
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]]} continue
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-figure $summary cells [llength [lsearch -all -inline -not -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_fill_*]]
-figure $summary cell_area_um2 [format %.0f $area]
+figure $summary cells [expr {[llength [lsearch -all -inline -not -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] sg13g2_fill_*]] - $spare_cells}]
+figure $summary cell_area_um2 [format %.0f [expr {$area - $spare_area}]]
+figure $summary spare_cells $spare_cells
+figure $summary spare_area_um2 [format %.0f $spare_area]
+figure $summary spare_reach_um [format %.1f $reach]
+puts "eco: farthest from a spare cluster: $reach_cell"
 
 # placed cells by origin, fill and decap apart, for the planned size
 proc cell_class {inst} {
-    global clock_gate_master
+    global clock_gate_master spare_prefix
     set master [[$inst getMaster] getName]
     set name   [$inst getName]
     if {[[$inst getMaster] isBlock]} { return macros }
+    if {[string match $spare_prefix* $name]} { return spares }
     if {[string match sg13g2_tie* $master]} { return tie }
     if {$master eq "sg13g2_antennanp"} { return antenna }
     if {[regexp {^(clock_|clkbuf_|clkload)} $name]} { return clock_tree }
@@ -468,10 +480,28 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} continue
     dict incr classes [cell_class $inst]
 }
-foreach class {logic scan_flops port_buffers repair_buffers clock_tree hold tie antenna macros} {
+foreach class {logic scan_flops port_buffers repair_buffers clock_tree hold tie antenna macros spares} {
     figure $summary cells_$class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]
 }
 close $summary
+
+# ==============================================================================
+# Spare cell list for the hand-off
+# ==============================================================================
+
+set stream [open $build_dir/spare_cells.tsv w]
+puts $stream "# spare cells of vvp, written by flow/eco.tcl: inputs on the tie cells of their cluster, the flop's $spare_clock_pin on $spare_clock_port, outputs open, placement fixed"
+puts $stream "# [dict size [spare_clusters]] clusters, $spare_cells cells, [format %.0f $spare_area] um2; lower left corner in um"
+puts $stream [join {cluster kind master instance x_um y_um orient} \t]
+set pattern [format {^%s([0-9]+)_([a-z0-9]+)_[0-9]+$} $spare_prefix]
+foreach name [lsort [lmap inst [concat {*}[dict values [spare_clusters]]] { $inst getName }]] {
+    set inst [$block findInst $name]
+    regexp $pattern $name -> cluster kind
+    lassign [$inst getLocation] x y
+    puts $stream [join [list $cluster $kind [[$inst getMaster] getName] $name \
+        [format %.2f [microns $x]] [format %.2f [microns $y]] [$inst getOrient]] \t]
+}
+close $stream
 
 stage_done 8_eco
 write_def $build_dir/8_eco.def

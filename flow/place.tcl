@@ -156,8 +156,15 @@ foreach macro $macros {
 puts "place: tie_cells_before $ties_before"
 puts "place: tie_cells_shared_away $ties_removed"
 
+source [file dirname [info script]]/spares.tcl
+
 detailed_placement
 check_placement -verbose
+
+# spare cells stay on the sites that they were legalized to
+foreach inst [concat {*}[dict values [spare_clusters]]] {
+    $inst setPlacementStatus FIRM
+}
 
 # new buffers, tie cells and scan output buffers join the supply nets
 global_connect
@@ -208,14 +215,25 @@ figure $summary func_wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9
 figure $summary func_tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
 unset_case_analysis [get_ports {test_mode scan_en}]
 
+# spare cells apart from the function's
+lassign [check_spares] spare_faults spare_cells spare_area
+if {[llength $spare_faults]} {
+    error "place: spare cells: [join [lrange $spare_faults 0 4] {, }]"
+}
+lassign [spare_reach] reach reach_cell
+
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-figure $summary cells [llength [[ord::get_db_block] getInsts]]
-figure $summary cell_area_um2 [format %.0f $area]
+figure $summary cells [expr {[llength [[ord::get_db_block] getInsts]] - $spare_cells}]
+figure $summary cell_area_um2 [format %.0f [expr {$area - $spare_area}]]
+figure $summary spare_cells $spare_cells
+figure $summary spare_area_um2 [format %.0f $spare_area]
+figure $summary spare_reach_um [format %.1f $reach]
+puts "place: farthest from a spare cluster: $reach_cell"
 close $summary
 
 stage_done 6_place

@@ -67,6 +67,27 @@ set clock_gate_master  sg13g2_slgcp_1
 set sram_masters       {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set cells_not_counted  {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 
+# Spare cells: kind, master and count in one cluster, the tie cell that holds
+# their inputs, the flop's clock, and the distance from a logic cell within
+# which a whole cluster stands. Instances are named spare_CLUSTER_KIND_INDEX.
+# A tie net or clock leaf that takes spares stays within the library's fanout
+# limit, which sign-off holds every net to.
+set spare_prefix       spare_
+set spare_mix {
+    nand2 sg13g2_nand2_2  2
+    nor2  sg13g2_nor2_2   2
+    inv   sg13g2_inv_2    2
+    mux2  sg13g2_mux2_1   1
+    aoi21 sg13g2_a21oi_2  1
+    buf   sg13g2_buf_4    1
+    flop  sg13g2_sdfrbp_1 1
+}
+set spare_tie_master   sg13g2_tielo
+set spare_fanout       8
+set spare_clock_pin    CLK
+set spare_clock_port   clk_core
+set spare_distance     350.0
+
 # macro plan: band (1 is north), column, place in the band, instance path
 # The lower macro of a band is mirrored (MX) so its pins face up into the
 # channel; the upper one stays R0 with its pins facing down. A path separator
@@ -220,6 +241,138 @@ proc counted_global_route {args} {
         return 0
     }
     return [$category getMarkerCount]
+}
+
+# spare cells by cluster
+proc spare_clusters {} {
+    global spare_prefix
+    set pattern  [format {^%s([0-9]+)_[a-z0-9]+_[0-9]+$} $spare_prefix]
+    set clusters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName] -> cluster]} {
+            dict lappend clusters $cluster $inst
+        }
+    }
+    return $clusters
+}
+
+# Every cluster keeps its whole mix at its sizes, fixed and held against
+# repair, with each input on one of its own tie cells, the flop's clock pin on
+# the clock tree and each output open, so no repair has removed, resized or
+# used a spare. Returns the faults, then the count and area of the spare cells.
+proc check_spares {{held 1}} {
+    global spare_prefix spare_mix spare_tie_master spare_fanout spare_clock_pin
+    set faults {}
+    set count  0
+    set area   0.0
+    set clusters [spare_clusters]
+    if {[dict size $clusters] == 0} {
+        lappend faults "no spare cells"
+    }
+    dict for {cluster insts} $clusters {
+        set masters {}
+        foreach inst $insts {
+            set master [$inst getMaster]
+            dict incr masters [$master getName]
+            incr count
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            if {$held && ![$inst isDoNotTouch]} {
+                lappend faults "[$inst getName] is open to repair"
+            }
+            if {![$inst isFixed]} {
+                lappend faults "[$inst getName] is [$inst getPlacementStatus], not fixed"
+            }
+            set tie [expr {[$master getName] eq $spare_tie_master}]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                if {[$iterm isOutputSignal]} {
+                    if {$net eq "NULL"} {
+                        if {$tie} { lappend faults "[$inst getName] drives nothing" }
+                        continue
+                    }
+                    foreach load [$net getITerms] {
+                        if {$load eq $iterm} continue
+                        if {!$tie || ![string match $spare_prefix${cluster}_* [[$load getInst] getName]]} {
+                            lappend faults "[$inst getName] drives [[$load getInst] getName]"
+                        }
+                    }
+                    if {[llength [$net getBTerms]] || ($tie && [llength [$net getITerms]] > $spare_fanout + 1)} {
+                        lappend faults "[$inst getName] drives [$net getName] beyond its cluster or limit"
+                    }
+                    continue
+                }
+                set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+                set tied   [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $spare_tie_master
+                                  && [string match $spare_prefix${cluster}_* [[$driver getInst] getName]]}]
+                if {[$master isSequential] && [[$iterm getMTerm] getName] eq $spare_clock_pin} {
+                    set clocked [expr {$net ne "NULL" && ([llength [$net getBTerms]]
+                                       || ($driver ne "NULL" && ![string match $spare_prefix* [[$driver getInst] getName]]))}]
+                    if {!$clocked} {
+                        lappend faults "[$inst getName]/$spare_clock_pin is not on the clock"
+                    }
+                } elseif {!$tied} {
+                    lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on a tie cell of its cluster"
+                }
+            }
+        }
+        foreach {kind master number} $spare_mix {
+            set found [expr {[dict exists $masters $master] ? [dict get $masters $master] : 0}]
+            if {$found != $number} {
+                lappend faults "cluster $cluster holds $found $master, not $number"
+            }
+        }
+        set logic [expr {[llength $insts] - ([dict exists $masters $spare_tie_master] ? [dict get $masters $spare_tie_master] : 0)}]
+        if {$logic != [tcl::mathop::+ {*}[lmap {kind master number} $spare_mix { set number }]]} {
+            lappend faults "cluster $cluster holds $logic spare cells besides its tie cells"
+        }
+    }
+    list $faults $count $area
+}
+
+# Worst Manhattan distance from a standard cell of the function to the
+# farthest cell of its nearest cluster, between cell centres, so that a spare
+# of every kind lies within it: distance and cell.
+proc spare_reach {} {
+    global cells_not_counted spare_prefix
+    set boxes {}
+    dict for {cluster insts} [spare_clusters] {
+        set xs {}
+        set ys {}
+        foreach inst $insts {
+            lassign [cell_center $inst] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+    set worst {0.0 ""}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match $spare_prefix* [$inst getName]]} continue
+        set counted 1
+        foreach pattern $cells_not_counted {
+            if {[string match $pattern [$master getName]]} { set counted 0 }
+        }
+        if {!$counted} continue
+        lassign [cell_center $inst] x y
+        set nearest Inf
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            set distance [expr {max(abs($x - $x1), abs($x - $x2)) + max(abs($y - $y1), abs($y - $y2))}]
+            if {$distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > [lindex $worst 0]} {
+            set worst [list $nearest [$inst getName]]
+        }
+    }
+    return $worst
+}
+
+proc cell_center {inst} {
+    set box [$inst getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc stage_done {name} {
