@@ -44,13 +44,18 @@ set die_height [expr {$die_y2 - $die_y1}]
 # Outline and utilization
 # ==============================================================================
 
+# Spare cells are counted apart from the function's, but their area is part
+# of the starting utilization, since they stand in the placed design.
 set macro_area 0.0
 set flops      0
 set cells      {}
+set spares     {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    } elseif {[string match $spare_prefix* [$inst getName]]} {
+        lappend spares $inst
     } elseif {[lsearch -glob $cells_not_counted [$master getName]] < 0} {
         lappend cells $inst
         if {[$master findMTerm SCD] ne "NULL"} { incr flops }
@@ -58,12 +63,15 @@ foreach inst [$block getInsts] {
 }
 lassign $core core_x1 core_y1 core_x2 core_y2
 set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
+# a DEF carries no hold flags, so they are judged on a database only
+lassign [check_spares [expr {[file extension $input] ne ".def"}]] spare_faults spare_count spare_area
+set utilization [expr {$utilization + $spare_area / $core_area}]
 
 item aspect [expr {abs($die_height / $die_width - $aspect) < 0.01}] \
     [format "outline %.2f x %.2f um, height/width %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
 if {[llength $frozen_outline] == 2} {
     item utilization [expr {$utilization <= $target_utilization + 0.005}] \
-        [format "%.1f %% of the frozen core (macros and the scan-inserted netlist, no fill, decap or tap)" [expr {100 * $utilization}]]
+        [format "%.1f %% of the frozen core (macros, the scan-inserted netlist and the spare cells, no fill, decap or tap)" [expr {100 * $utilization}]]
 } elseif {$widened} {
     item utilization [expr {$utilization < $target_utilization && abs($spine - $least_spine) < $site_width}] \
         [format "%.1f %% of the core: outline widened to keep the spine at %.0f um" [expr {100 * $utilization}] $least_spine]
@@ -73,6 +81,18 @@ if {[llength $frozen_outline] == 2} {
 }
 item macro_area [expr {abs($macro_area - $planned_macro_area) < 1}] [format "%.0f um2 placed, %.0f planned" $macro_area $planned_macro_area]
 item scan_flops [expr {$flops == $planned_flops}] "$flops scan flops placed, $planned_flops counted in the outline"
+
+# ==============================================================================
+# Spare cells
+# ==============================================================================
+
+item "spare cells" [expr {[llength $spare_faults] == 0}] [expr {[llength $spare_faults]
+    ? [join [lrange $spare_faults 0 2] {, }]
+    : [format "%d cells in %d clusters, %.0f um2 (%.2f %% of the core), tied and clocked, outputs open, fixed" \
+        $spare_count [dict size [spare_clusters]] $spare_area [expr {100 * $spare_area / $core_area}]]}]
+lassign [spare_reach] reach reach_cell
+item "spare reach" [expr {$reach <= $spare_distance}] \
+    [format "every cell within %.1f um of a whole cluster (at most %.0f), farthest %s" $reach $spare_distance $reach_cell]
 
 # ==============================================================================
 # Macros: bands, orientation, pins toward the channel, spine
@@ -134,7 +154,7 @@ foreach entry [plan_macros] {
 }
 set intruders 0
 set example ""
-foreach inst $cells {
+foreach inst [concat $cells $spares] {
     set box [box_um [$inst getBBox]]
     foreach {zone name} $zones {
         if {[overlap $box $zone]} {
@@ -315,7 +335,7 @@ while {[llength $queue]} {
     set widest [expr {max($widest, $loads)}]
 }
 set enables 0
-foreach inst [$block getInsts] {
+foreach inst $cells {
     if {[[$inst getMaster] findMTerm SCE] ne "NULL"} { incr enables }
 }
 item "scan enable tree" [expr {$reached == $enables && $widest <= 8}] \

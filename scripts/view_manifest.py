@@ -23,6 +23,7 @@ GENERATORS = [
     (r"sdc/vvp\.sdc", "constraints/vvp.sdc without set_driving_cell, make views"),
     (r"sdc/(func|shift)\.sdc", r"constraints/\1.sdc, copied by make views"),
     (r"vvp_model_check\.rpt", "scripts/model_check.tcl, make check-views"),
+    (r"vvp_spare_cells\.tsv", "flow/eco.tcl, copied by make views"),
     (r"reports/.*", "scripts/ir_em.tcl, copied by make signoff"),
 ]
 

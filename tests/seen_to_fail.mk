@@ -4,7 +4,7 @@
 
 CASE_DIR = tests/cases
 
-SEEN_FLOORPLAN = floorplan_macro_r180 floorplan_pin_south
+SEEN_FLOORPLAN = floorplan_macro_r180 floorplan_pin_south floorplan_spare_resized
 SEEN_CASES     = $(SEEN_FLOORPLAN) ir_power_x20 tm2_strap_moved clock_slew_limit \
                  scan_chain_broken reset_flop_unreset model_slow_as_fast
 
@@ -40,6 +40,12 @@ seen-floorplan_pin_south: SEEN_BAD   = $(SEEN)/bad.def
 seen-floorplan_pin_south: SEEN_MAKE  = sed -f $(CASE_DIR)/floorplan_pin_south.sed $(SEEN_FROM) > $(SEEN_BAD)
 seen-floorplan_pin_south: SEEN_CHECK = check-floorplan $(LAYOUT_AS_IS) CHECK_INPUT=$(SEEN_BAD) $(FLOORPLAN_PINNING)
 seen-floorplan_pin_south: SEEN_LINE  = MISS signal pins .*ring_in_valid south
+
+seen-floorplan_spare_resized: SEEN_FROM  = $(FLOW_DIR)/6_place.def
+seen-floorplan_spare_resized: SEEN_BAD   = $(SEEN)/bad.def
+seen-floorplan_spare_resized: SEEN_MAKE  = sed -f $(CASE_DIR)/floorplan_spare_resized.sed $(SEEN_FROM) > $(SEEN_BAD)
+seen-floorplan_spare_resized: SEEN_CHECK = check-floorplan $(LAYOUT_AS_IS) CHECK_INPUT=$(SEEN_BAD) $(FLOORPLAN_PINNING)
+seen-floorplan_spare_resized: SEEN_LINE  = MISS spare cells .*cluster 00 holds 0 sg13g2_sdfrbp_1
 
 # Of several window tables only the first is scaled, as the one peak window.
 seen-ir_power_x20: SEEN_FROM  = $(firstword $(POWER_ACTIVITY))
