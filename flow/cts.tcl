@@ -289,14 +289,16 @@ foreach iterm $gates {
     $iterm connect $gate_net
 }
 
-# Spare flops leave the clock until the tree is built and balanced, so that
-# the tree and the macro clock leads come out as without them.
+# Spare flops are sinks of their band's tree like the other registers, so
+# each gets a leaf beside it. Joined to a finished tree, they hung up to 1.4 mm
+# from the nearest leaf with room, and their clock slew reached 147 ps at the
+# typical corner against sign-off's 150 ps. They are open to the tree only while
+# it connects them.
 set spare_flops [lsearch -all -inline -not [lmap inst [concat {*}[dict values [spare_clusters]]] {
     expr {[[$inst getMaster] isSequential] ? $inst : ""}
 }] {}]
 foreach inst $spare_flops {
     $inst setDoNotTouch 0
-    [$inst findITerm $spare_clock_pin] disconnect
 }
 
 # registers move to the branch of their stripe
@@ -320,6 +322,9 @@ foreach iterm $gates {
 lappend tree_nets [[[$block findBTerm clk_ring] getNet] getName]
 
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_slew $tree_slew
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # Timing of the tree at the slow corner, ideal data, no derates, on the
 # wires of a global route. Estimated from the placement alone, the clock wires
@@ -672,53 +677,6 @@ close $stream
 if {$lead_misses} {
     puts "cts: $lead_misses macros miss the lead band before repair"
 }
-
-# ==============================================================================
-# Spare flop clocks
-# ==============================================================================
-# Each spare flop joins the leaf of the nearest register on an ungated band
-# branch that has room under the fanout limit, where it adds one pin's load.
-# Leaves of macro registers are left alone, so the leads stay as set.
-
-proc register_of {pin} {
-    [ord::get_db_block] findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
-}
-
-set lead_nets {}
-dict for {name pins} $macro_registers {
-    foreach pin $pins {
-        dict set lead_nets [[[register_of $pin] findITerm CLK] getNet] 1
-    }
-}
-set band_leaves {}
-dict for {entry pins} $groups {
-    if {![string match clock_band_* [[$entry getInst] getName]]} continue
-    foreach pin $pins {
-        set inst [register_of $pin]
-        set net  [[$inst findITerm CLK] getNet]
-        if {![dict exists $lead_nets $net]} {
-            lappend band_leaves [list {*}[center $inst] $net]
-        }
-    }
-}
-foreach inst $spare_flops {
-    lassign [center $inst] x y
-    set nearest {}
-    foreach leaf $band_leaves {
-        lassign $leaf leaf_x leaf_y net
-        if {[llength [$net getITerms]] > $spare_fanout} continue
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $net]
-        }
-    }
-    if {$nearest eq ""} {
-        error "cts: no clock leaf has room for [$inst getName]"
-    }
-    [$inst findITerm $spare_clock_pin] connect [lindex $nearest 1]
-    $inst setDoNotTouch 1
-}
-puts "cts: [llength $spare_flops] spare flops on the leaves of their nearest registers"
 
 # ==============================================================================
 # Timing repair at both corners
