@@ -299,6 +299,18 @@ foreach iterm $gates {
     $iterm connect $gate_net
 }
 
+# Spare flops are sinks of their band's tree like the other registers, so
+# each gets a leaf beside it. Joined to a finished tree, they hung up to 1.4 mm
+# from the nearest leaf with room, and their clock slew reached 147 ps at the
+# typical corner against sign-off's 150 ps. They are open to the tree only while
+# it connects them.
+set spare_flops [lsearch -all -inline -not [lmap inst [concat {*}[dict values [spare_clusters]]] {
+    expr {[[$inst getMaster] isSequential] ? $inst : ""}
+}] {}]
+foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+}
+
 # registers move to the branch of their stripe
 foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
@@ -320,6 +332,9 @@ foreach iterm $gates {
 lappend tree_nets [[[$block findBTerm clk_ring] getNet] getName]
 
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_slew $tree_slew
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # Timing of the tree at the slow corner, ideal data, no derates, on the
 # wires of a global route. Estimated from the placement alone, the clock wires
@@ -751,14 +766,22 @@ close $stream
 figure $summary lead_misses $lead_misses
 read_flow_sdc
 
+# spare cells apart from the function's
+lassign [check_spares] spare_faults spare_cells spare_area
+if {[llength $spare_faults]} {
+    error "cts: spare cells: [join [lrange $spare_faults 0 4] {, }]"
+}
+
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-figure $summary cells [llength [$block getInsts]]
-figure $summary cell_area_um2 [format %.0f $area]
+figure $summary cells [expr {[llength [$block getInsts]] - $spare_cells}]
+figure $summary cell_area_um2 [format %.0f [expr {$area - $spare_area}]]
+figure $summary spare_cells $spare_cells
+figure $summary spare_area_um2 [format %.0f $spare_area]
 close $summary
 
 stage_done 7_cts
