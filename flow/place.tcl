@@ -63,6 +63,57 @@ foreach entry [plan_macros] {
 puts "place: read_registers_at_pins $read_register_count"
 
 # ==============================================================================
+# Lane registers anchored in their channel
+# ==============================================================================
+# Left free, the placer drew each lane's stepping registers toward the law
+# table in band 4, and lane 1's position adder ended split between the east
+# channels of bands 4 and 2, joined through the column gaps. A region would
+# hold them, but the placer keeps every other cell, clock buffers included,
+# out of a region. Each lane's registers therefore stand fixed on a grid in the
+# middle of its slab's channel through global placement, where they draw their
+# logic after them, and are released for legalization.
+
+set lane_slots  {u_lane0 {1 west} u_lane1 {1 east} u_lane2 {2 west} u_lane3 {2 east}}
+set anchor_box  {320.0 60.0}
+set anchored    {}
+
+lassign $anchor_box box_width box_height
+foreach {lane slot} $lane_slots {
+    lassign $slot band column
+    foreach entry [plan_macros] {
+        lassign $entry macro_band macro_column place name
+        if {$macro_band != $band || $macro_column ne $column} continue
+        set box [[$block findInst $name] getBBox]
+        set x_middle [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {$place eq "lower"} {
+            set low [microns [$box yMax]]
+        } else {
+            set high [microns [$box yMin]]
+        }
+    }
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+        if {[string match $lane.* [$inst getName]]} { lappend registers $inst }
+    }
+    set rows    [expr {int($box_height / $row_height)}]
+    set columns [expr {int(ceil(double([llength $registers]) / $rows))}]
+    set pitch   [expr {$box_width / $columns}]
+    set x0      [expr {$x_middle - $box_width / 2}]
+    set y0      [expr {floor((($low + $high) / 2 - $box_height / 2) / $row_height) * $row_height}]
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+        set x [expr {floor(($x0 + ($index / $rows) * $pitch) / $site_width) * $site_width}]
+        set y [expr {$y0 + ($index % $rows) * $row_height}]
+        $inst setLocation [dbu $x] [dbu $y]
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+        incr index
+    }
+    puts [format "place: %s anchored in band %d %s (%d registers)" $lane $band $column [llength $registers]]
+}
+
+# ==============================================================================
 # Global placement and scan stitch
 # ==============================================================================
 
@@ -72,6 +123,9 @@ set_max_fanout 8 [current_design]
 set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+foreach inst $anchored {
+    $inst setPlacementStatus PLACED
+}
 
 set scan_step stitch
 source [file dirname [info script]]/scan.tcl
