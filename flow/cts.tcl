@@ -291,12 +291,21 @@ foreach band {1 2 3 4} {
     dict set band_nets $band [clock_buffer clock_band_$band $trunk_master $trunk $mouth_x [dict get $channel_y $band]]
 }
 
-# gate branch from the root to the gates' mean position
-set gate_x [mean [lmap iterm $gates { lindex [center [$iterm getInst]] 0 }]]
-set gate_y [mean [lmap iterm $gates { lindex [center [$iterm getInst]] 1 }]]
-set gate_net [clock_buffer clock_gates $trunk_master $root $gate_x $gate_y]
-foreach iterm $gates {
-    $iterm connect $gate_net
+# gate branches from the root to the gates' mean position, at most eight
+# gates to a branch buffer (the library's fanout limit)
+set gate_groups {}
+set index 0
+foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $gates] {
+    dict lappend gate_groups [expr {$index / 8}] $iterm
+    incr index
+}
+dict for {group members} $gate_groups {
+    set gate_x [mean [lmap iterm $members { lindex [center [$iterm getInst]] 0 }]]
+    set gate_y [mean [lmap iterm $members { lindex [center [$iterm getInst]] 1 }]]
+    set gate_net [clock_buffer clock_gates_$group $trunk_master $root $gate_x $gate_y]
+    foreach iterm $members {
+        $iterm connect $gate_net
+    }
 }
 
 # Spare flops are sinks of their band's tree like the other registers, so
@@ -329,7 +338,14 @@ set tree_nets [lmap band {1 2 3 4} { [dict get $band_nets $band] getName }]
 foreach iterm $gates {
     lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
-lappend tree_nets [[[$block findBTerm clk_ring] getNet] getName]
+set ring_net [[$block findBTerm clk_ring] getNet]
+lappend tree_nets [$ring_net getName]
+foreach iterm [$ring_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
 
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 -max_slew $tree_slew
 foreach inst $spare_flops {
