@@ -22,6 +22,7 @@ set setup_margin 0.1
 set hold_margin  0.03
 set slew_margin  40
 set cap_margin   35
+set wire_length  800
 set clock_slew   0.20
 set clock_sizes  {
     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -102,6 +103,47 @@ proc next_size {master} {
         }
     }
     return $master
+}
+
+# Buffers and inverters that still drive a net over its slew or load limit
+# take the largest size of their kind. A route between bands in the east
+# column runs through the spine, since the column gaps are closed, and some
+# repeaters from the route stage's estimate end on 2 to 4 mm of wire, whose
+# resistance a small driver cannot charge within the limits, while the
+# repair's new buffers are routed the same long way again.
+
+proc strengthen_limit_drivers {} {
+    global clock_sizes report_dir
+    set block [ord::get_db_block]
+    report_check_types -max_slew -max_capacitance -violators > $report_dir/eco_limits.rpt
+    set stream [open $report_dir/eco_limits.rpt]
+    set text [read $stream]
+    close $stream
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![string match *VIOLATED* $line]} continue
+        set pin [get_pins -quiet [lindex [regexp -inline {\S+} $line] 0]]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set db_net [$block findNet [string map {\\ {}} [get_full_name $net]]]
+        if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+        set driver [$db_net getFirstOutput]
+        if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] 1 }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        if {[$inst isDoNotTouch]} continue
+        foreach family $clock_sizes {
+            set largest [lindex $family end]
+            if {[lsearch $family [[$inst getMaster] getName]] >= 0 && [[$inst getMaster] getName] ne $largest} {
+                $inst swapMaster [[ord::get_db] findMaster $largest]
+                incr count
+            }
+        }
+    }
+    puts "eco: $count drivers of nets over their slew or load limit set to the largest size"
 }
 
 # Macro inputs whose slew at the slow corner lies above a share of the macro's
@@ -361,8 +403,8 @@ proc center_of {inst} {
 # Slew and load keep a wide margin, because sign-off's extraction reads some
 # nets about 10% heavier than the estimate of a new net.
 
-proc eco_round {summary round} {
-    global block report_dir fill_masters slew_margin cap_margin setup_margin hold_margin
+proc eco_round {summary round {kind repair}} {
+    global block report_dir fill_masters slew_margin cap_margin wire_length setup_margin hold_margin
     remove_fillers
 
     # Fixed macros stand too, so that their nets keep their wires.
@@ -375,17 +417,21 @@ proc eco_round {summary round} {
     }
 
     global_route -start_incremental
-    dict for {name master} [slow_clock_drivers] {
-        set inst [$block findInst $name]
-        $inst setDoNotTouch 0
-        $inst swapMaster [[ord::get_db] findMaster [next_size $master]]
-        $inst setDoNotTouch 1
+    if {$kind eq "limits"} {
+        strengthen_limit_drivers
+    } else {
+        dict for {name master} [slow_clock_drivers] {
+            set inst [$block findInst $name]
+            $inst setDoNotTouch 0
+            $inst swapMaster [[ord::get_db] findMaster [next_size $master]]
+            $inst setDoNotTouch 1
+        }
+        center_macro_leads
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $wire_length
+        buffer_slow_macro_inputs
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
     }
-    center_macro_leads
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    buffer_slow_macro_inputs
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
 
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -438,6 +484,16 @@ for {set round 1} {$round <= 3 && [tcl::mathop::+ {*}$found] > 0} {incr round} {
     read_routed_parasitics
     set found [misses]
     figure $summary round_$round [join $found /]
+}
+
+# Nets still over a slew or load limit get the largest driver, in rounds that
+# move nothing else, since a full round routes its new buffers the long way
+# again.
+for {set round 1} {$round <= 2 && [lindex $found 2] > 0} {incr round} {
+    eco_round $summary limits_$round limits
+    read_routed_parasitics
+    set found [misses]
+    figure $summary limits_$round [join $found /]
 }
 figure $summary misses_setup_hold_limits_clocks_leads [join $found /]
 

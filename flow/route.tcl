@@ -59,9 +59,13 @@ timing_figures $summary first_route
 # Routes around the macro bands are longer than the placement estimate, so
 # slew and timing are repaired again and the touched nets routed anew.
 
+# A route between bands in the east column runs through the spine, since
+# the column gaps are closed, so wires longer than 800 um get repeaters.
+set wire_length 800
+
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $wire_length
 repair_timing -setup -setup_margin $setup_margin
 set hold_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
