@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     set area   [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[lsearch -glob $cells_not_counted $name] >= 0} {
+    } elseif {[llength [lmap pattern $cells_not_counted { if {![string match $pattern $name]} continue; set pattern }]]} {
         continue
     } elseif {[$master isSequential] && $name ne $clock_gate_master} {
         set cell_area [expr {$cell_area + $scan_area}]

@@ -89,7 +89,7 @@ set spare_tie_master   sg13g2_tielo
 set spare_fanout       8
 set spare_clock_pin    CLK
 set spare_clock_port   clk_core
-set spare_distance     350.0
+set spare_distance     550.0
 
 # macro plan: band (1 is north), column, place in the band, instance path
 # The lower macro of a band is mirrored (MX) so its pins face up into the

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     } elseif {[string match $spare_prefix* [$inst getName]]} {
         lappend spares $inst
-    } elseif {[lsearch -glob $cells_not_counted [$master getName]] < 0} {
+    } elseif {![llength [lmap pattern $cells_not_counted { if {![string match $pattern [$master getName]]} continue; set pattern }]]} {
         lappend cells $inst
         if {[$master findMTerm SCD] ne "NULL"} { incr flops }
     }
