@@ -337,10 +337,13 @@ foreach inst [$block getInsts] {
     if {$bist_clock ne "NULL"} {
         set bist_pin [string map {\\ {}} [pin_name $bist_clock]]
         set clock_net [[$inst findITerm A_CLK] getNet]
-        if {[$bist_clock getNet] ne $clock_net || ![dict exists $arrival_of $bist_pin]} {
+        set bist_arrival [arrival $bist_pin]
+        if {[$bist_clock getNet] ne $clock_net} {
             item "bist clock $name" 0 "A_BIST_CLK is not on the leaf net of A_CLK ([$clock_net getName])"
+        } elseif {$bist_arrival eq ""} {
+            item "bist clock $name" 0 "no clock arrives at A_BIST_CLK"
         } else {
-            set skew [expr {[dict get $arrival_of $bist_pin] - [dict get $arrival_of $clock_pin]}]
+            set skew [expr {$bist_arrival - [dict get $arrival_of $clock_pin]}]
             item "bist clock $name" [expr {abs($skew) <= $bist_clock_skew}] \
                 [format "A_BIST_CLK on %s, %.3f ns from A_CLK (limit %.3f)" [$clock_net getName] $skew $bist_clock_skew]
         }
