@@ -12,6 +12,10 @@ package vvp_model_pkg;
     localparam int SLOTS       = 256;
     localparam int LAWS        = 64;
     localparam int GROUPS      = 16;
+    localparam int MACROS      = 15;
+
+    // memory test: 3 backgrounds of 5,120 operations, then 2 mask elements
+    localparam int MARCH_CYCLES = 3 * 5120 + 2 * 1024;
 
     localparam logic [7:0] NODE_ADDRESS   = 8'h56;
 
@@ -21,6 +25,7 @@ package vvp_model_pkg;
     localparam logic [5:0] REG_COMMAND    = 6'h03;
     localparam logic [5:0] REG_STATUS     = 6'h04;
     localparam logic [5:0] REG_NOT_TAKEN  = 6'h05;
+    localparam logic [5:0] REG_MEMTEST    = 6'h06;
 
     localparam logic [1:0] BEAT_SAMPLE    = 2'b00;
     localparam logic [1:0] BEAT_LAW_START = 2'b01;
@@ -95,6 +100,12 @@ package vvp_model_pkg;
         logic [6:0]  wall;
         logic [15:0] origin;
 
+        // memory test result, and the one that a running test will give
+        bit          memtest_running;
+        bit          memtest_done;
+        logic [14:0] memtest_fail;
+        logic [14:0] memtest_fail_due;
+
         // memories
         logic [7:0]  slab[LANES][ROWS][COLUMNS];
         logic [7:0]  end_view[ROWS][COLUMNS];
@@ -135,6 +146,15 @@ package vvp_model_pkg;
         // Resets
         // -------------------------------------------------------------------
         function void core_reset();
+            results.delete();
+            memtest_running = 1'b0;
+            memtest_done    = 1'b0;
+            memtest_fail    = '0;
+            core_clear();
+        endfunction
+
+        // Everything a core reset clears except the packer and the test result.
+        function void core_clear();
             foreach (slab[l, r, c]) slab[l][r][c] = '0;
             foreach (end_view[r, c]) end_view[r][c] = '0;
             foreach (top_view[s, c]) top_view[s][c] = '0;
@@ -143,7 +163,6 @@ package vvp_model_pkg;
             in_scan      = 1'b0;
             lanes_active = 1'b0;
             law_starts   = 0;
-            results.delete();
             version_base += versions.size();
             versions.delete();
             save_version();
@@ -182,6 +201,11 @@ package vvp_model_pkg;
                         clear_views();
                     end
                 end
+                REG_MEMTEST: begin
+                    if (data[0]) begin
+                        memtest_start(data[1], int'(data[7:4]));
+                    end
+                end
                 default: ;
             endcase
         endfunction
@@ -206,6 +230,31 @@ package vvp_model_pkg;
                 REG_NOT_TAKEN: return {48'd0, not_taken};
                 default:       return '0;
             endcase
+        endfunction
+
+        // -------------------------------------------------------------------
+        // Memory test on good macros
+        // -------------------------------------------------------------------
+        // A macro whose expected data is inverted fails, and every other
+        // macro passes.
+        function void memtest_start(bit invert, int macro);
+            memtest_running  = 1'b1;
+            memtest_done     = 1'b0;
+            memtest_fail     = '0;
+            memtest_fail_due = '0;
+            if (invert && macro < MACROS) memtest_fail_due[macro] = 1'b1;
+        endfunction
+
+        function void memtest_end();
+            memtest_running = 1'b0;
+            memtest_done    = 1'b1;
+            memtest_fail    = memtest_fail_due;
+            core_clear();
+        endfunction
+
+        // STATUS of a ready core with no operation running
+        function logic [63:0] quiet_status(logic [15:0] dropped);
+            return {9'd0, memtest_fail, memtest_done, 1'b0, 4'b0000, law_valid(), 1'b1, scan_count, dropped};
         endfunction
 
         // -------------------------------------------------------------------

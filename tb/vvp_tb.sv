@@ -344,6 +344,8 @@ module vvp_tb;
     int             scans_accepted    = 0;
     real            open_times[$];
     real            close_times[$];
+    bit             memtest_window    = 1'b0;
+    bit             memtest_tready    = 1'b0;
 
     function automatic bit model_accept(logic [63:0] data, logic [1:0] kind, bit last);
         bit ended;
@@ -381,6 +383,10 @@ module vvp_tb;
             if (release_cycles <= 512) begin
                 if (s_axis_tready) fail($sformatf("s_axis_tready high %0d cycles after core reset", release_cycles));
                 if (m_axis_tvalid) fail($sformatf("m_axis_tvalid high %0d cycles after core reset", release_cycles));
+            end
+            if (memtest_window && s_axis_tready && !memtest_tready) begin
+                memtest_tready = 1'b1;
+                fail("s_axis_tready high during the memory test");
             end
 
             if (trace_from >= 0 && core_cycle >= trace_from && core_cycle < trace_from + 40) begin
@@ -741,6 +747,14 @@ module vvp_tb;
     int     ring_gap         = 1;
     bit     core_ready_known = 1'b0;
 
+    // times of bytes 1 and 10 of the last frame, and byte 10 of the last
+    // taken write
+    longint byte1_core       = 0;
+    longint byte10_core      = 0;
+    longint byte10_ring      = 0;
+    real    byte10_ns        = 0.0;
+    longint last_taken_ring  = -100;
+
     // Bytes are driven on the falling edge, so each is sampled by the next
     // rising edge, and the node output for byte i is read at the edge that
     // samples byte i + 1.
@@ -755,6 +769,12 @@ module vvp_tb;
             ring_in_valid = 1'b1;
             ring_in_data  = frame[i];
             @(posedge clk_ring);
+            if (i == 1) byte1_core = core_cycle;
+            if (i == 10) begin
+                byte10_core = core_cycle;
+                byte10_ring = ring_cycle;
+                byte10_ns   = $realtime;
+            end
             if (i == 10 && enables_headers) header_forbidden = 1'b0;
             if (i > 0) begin
                 returned.push_back(ring_out_data);
@@ -812,6 +832,7 @@ module vvp_tb;
         if (enables_headers && outcome != 1) header_forbidden = 1'b1;
         enables_headers = 1'b0;
         if (outcome == 1) begin
+            last_taken_ring = byte10_ring;
             apply_write(law, address, data);
         end else if (outcome == 0) begin
             model.not_taken++;
@@ -871,7 +892,8 @@ module vvp_tb;
         bit valid;
         ring_read(1'b0, REG_STATUS, status, valid);
         if (!valid) fail("STATUS read cut");
-        if (status[63:38] != 0) fail($sformatf("STATUS %h has reserved bits set", status));
+        if (status[63:55] != 0) fail($sformatf("STATUS %h has reserved bits set", status));
+        if (status[38] && status[32]) fail($sformatf("STATUS %h shows the memory test running in a ready core", status));
     endtask
 
     task automatic wait_ring(int cycles);
@@ -1015,7 +1037,7 @@ module vvp_tb;
     endtask
 
     function automatic logic [63:0] quiet_status();
-        return {26'd0, 4'b0000, model.law_valid(), 1'b1, model.scan_count, 16'(dropped_count)};
+        return model.quiet_status(16'(dropped_count));
     endfunction
 
     task automatic check_status_quiet();
@@ -1122,6 +1144,286 @@ module vvp_tb;
             fail($sformatf("STATUS flags %b %s, expected %b under mask %b",
                            status[37:32], when, expected, mask));
         end
+    endtask
+
+    // =======================================================================
+    // Memory test
+    // =======================================================================
+    localparam logic [7:0] MEMTEST_START = 8'h01;
+
+    // ready again at most this long after the March elements, which covers
+    // the ending reset, the clear, the replay and the lag of STATUS
+    localparam int MEMTEST_END_CYCLES = 512 + 2500;
+
+    function automatic string macro_name(int macro);
+        string parity;
+        parity = (macro % 2 == 1) ? "odd" : "even";
+        if (macro < 8) return $sformatf("lane %0d slab, %s words", macro / 2, parity);
+        if (macro < 10) return $sformatf("end view, %s words", parity);
+        if (macro < 14) return $sformatf("top view macro %0d", macro - 10);
+        return "law table";
+    endfunction
+
+    function automatic logic [7:0] memtest_setting(bit invert, int macro);
+        return {4'(macro), 2'b00, invert, 1'b1};
+    endfunction
+
+    // Waits until a frame started now has its byte 10 at least 16 clk_ring
+    // cycles after byte 10 of the last taken write.
+    task automatic wait_start_gap();
+        while (ring_cycle + 11 < last_taken_ring + 17) @(posedge clk_ring);
+    endtask
+
+    task automatic refused_start(string when);
+        int outcome;
+        wait_start_gap();
+        ring_write(1'b0, REG_MEMTEST, 64'(memtest_setting(random_chance(50), random_range(0, 15))),
+                   EXPECT_NOT_TAKEN, outcome);
+        if (outcome == 1) fail($sformatf("memory test start taken %s", when));
+    endtask
+
+    // Writes of every kind while the test runs, all refused.
+    task automatic refused_during_test(int kind);
+        int outcome;
+        case (kind % 8)
+            0: ring_write(1'b0, REG_WALL, 64'(random_range(0, 126)), EXPECT_NOT_TAKEN, outcome);
+            1: ring_write(1'b1, 6'(random_range(0, 63)), {random_word(), random_word()}, EXPECT_NOT_TAKEN, outcome);
+            2: ring_write(1'b0, REG_CONTROL, 64'd1, EXPECT_NOT_TAKEN, outcome);
+            3: ring_write(1'b0, REG_COMMAND, 64'd2, EXPECT_NOT_TAKEN, outcome);
+            4: ring_write(1'b0, REG_ORIGIN, 64'(random_range(1, 65535)), EXPECT_NOT_TAKEN, outcome);
+            5: ring_write(1'b0, REG_MEMTEST, 64'(memtest_setting(1'b1, 5)), EXPECT_NOT_TAKEN, outcome);
+            6: ring_write(1'b0, REG_COMMAND, 64'd1, EXPECT_NOT_TAKEN, outcome);
+            default: ring_write(1'b0, REG_MEMTEST, 64'd0, EXPECT_NOT_TAKEN, outcome);
+        endcase
+    endtask
+
+    function automatic void check_memtest_result(logic [63:0] status);
+        logic [14:0] fails;
+        fails = status[54:40];
+        if (!status[39]) fail($sformatf("STATUS %h does not show the memory test done", status));
+        for (int m = 0; m < MACROS; m++) begin
+            if (fails[m] && !model.memtest_fail[m]) begin
+                fail($sformatf("memory test: macro %0d (%s) failed", m, macro_name(m)));
+            end else if (!fails[m] && model.memtest_fail[m]) begin
+                fail($sformatf("memory test: macro %0d (%s) passed with its expected data inverted",
+                               m, macro_name(m)));
+            end
+        end
+    endfunction
+
+    // Starts a test that must be taken, with run clear and the core idle,
+    // and polls STATUS until the core is ready again. The copy may show the
+    // state before the start, then shows the test running, with fail bits
+    // that are not yet valid, then reads 0 or not ready while the ending
+    // reset, clear and replay run. With
+    // with_writes set, a refused write of every kind goes between the polls
+    // while the test surely runs.
+    task automatic run_memtest(logic [7:0] setting, bit with_writes, output real from_ns);
+        int          outcome;
+        int          phase;
+        int          writes;
+        longint      start_core;
+        longint      ready_cycles;
+        logic [63:0] previous;
+        logic [63:0] status;
+
+        from_ns = 0.0;
+        read_status(previous);
+        if (previous !== quiet_status()) fail($sformatf("STATUS %h before the memory test start, expected %h",
+                                                      previous, quiet_status()));
+        wait_start_gap();
+        ring_write(1'b0, REG_MEMTEST, 64'(setting), EXPECT_TAKEN, outcome);
+        if (outcome != 1) return;
+        start_core     = byte10_core;
+        from_ns        = byte10_ns;
+        memtest_window = 1'b1;
+
+        phase  = 0;
+        writes = 0;
+        forever begin
+            if (with_writes && core_cycle + 120 < start_core + MARCH_CYCLES) begin
+                refused_during_test(writes);
+                writes++;
+            end
+            read_status(status);
+            if (byte1_core - start_core > MARCH_CYCLES + MEMTEST_END_CYCLES) begin
+                fail($sformatf("core not ready %0d cycles after the memory test start", byte1_core - start_core));
+                finish_run();
+            end
+            if (phase == 0 && status === previous) continue;
+            if (status[32]) break;
+            if (status[38] && status[37:34] == 0 && !status[39] && status[31:0] == previous[31:0]) begin
+                if (phase == 2) fail($sformatf("STATUS %h shows the memory test running again", status));
+                phase = 1;
+            end else if (!status[38] && phase >= 1) begin
+                phase = 2;
+            end else begin
+                fail($sformatf("STATUS %h %0d cycles into the memory test", status, byte1_core - start_core));
+            end
+        end
+
+        ready_cycles = byte1_core - start_core;
+        if (phase == 0) begin
+            fail($sformatf("STATUS %h %0d cycles after the memory test start, which never showed it running",
+                           status, ready_cycles));
+        end
+        if (ready_cycles < MARCH_CYCLES + 20 + 512) begin
+            fail($sformatf("core ready %0d cycles after the memory test start, before its elements and clear",
+                           ready_cycles));
+        end
+        memtest_window = 1'b0;
+        if (verbose) note($sformatf("memory test %h ready after %0d cycles, %0d refused writes", setting,
+                                    ready_cycles, writes));
+
+        // the ending reset, without the packer
+        model.memtest_end();
+        if (model_alt != null) model_alt.memtest_end();
+        dropped_count    = 0;
+        dump_floor       = model.version_base;
+        scan_close_cycle = -1;
+        last_result      = null;
+        last_result_alt  = null;
+        turnaround_wait  = 1'b0;
+
+        check_memtest_result(status);
+        wait_ring(4);
+        check_status_quiet();
+        check_register(REG_CONTROL, 64'd0);
+        check_register(REG_WALL, model.read_register(REG_WALL));
+        check_register(REG_ORIGIN, model.read_register(REG_ORIGIN));
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+    endtask
+
+    // The diagnostic bit on good macros, so that the macro fails at the
+    // first read of the test.
+    task automatic memtest_diagnostic(int macro);
+        real from_ns;
+        run_memtest(memtest_setting(1'b1, macro), 1'b0, from_ns);
+    endtask
+
+    // =======================================================================
+    // Memory test cases
+    // =======================================================================
+    // Scan after a test. The rows of a scan wait in the packer across the
+    // start and must still be sent. The test leaves the law table invalid
+    // and run clear, so a header offered from the start on waits through the
+    // law reload until run is set. The next scan lands in a top-view slot of
+    // the window, and its packets and the end view must show no March data.
+    task automatic memtest_scan_after();
+        beat_t beats[$];
+        real   from_ns;
+        int    received;
+        int    dumps;
+
+        ready_mode = READY_LOW;
+        @(posedge clk_core);
+        send_scan(16'd300, 8, 40);
+        wait_core(2600);
+        received = scans_received;
+        set_run(1'b0);
+        fork
+            run_memtest(MEMTEST_START, 1'b1, from_ns);
+            begin
+                wait (memtest_window);
+                offer_refused(header_beat(16'd130), 2000, 1'b1);
+                ready_mode = READY_ALWAYS;
+            end
+        join
+        if (scans_received != received + 1) fail("rows held in the packer across the memory test start not sent");
+        $display("FIGURE memtest_from_ns %0d", longint'(from_ns));
+        $display("FIGURE memtest_to_ns %0d", longint'(from_ns + MARCH_CYCLES * core_period_ns));
+
+        load_laws();
+        wait_ring(16);
+        check_status_quiet();
+        set_run(1'b1);
+        wait_offer_taken(2000);
+        for (int g = 0; g < GROUPS; g++) add_law(beats, 40, 1'b0);
+        close_scan(beats);
+        send_beats(beats);
+        settle_outputs();
+        dumps = dumps_done;
+        request_dump();
+        wait_dumps_done(dumps + 1);
+        settle_outputs();
+        check_status_quiet();
+    endtask
+
+    // Starts that must be refused, each 16 or more clk_ring cycles after
+    // the write before it: with run set, and with run clear inside a scan,
+    // in its turnaround, in a dump held by the DMA and in a view clear. A
+    // start with bit 0 clear is taken and starts nothing.
+    task automatic memtest_refusals();
+        int outcome;
+        int dumps;
+
+        refused_start("with run set");
+        fork
+            begin
+                @(posedge clk_core);
+                send_scan(16'd8, 16, 100);
+            end
+            begin
+                wait (scan_open);
+                wait_core(100);
+                set_run(1'b0);
+                refused_start("during a scan");
+                if (!scan_open) fail("scan ended before the start inside it, so its refusal went unchecked");
+                wait (!scan_open);
+                wait_ring(40);
+                refused_start("in a turnaround");
+                if (byte10_core - scan_close_cycle > 1500) begin
+                    fail("start came late in the turnaround, so its refusal went unchecked");
+                end
+            end
+        join
+        settle_outputs();
+
+        dumps      = dumps_done;
+        ready_mode = READY_LOW;
+        request_dump();
+        wait_ring(40);
+        refused_start("during a dump");
+        ready_mode = READY_ALWAYS;
+        wait_dumps_done(dumps + 1);
+        settle_outputs();
+
+        write_taken(REG_COMMAND, 64'd1);
+        refused_start("during a view clear");
+        if (byte10_core - view_op_cycle > 400) fail("start came late in the view clear, so its refusal went unchecked");
+        wait_core(600);
+
+        wait_start_gap();
+        ring_write(1'b0, REG_MEMTEST, 64'hF2, EXPECT_TAKEN, outcome);
+        wait_ring(16);
+        check_status_quiet();
+        check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
+    endtask
+
+    // A core reset ends a running test, with no result, and the power-up
+    // clear leaves no March data for the next scan.
+    task automatic memtest_reset_during();
+        int          outcome;
+        logic [63:0] status;
+
+        set_run(1'b0);
+        wait_start_gap();
+        ring_write(1'b0, REG_MEMTEST, 64'(memtest_setting(1'b1, random_range(0, 14))), EXPECT_TAKEN, outcome);
+        memtest_window = 1'b1;
+        wait_core(random_range(200, MARCH_CYCLES - 1000));
+        read_status(status);
+        if (!status[38]) fail($sformatf("STATUS %h does not show the memory test running", status));
+        @(posedge clk_core);
+        #(1.0);
+        memtest_window = 1'b0;
+        pulse_core_reset(160.0);
+        wait_core_ready();
+        wait_core(MARCH_CYCLES);
+        check_status_quiet();
+        bring_up();
+        probe_scan(16'd903);
+        settle_outputs();
+        check_status_quiet();
     endtask
 
     // =======================================================================
@@ -2131,6 +2433,7 @@ module vvp_tb;
         check_register(REG_ORIGIN, 64'd0);
         check_register(REG_COMMAND, 64'd0);
         check_register(REG_NOT_TAKEN, 64'd0);
+        check_register(REG_MEMTEST, 64'd0);
         for (int a = 6; a < 64; a += random_range(1, 9)) check_register(6'(a), 64'd0);
         check_register(6'h3F, 64'd0);
 
@@ -2308,6 +2611,10 @@ module vvp_tb;
         probe_scan(16'd7);
         settle_outputs();
         check_status_quiet();
+
+        // memory test starts refused, then one taken on the idle core
+        memtest_refusals();
+        memtest_diagnostic(10);
     endtask
 
     // A STATUS read whose byte 1 arrives less than three clk_ring cycles
@@ -2625,6 +2932,8 @@ module vvp_tb;
         probe_scan(16'd902);
         settle_outputs();
         check_status_quiet();
+
+        memtest_reset_during();
     endtask
 
     // =======================================================================
@@ -3044,11 +3353,19 @@ module vvp_tb;
     // 64 frames after the reset at the soonest. Nor can sweep mode that is
     // cleared in every idle cycle, because it is set only as the engine
     // leaves idle for a sweep and is cleared as every turnaround ends.
+    //
+    // The memory test runs here at full length, then with the diagnostic bit
+    // on a lane slab macro and on the law table. The first core reset of
+    // the loop must clear the last result.
     task automatic test_law_valid();
         logic [63:0] status;
         int          missing;
         random_laws();
         bring_up();
+        memtest_scan_after();
+        set_run(1'b0);
+        memtest_diagnostic(5);
+        memtest_diagnostic(14);
         for (int i = 0; i < LAWS; i++) begin
             missing = (i * 37) % LAWS;
             @(posedge clk_core);
