@@ -1304,8 +1304,9 @@ module vvp_tb;
     // =======================================================================
     // Memory test cases
     // =======================================================================
-    // Scan after a test. The rows of a scan wait in the packer across the
-    // start and must still be sent. The test leaves the law table invalid
+    // Scan after a test. The rows of a scan wait in the packer behind a
+    // stalled DMA through the whole test and its ending reset, and must still
+    // be sent. The test leaves the law table invalid
     // and run clear, so a header offered from the start on waits through the
     // law reload until run is set. The next scan lands in a top-view slot of
     // the window, and its packets and the end view must show no March data.
@@ -1326,10 +1327,11 @@ module vvp_tb;
             begin
                 wait (memtest_window);
                 offer_refused(header_beat(16'd130), 2000, 1'b1);
-                ready_mode = READY_ALWAYS;
             end
         join
-        if (scans_received != received + 1) fail("rows held in the packer across the memory test start not sent");
+        ready_mode = READY_ALWAYS;
+        wait_core(200);
+        if (scans_received != received + 1) fail("rows held in the packer across the memory test not sent");
         $display("FIGURE memtest_from_ns %0d", longint'(from_ns));
         $display("FIGURE memtest_to_ns %0d", longint'(from_ns + MARCH_CYCLES * core_period_ns));
 
