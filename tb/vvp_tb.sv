@@ -1294,8 +1294,15 @@ module vvp_tb;
         check_register(REG_NOT_TAKEN, {48'd0, model.not_taken});
     endtask
 
-    // The diagnostic bit on good macros, so that the macro fails at the
+    // The diagnostic bit on good macros, so that the macro fails from the
     // first read of the test.
+    //
+    // A compare whose any-bit path for expected zeros is stuck cannot be seen
+    // on good macros. The inverted expectation fails the macro through the
+    // all-bit path for expected ones in the same reads, and the fail bit is
+    // the only result. Nor can a mask of the odd bit classes stuck at 1 in
+    // the second mask element. That element writes ones over odd bits that
+    // the first one left at one, so every word ends the same.
     task automatic memtest_diagnostic(int macro);
         real from_ns;
         run_memtest(memtest_setting(1'b1, macro), 1'b0, from_ns);
@@ -1404,6 +1411,12 @@ module vvp_tb;
 
     // A core reset ends a running test, with no result, and the power-up
     // clear leaves no March data for the next scan.
+    //
+    // A first stage of the packer and memory test reset synchronizer that is
+    // stuck at 1 cannot be seen. It releases both one clk_core edge early,
+    // while the packer holds no rows and no start can arrive before the
+    // core is ready. Nor can a bus hold that drops early, since the hold only
+    // keeps functional macro enables low, which an idle core already does.
     task automatic memtest_reset_during();
         int          outcome;
         logic [63:0] status;
