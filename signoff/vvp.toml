@@ -6,8 +6,9 @@ include = "signoff/vvp.limits.toml"
 design  = "design.json"
 
 [vars]
-flow_dir = "build/flow"
-window   = "turnaround"
+flow_dir  = "build/flow"
+window    = "turnaround"
+power_run = "test=workload"
 
 [files]
 synth = "$flow_dir/1_synth.v"
@@ -127,11 +128,55 @@ reason = "the amplitude is the upper byte of each 16-bit sample, so the lower by
 
 # -- Power --------------------------------------------------------------------
 
-# Peak power is the heavier of the workload's two windows. The whole run
-# measures the turnaround, which makes ten macro accesses in each pair of
-# cycles against eight in acquisition; a run with -D window=acquire measures
-# acquisition, and the grid check takes the heavier of the two.
+# Peak power is the heavier of the workload's two windows and the memory
+# test. The whole run measures the turnaround, which makes ten macro accesses
+# in each pair of cycles against eight in acquisition; a run with
+# -D window=acquire measures acquisition. The memory test runs in the law
+# table run and accesses all fifteen macros in every cycle, so it is measured
+# with -D window=memtest -D power_run=test=law_valid. The grid check takes the
+# heaviest of the three.
 [power]
-workload = "test=workload"
+workload = "${power_run}"
 from_ns  = "${window}_from_ns"
 to_ns    = "${window}_to_ns"
+
+# -- Planted memory faults ----------------------------------------------------
+
+# Each fault simulates one macro kind from a copy of the kit's model with one
+# faulty cell, address or cell pair in a single instance, which the memory
+# test in the law table run must flag.
+[[fault]]
+name  = "slab_stuck_at_0"
+patch = "tests/faults/model_512x64.patch"
+build = "python3 tests/faults/plant_memory_fault.py --macro 512x64 --instance u_lane2.u_slab1. stuck --address 0x123 --bit 9 --value 0"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "end_view_address"
+patch = "tests/faults/model_512x64.patch"
+build = "python3 tests/faults/plant_memory_fault.py --macro 512x64 --instance u_proj.u_end1. address --address 0x0c5 --to 0x1c5"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "top_view_coupling"
+patch = "tests/faults/model_512x64.patch"
+build = "python3 tests/faults/plant_memory_fault.py --macro 512x64 --instance u_proj.u_top2. coupling --aggressor 0x040 --aggressor-bit 3 --rising 1 --victim 0x1f0 --victim-bit 61 --value 1"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "law_table_stuck_at_1"
+patch = "tests/faults/model_64x64.patch"
+build = "python3 tests/faults/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. stuck --address 0x2a --bit 0 --value 1"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "law_table_address"
+patch = "tests/faults/model_64x64.patch"
+build = "python3 tests/faults/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. address --address 0x05 --to 0x25"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "law_table_coupling"
+patch = "tests/faults/model_64x64.patch"
+build = "python3 tests/faults/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. coupling --aggressor 0x30 --aggressor-bit 17 --rising 0 --victim 0x0b --victim-bit 40 --value 1"
+fails = "bench:run/test=law_valid"
