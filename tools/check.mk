@@ -57,21 +57,25 @@ equivalence: $(PLACED_NETLIST)
 # Sign-off, outside CI
 # ==============================================================================
 
-# The whole run, which measures power in the turnaround window, and a power
-# run in the acquisition window; then the project's own checks on the final
-# layout with the heavier of the two and the run's extracted parasitics, then
-# the copy of the grid reports to the
-# views. All always run; any failing fails the target.
+# The whole run, which measures power in the turnaround window, and power and
+# drop runs in the acquisition window and in the memory test's window (the
+# law table run holds the test); then the project's own checks on the final
+# layout with the heaviest of the three and the run's extracted parasitics,
+# then the copy of the grid reports to the views. All always run; any failing
+# fails the target.
 # Both runs build the views first, since their rebuilt check compares the
 # committed views with those of the layout in FLOW_DIR.
-POWER_TABLES = build/signoff/vvp/power/instances.tsv build/signoff/vvp-acquire/power/instances.tsv
+POWER_TABLES = build/signoff/vvp/power/instances.tsv build/signoff/vvp-acquire/power/instances.tsv \
+               build/signoff/vvp-memtest/power/instances.tsv
 SIGNOFF_SPEF = build/signoff/vvp/parasitics
 BUILT_VIEWS  = $(FLOW_DIR)/views/vvp.gds
 
 signoff: $(SIGNOFF_FILES) $(BUILT_VIEWS)
 	@status=0; \
 	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) --out build/signoff/vvp || status=1; \
-	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) -D window=acquire --only power --out build/signoff/vvp-acquire || status=1; \
+	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) -D window=acquire --only power,ir --out build/signoff/vvp-acquire || status=1; \
+	$(SIGNOFF_RUN) -D flow_dir=$(FLOW_DIR) -D window=memtest -D power_run=test=law_valid --only power,ir \
+	    --out build/signoff/vvp-memtest || status=1; \
 	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR) POWER_ACTIVITY="$(POWER_TABLES)" \
 	    CLOCK_SPEF_slow=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef CLOCK_SPEF_fast=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef || status=1; \
 	$(MAKE) views-reports FLOW_DIR=$(FLOW_DIR) || status=1; \
