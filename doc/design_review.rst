@@ -164,3 +164,48 @@ I21   medium   The views' SPEF and timing models came from one extraction   Each
                the same wires and were up to 0.36 ns off the block's own    target compares every model with the netlist timed by OpenSTA
                timing.                                                      within 20 ps (Integration notes, section 2).
 ===== ======== ============================================================ ============================================================== ==========================================
+
+5. Release 1.1 review
+---------------------
+
+Release 1.0 was read as a chip team reads a block before tapeout, and the plan
+for release 1.1 was read against the requirements. The findings are listed
+below. Rows M1 to M5 are the cases worked through the plan before the RTL was
+written.
+
+===== ======== ============================================================ ============================================================== ==========================================
+Row   Severity Failing case                                                 Fix                                                            Covered by
+===== ======== ============================================================ ============================================================== ==========================================
+N1    high     No test reaches the fifteen SRAMs, 40% of the die: the       A March C- controller tests all fifteen macros at 120 MHz      bench ``test=law_valid``; six planted
+               wrappers tie the BIST inputs inactive.                       through their BIST pins, started and read over the ring        faults in sign-off's faults check
+                                                                            (Interface specification, section 6.5).
+M1    high     After a memory test the law table holds March data while     A start is taken only with run clear and the core idle, writes bench ``test=law_valid`` (scan after a
+               law-table-valid stays 1 and run set, so the next scan steps  are refused during the test, and the test ends in a core reset test), ``test=registers`` (refused
+               the lanes from March patterns.                               of every unit but the packer and the result.                   starts), ``test=core_reset``
+M2    high     A multiplexer on every functional pin and a comparator on    The BIST pins take a bus shared along each channel, the        floorplan check in CI (52.5% at most); run
+               every macro take about 52,000 um2, 53.3% starting            compare works on four bit classes, and the first failing       89: 52.44% and spares 3,135 um2
+               utilization against the 52.5% that the outline allows.       address was dropped (Block specification, section 2.1).
+M3    high     ``A_DOUT`` is timed only from ``A_CLK``, so a BIST clock pin ``A_BIST_CLK`` is on the leaf net of ``A_CLK``, and the memory own clock check, ``bist clock`` items;
+               balanced as a sink of its own would take the read's lead     enables stay low for a cycle around each change of             case ``macro_bist_clock_cut``
+               away unseen and bring back the input hold repair.            ``A_BIST_EN`` (Block specification, section 2.1).
+M4    medium   The bench holds its twelve runs near its 40 s, and on good   The whole test runs inside ``test=law_valid`` with the         sign-off's bench and faults checks
+               memories the fail logic's faults stay unseen.                diagnostic bit on a 512x64 macro and the law table; six memory
+                                                                            faults are planted as sign-off faults.
+N2    medium   A test of all fifteen macros at once may draw more than the  The bench brackets the test with ``memtest_from_ns`` and       power and drop runs in the memory test's
+               turnaround, the grid's peak case.                            ``memtest_to_ns``, and the grid checks take the heaviest of    window (run 90)
+                                                                            the three windows.
+N3    medium   No constraint times scan capture, and a hold miss there      Mode ``capture``: both clocks at 20 MHz, ``test_mode`` 1,      sign-off slack in mode capture; capture
+               fails every pattern that crosses it.                         ``scan_en`` 0. One clock captures per pattern, so the          models in the model check
+                                                                            crossings keep their functional bounds (Integration notes,
+                                                                            section 8.2).
+N4    medium   The repaired global route of run 74 left 60 gcell edges over The gaps are closed to vertical signals beside the macros,     route stage, overflow 0 (runs 77 to 89);
+               capacity, all in the 10 um column gaps, taken by routes      each lane's registers are anchored in its channel, and the     record 23
+               between the east channels of two bands.                      route stage stops on overflow (Block specification, section
+                                                                            7.2).
+N5    low      The layout had no spare cells, so a logic fix after tapeout  16 clusters of ten spares and three tie cells, within 550 um   floorplan check, ``spare cells`` and
+               needs new base layers.                                       of every cell, kept through repair and listed in the views     ``spare reach``; case
+                                                                            (Block specification, section 7.4).                            ``floorplan_spare_resized``
+M5    medium   The views were built but not committed, so the release run   LEF, Liberty and SDC are committed without dates or banners    sign-off's rebuilt check in the release
+               had nothing to compare, and a committed manifest could never and named in ``[[rebuilt]]``; the manifest, netlists, GDS and  run; case ``view_tool_named``
+               match its rebuild.                                           SPEF stay build products.
+===== ======== ============================================================ ============================================================== ==========================================

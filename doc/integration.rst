@@ -587,16 +587,58 @@ typical     +25.352 ns      +0.184 ns       top-view write enable to its macro
 fast        +26.958 ns      +0.122 ns       window slot flag to a neighbour's scan input
 =========== =============== =============== ============================================
 
-9. SRAM test and delay pins
----------------------------
+9. Memory test, spare cells and delay pins
+------------------------------------------
 
-Each of the fifteen SRAM macros sits behind a wrapper that ties its BIST
-inputs inactive (``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``
-and ``A_BIST_REN`` low, ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` at
-0) and ``A_DLY`` high. The BIST interface is not reachable from the block's
-ports, so a memory test of the arrays at chip level can reach them only
-through the functional paths (law writes over the ring, acquisition and the
-end-view dump).
+9.1 Memory test
+~~~~~~~~~~~~~~~
+
+The block tests its fifteen SRAMs itself with a March C- test at the core
+clock, started and read over the register ring (Interface specification,
+section 6.5). The chip's test program runs it in the functional mode, with
+``test_mode`` and ``scan_en`` at 0 and both clocks running, as follows.
+
+1. Release both resets and wait until STATUS shows the core ready.
+2. Leave run clear in CONTROL. Any scan, turnaround, dump or clear must have
+   ended, so STATUS [34] to [38] read 0.
+3. At least 16 clk_ring cycles after the last write, write MEMTEST with bit 0
+   set. The response byte must show bit 0 (taken). A write marked not taken
+   started nothing and may be sent again.
+4. Wait about 17,960 clk_core cycles (150 us). The test ends with a core reset
+   of its own, so STATUS reads 0 for a while, then shows [32] and [39] set.
+5. Read STATUS. Bits [54:40] give one fail bit for each macro (bit 40 + m for
+   macro m, numbered as in the Interface specification, section 6.5). All zero
+   is a pass.
+6. Load the law table again and set run. The test has overwritten every macro,
+   marked the law table invalid and cleared the fourteen 512x64 macros.
+
+A test with MEMTEST bit 1 set and a macro number in bits [7:4] inverts that
+macro's expected data, so a good block must report exactly that macro as
+failing. Running it once for each macro shows every fail path working. The
+test holds ``s_axis_tready`` low and refuses ring writes while it runs, and a
+core reset ends it and clears its result.
+
+The macros' BIST pins are driven by the test's bus in every wrapper, and
+``A_BIST_CLK`` is the same net as ``A_CLK`` (block specification, section
+2.1). ``A_DLY`` is tied high, as the macro's datasheet asks. In scan test the
+BIST enables are scan flops like the rest, so the macros may be written while
+the chains shift. Nothing in the block relies on the macros' contents across a
+scan test, and the memory test or a core reset must follow it.
+
+9.2 Spare cells
+~~~~~~~~~~~~~~~
+
+The layout holds 16 clusters of spare cells for metal-only changes, 208 cells
+in all (block specification, section 7.4). Each cluster has two NAND2, two
+NOR2, two inverters, a multiplexer, an and-or-invert, a buffer and a scan
+flop with reset, with every input on one of its own three TIELO cells and
+every output open. The flop's clock is on clk_core through a leaf of the
+tree, and its reset is held active by the tie. ``vvp_spare_cells.tsv`` in the
+views lists every spare with its cluster, kind, master, location and
+orientation. Every cell of the function lies within 550 um of a whole cluster
+(526.1 um at most in run 89). A change through a spare must be followed by
+the block's sign-off, because the equivalence check compares the netlist
+with the RTL.
 
 10. Checks left to the top
 --------------------------

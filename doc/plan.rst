@@ -425,6 +425,108 @@ Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 carries supply
 only. Over the macros only Metal5 and TopMetal1 remain, both also carrying
 straps, so the turnaround buses run along the channels and never across bands.
 
+7.4 Spare cells
+~~~~~~~~~~~~~~~
+
+Spare cells stand in 16 clusters over the spine and the four channels, so that
+a metal-only change after tapeout finds gates and a register near every cell
+of the function. Each cluster holds the cells listed below.
+
+======= ================= ======= ============
+Kind    Master            Count   Width (um)
+======= ================= ======= ============
+nand2   sg13g2_nand2_2    2       2.88
+nor2    sg13g2_nor2_2     2       2.88
+inv     sg13g2_inv_2      2       1.92
+mux2    sg13g2_mux2_1     1       4.80
+aoi21   sg13g2_a21oi_2    1       3.84
+buf     sg13g2_buf_4      1       3.84
+flop    sg13g2_sdfrbp_1   1       18.24
+tie     sg13g2_tielo      3       1.92
+======= ================= ======= ============
+
+A cluster is 196.0 um2 in two rows 26.9 um wide. The set has 208 cells (160
+spares and their 48 tie cells) and 3,135 um2, 0.4% of the block's cells. The
+area decides the size. About 1% of the cells, 28 clusters and 5,487 um2, would
+lift the starting utilization to 52.54%, above the 52.5% that the fixed outline
+allows with the memory test (section 2.1), which leaves about 3,230 um2. The
+gates are the drive-2 sizes and the multiplexer the drive-1 size, so that no
+spare output is weaker than 4.6 kohm at the slow corner.
+
+A change through a spare adds the wire to the spare, the spare's own delay and
+the wire back to the load. A wire of length D driven by a spare adds R_d c D +
+r c D^2 / 2 + r D C_in at the slow corner. The weakest spare output is the
+rising sg13g2_nor2_2 (R_d = 4.57 kohm). Metal3 is the worse of the two lower
+routing layers, with r = 1.543 ohm/um and c = 0.205 fF/um (the flow's layer
+value times sign-off's slow-corner scale of 1.12), and C_in is 5 fF. At D = 550
+um one such wire takes 0.57 ns (0.515 + 0.048 + 0.004 ns), so a change through
+a spare at the reach costs about 1.4 ns of setup slack with the spare's own
+0.3 ns. A path with less slack uses the cluster's sg13g2_buf_4 (1.1 kohm) on
+the long wire, about 0.15 ns over 550 um.
+
+One column of clusters runs up the middle of the spine, and one row along the
+middle of each channel from the spine to the east edge. A line of length L in a
+strip of width W takes N = ceil(L / (2 (D - W/2 - e))) clusters, where e = 17.2
+um is half the cluster's width plus one row. The floorplan gives the lines
+listed below.
+
+=================== =========== ============ ========== ===========
+Line                Length (um) Strip (um)   Clusters   Pitch (um)
+=================== =========== ============ ========== ===========
+Spine               2,853.9     306.8        4          713.5
+Channel 1, 3 and 4  1,598.8     307.6        3 each     532.9
+Channel 2           1,598.8     311.4        3          532.9
+=================== =========== ============ ========== ===========
+
+The distance is measured from the centre of every standard cell of the
+function to the farthest cell of its nearest cluster, in x plus y, so that a
+spare of every kind lies within it. The placement check holds it to 550 um.
+The largest distance was 519.8 um after placement and 526.1 um in the final
+layout of run 89, where the ECO stage measures it again.
+
+Every input of a spare is tied low, at most eight to a tie cell. The NAND,
+NOR, inverter and and-or-invert outputs are then high, the multiplexer and
+buffer outputs low, and the flop is held in reset. The flop's clock pin alone
+is not tied, because an unclocked register fails the constraint check. The
+spare flops are sinks of clk_core like the other registers, and the tree gives
+each a leaf beside it in its band, so a change can use the flop with its clock
+as it stands.
+
+The spares are created after the placement's repair, are legalized with the
+other cells and are then fixed. They and their tie nets are marked so that no
+repair may remove, resize or buffer them. The tree stage frees the flops only
+while the tree builder connects their clocks. The placement, tree and ECO
+stages check every cluster (the whole mix at its sizes, fixed and held, inputs
+on its own tie cells, the flop on the clock, outputs open) and stop on a
+fault. The ECO stage writes each spare with its cluster, kind, master,
+location and orientation to ``spare_cells.tsv``, which ``make views`` copies to
+``vvp_spare_cells.tsv`` in the hand-off views.
+
+The spares are counted apart from the function's cells in every count that
+the flow and the floorplan check print (``spare_cells``, ``spare_area_um2`` and
+``spare_reach_um`` in the stage summaries, ``cells_spares`` in the ECO stage's
+breakdown). Their area is part of the starting utilization. Sign-off has no
+way to count them apart, so its ``placed_cells`` and ``cell_area_um2`` include
+them.
+
+The sign-off checks see the spares as listed below, so the sign-off
+configuration needs no entry for them. The results are those of the layout
+with spares on release 1.0's netlist, and of run 89 where it names one.
+
+============ ===================================================================
+Check        Result on the layout with spares
+============ ===================================================================
+structure    Passes. Constant inner nets and open outputs are not among its
+             faults.
+equiv        Passes with nothing left unproved. The spare flops drive nothing,
+             so no compared cone contains them.
+rtl          Passes, as equiv.
+placement    Passes. Its placed_cells and cell_area_um2 count the spares with
+             the function's cells.
+electrical   Passes. Every tie net and clock leaf stays within the fanout limit.
+constrained  Passes. The spare flops are clocked, so no register is unclocked.
+============ ===================================================================
+
 8. Power grid
 -------------
 
