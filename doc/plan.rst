@@ -54,25 +54,32 @@ pixel-cycles against the bound of 8,800.
 
 The 31,000 placed cells of the first plan were an estimate made before
 synthesis. The planned size is now the measured one at ``MERGE_PIXELS`` = 4,
-about 36,700 placed cells without fill and decap, broken down in the table
-below (run 74, as counted by the ECO stage). The synthesized netlist
-holds 27,188 cells, 7,266 of them flip-flops. The layout's repair removes or
-rebuilds about 2,400 of its buffers and gates, and adds the cells of the other
-rows.
+about 41,800 placed cells without fill, decap and spare cells, broken down in
+the table below (run 89, as counted by the ECO stage, against run 74 of
+release 1.0). The synthesized netlist holds 26,003 cells, 7,372 of them
+flip-flops. Release 1.0's netlist held 27,188, among them a tie cell for each
+constant BIST pin, which the memory test's bus now drives. The 208 spare cells
+(section 7.4) stand apart from these counts.
 
-=========================== ========== ==================================================
-Origin                      Cells      Content
-=========================== ========== ==================================================
-Logic from synthesis            17,508 gates, clock gates and synthesis buffers that remain
-Scan flip-flops                  7,266 every flip-flop, as sg13g2_sdfrbp_1
-Port buffers                       174 one at each port that switches, and the scan outputs
-Repair buffers                   8,669 slew, load, fanout and setup repair
-Clock tree                       1,282 trunk, branches, leaves, balance and lead cells
-Hold cells                       1,127
-Tie cells                          680 shared on the SRAMs' BIST data, mask and address pins
-SRAM macros                         15
-Total                           36,721
-=========================== ========== ==================================================
+=========================== ========== ========== ==================================================
+Origin                      Run 74     Run 89     Content
+=========================== ========== ========== ==================================================
+Logic from synthesis            17,508     18,957 gates, clock gates and synthesis buffers that remain
+Scan flip-flops                  7,266      7,372 every flip-flop, as sg13g2_sdfrbp_1
+Port buffers                       174        174 one at each port that switches, and the scan outputs
+Repair buffers                   8,669     11,915 slew, load, fanout and setup repair
+Clock tree                       1,282      1,551 trunk, branches, leaves, balance and lead cells
+Hold cells                       1,127      1,498
+Tie cells                          680        336 release 1.0: shared on the BIST pins; now A_DLY and
+                                                  the constant write masks of five macros
+Antenna diodes                       0          5
+SRAM macros                         15         15
+Total                           36,721     41,823
+=========================== ========== ========== ==================================================
+
+The repair buffers grew most. Routes between bands in the east column now run
+through the spine (section 7.2), and the repair gives the long wires on the
+law table's entries, the memory test's bus and the engine's inputs repeaters.
 
 2.1 Memory test
 ~~~~~~~~~~~~~~~

@@ -72,3 +72,16 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 74,22_closure_margin.rst,rtl 27188 cells (frozen; commit 375fafe),signoff,0.697,0.000,0.697,0.122,60,0,36721,771427,SIGNOFF PASS on the new layout; acquisition 46.2 mW; own checks pass; views within 8.6 ps of the netlist
 75,22_closure_margin.rst,rtl 27188 cells (frozen; commit 74f6f42),signoff (release; clean clone),0.697,0.000,0.697,0.122,60,0,36721,771427,SIGNOFF PASS with the release bars in 32 min 25 s from an empty build; same layout as run 74; default draw 27 of 30 and 18 of 20
 76,22_closure_margin.rst,rtl 27188 cells (frozen; commit 94751fc),signoff (bench gatesim mutants coverage),,,,,,,36721,771427,PASS; default draw 27 of 30 and 19 of 20 with mutant 93 caught; coverage 789/789 and 382/382
+77,23_column_gaps.rst,rtl 27188 cells (release 1.0; trial scripts not committed),eco (trial),0.388,0.000,0.388,0.091,0,0,37389,780687,column gaps closed to vertical signals: overflow 9 and 60 -> 0 and 0; lane 0's adder split over bands 3 and 4 loses 0.27 ns
+78,23_column_gaps.rst,rtl 27188 cells (release 1.0; trial scripts not committed),place (trial),-4.839,,-4.839,,,not routed,,,lanes' registers in band regions; the placer keeps other cells out of a region and the read-register multiplexers left the channels; stopped
+79,23_column_gaps.rst,rtl with memory test (commit b2ebf9d),eco (trial),0.118,0.000,0.118,0.094,0,0,39200,813087,gaps closed and free placement; lane 1's adder split between bands 4 and 2; 8 macro leads off aim
+80,23_column_gaps.rst,rtl with memory test (trial scripts not committed),place (trial),-4.938,,-4.938,,,not routed,,,lanes' stepping registers in channel regions; read-register multiplexers pushed out; stopped
+81,23_column_gaps.rst,rtl with memory test (trial scripts not committed),eco (trial),-0.032,,-0.032,0.091,0,0,38929,,test controller's hold register out of the lead registers; lead spread of the gated lane registers stays; 8 leads off aim
+82,23_column_gaps.rst,rtl with memory test (trial scripts not committed),route (trial; stopped),,,,,180,not routed,,,20 um gap between the columns and spine of 297.6 um: the wider gap drew more routes
+83,23_column_gaps.rst,rtl with memory test (trial scripts not committed),place (trial),-4.603,,-4.603,,,not routed,,,lane registers and their own cones in regions; the memory test's compare cells pushed out; stopped
+84,23_column_gaps.rst,rtl with memory test (trial scripts not committed),cts (trial; stopped),,,,,,not routed,,,stepping logic in a 240 x 100 um region box; band 1 clock branch spread over 1.06 ns
+85,23_column_gaps.rst,rtl with memory test (trial scripts not committed),signoff (slack electrical clocks),0.363,0.000,0.363,0.093,0,0,40909,824975,lanes' registers anchored through global placement; electrical: one 4 mm wire at 800 fF; clocks: ring status gate without a tree
+86,23_column_gaps.rst,rtl with memory test (trial scripts not committed),route (trial; stopped),,,,,33,not routed,,,anchors kept with the gap between the columns open: 33 edges over capacity
+87,23_column_gaps.rst,rtl with memory test (trial scripts not committed),signoff (slack electrical clocks),0.340,0.000,0.340,0.114,0,0,41821,825920,clock trees behind the ring gates and spare cells; 11 pins over the slew limit and 2 over the load limit on routes between bands
+88,23_column_gaps.rst,rtl with memory test (trial scripts not committed),eco (trial),-0.136,,-0.136,0.106,0,0,,,limit drivers upsized inside the full ECO rounds; the rounds' other repairs moved
+89,23_column_gaps.rst,rtl with memory test (commit 364a69e),eco,0.293,0.000,0.293,0.099,0,0,41823,826330,layout of release 1.1; limits rounds upsized 11 drivers; 208 spare cells (3135 um2) counted apart; final.def 1e7f2171
