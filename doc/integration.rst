@@ -20,13 +20,13 @@ from ten TopMetal2 pins on its east edge. What the ports do is specified in
 the Interface specification, and the floorplan, clocking and grid are
 described in the Block specification.
 
-Figures marked run 74 come from the layout that passed the whole sign-off
-with ``SIGNOFF PASS`` (29 checks) and from the project's own checks on that
-layout, as recorded in the run record "Runs 70 to 75: closure with margin on
-a new layout", section 6. Where a figure was read from that layout's DEF,
-GDS, netlist or grid reports, the text says so. The few figures that were
-not measured again on run 74 are marked run 28, the layout signed off before
-it. Every figure must be read again after a new layout.
+Release 1.1's layout is run 89, and its whole sign-off and own checks are
+run 90 (run record "Runs 90 to 92: sign-off and release of release 1.1"),
+which ended ``SIGNOFF OPEN`` on the mutant row alone. Figures marked run 89
+or 90 come from that layout. Figures marked run 74 come from release 1.0's
+layout, which passed the whole sign-off, and were not measured again on run
+89 where the text keeps that mark. A few older ones are marked run 28. Every
+figure must be read again after a new layout.
 
 2. Hand-off views
 -----------------
@@ -214,27 +214,27 @@ written to ``vvp_model_check.rpt``.
 
 The tolerance is 20 ps on every arc, 0.24% of the ``clk_core`` period. A
 correct model differs from the netlist only by the delay calculation of the
-two timers on the same SPEF, at most 8.6 ps on run 74's layout, so the
+two timers on the same SPEF, at most 9.3 ps on run 89's layout, so the
 tolerance is more than twice that. A model written from another corner's
 libraries or from the unscaled extraction is off by far more. The slow
 functional model given as the fast one is kept as a case in ``tests/cases/``,
 and the check fails on it with every arc off. In run 74's views the slow
 model's latest DMA clock-to-output is 3.48 ns, where the netlist gives 1.40
-ns at the fast corner. The results of ``make views`` on run 74's layout are
+ns at the fast corner. The results of ``make views`` on run 89's layout are
 given below.
 
 ======== ======= ====== ======================== =============================
 Corner   Mode    Arcs   Largest difference       Where
 ======== ======= ====== ======================== =============================
-slow     func    562    8.6 ps                   hold of a beamformer input
-slow     shift   594    8.6 ps                   hold of a beamformer input
-slow     capture 562    8.6 ps                   hold of a beamformer input
-typical  func    562    5.6 ps                   setup of a beamformer input
-typical  shift   594    5.6 ps                   setup of a beamformer input
-typical  capture 562    5.6 ps                   setup of a beamformer input
-fast     func    562    2.7 ps                   setup of a beamformer input
-fast     shift   594    2.7 ps                   setup of a beamformer input
-fast     capture 562    2.7 ps                   setup of a beamformer input
+slow     func    562    9.3 ps                   hold of a ring input
+slow     shift   594    9.3 ps                   hold of a ring input
+slow     capture 562    9.3 ps                   hold of a ring input
+typical  func    562    5.2 ps                   hold of a ring input
+typical  shift   594    5.2 ps                   hold of a ring input
+typical  capture 562    5.2 ps                   hold of a ring input
+fast     func    562    3.0 ps                   hold of a ring input
+fast     shift   594    3.0 ps                   hold of a ring input
+fast     capture 562    3.0 ps                   hold of a ring input
 ======== ======= ====== ======================== =============================
 
 Because the views' SPEF is the sign-off's extraction, a model that passes
@@ -406,34 +406,36 @@ at 1.08 V. Because the drops of the chip's grid and of the block's grid add,
 the limit is divided between the two levels. The block's grid was sized against
 a budget of 21 mV (Block specification, section 8.2), which would leave the
 top almost nothing, but it measures far less. The block therefore claims its
-worst measured drop rounded up to the next millivolt, 6 mV, and leaves the
+worst measured drop rounded up to the next millivolt, 8 mV, and leaves the
 rest to the top, as below.
 
 ============================================== ================
 Item                                           Drop per rail
 ============================================== ================
 limit at 1.25 x peak, 1.08 V                   21.6 mV (2%)
-block, measured, slow, VDD (run 74)            5.27 mV (0.49%)
-block, measured, slow, VSS (run 74)            4.92 mV (0.46%)
-block share                                    6 mV (0.56%)
-top share, chip supply to the block's pins     15.6 mV (1.44%)
+block, measured, slow, VDD (run 90)            6.71 mV (0.62%)
+block, measured, slow, VSS (run 90)            7.76 mV (0.72%)
+block share                                    8 mV (0.74%)
+top share, chip supply to the block's pins     13.6 mV (1.26%)
 ============================================== ================
 
-The sign-off measured power in both windows of the sustained workload at the
-typical corner in run 74, 73.3 mW in the turnaround and 46.2 mW in
-acquisition. The grid analysis takes the heavier window, here the turnaround,
-as the peak, so at 1.25 times it works with 91.6 mW, or 76.3 mA a rail at
-1.20 V and 84.8 mA at 1.08 V. The slow corner uses the typical corner's
-power at the lower voltage. The sign-off analysis at the measured peak gave
-2.77 mV (0.23%) on VSS and 2.40 mV on VDD at the typical corner in run 74.
+The sign-off measured power at the typical corner in three windows in run
+90: 74.3 mW in the turnaround, 45.1 mW in acquisition and 143.8 mW while the
+memory test runs. The grid analysis takes the heaviest window, the memory
+test, as the peak, so at 1.25 times it works with 179.8 mW, or 149.8 mA a rail
+at 1.20 V. The slow corner uses the typical corner's power at the lower
+voltage. The sign-off analysis at the measured power gave 3.21 mV (0.27%) on
+VSS in the memory test's window and 2.80 mV (0.23%) in the turnaround, at the
+typical corner. The pin currents of section 4.1 are run 74's at 91.6 mW and
+scale with the power; run 90's stand in the grid reports of the views.
 
 4.4 Electromigration
 ~~~~~~~~~~~~~~~~~~~~
 
 At the same current the highest share of the technology's DC limit was found
-on a Metal1 rail, 0.108 mA/um against 0.70 mA/um at 70% of the limit (slow,
-VSS, run 74). The TopMetal2 straps reach 0.625 mA/um against 11.2 mA/um and a
-TopVia2 cut 0.125 mA against 7 mA. Electromigration in the top's connections
+on a Metal1 rail, 0.133 mA/um against 0.70 mA/um at 70% of the limit (slow,
+run 90). The TopMetal2 straps reach 0.775 mA/um against 11.2 mA/um and a
+TopVia2 cut 0.198 mA against 7 mA (typical, run 90). Electromigration in the top's connections
 to the pins is for the top to check with the currents of section 4.1.
 
 5. Clocks

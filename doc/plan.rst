@@ -56,10 +56,9 @@ The 31,000 placed cells of the first plan were an estimate made before
 synthesis. The planned size is now the measured one at ``MERGE_PIXELS`` = 4,
 about 41,800 placed cells without fill, decap and spare cells, broken down in
 the table below (run 89, as counted by the ECO stage, against run 74 of
-release 1.0). The synthesized netlist holds 26,003 cells, 7,372 of them
-flip-flops. Release 1.0's netlist held 27,188, among them a tie cell for each
-constant BIST pin, which the memory test's bus now drives. The 208 spare cells
-(section 7.4) stand apart from these counts.
+release 1.0). The synthesized netlist holds 28,325 cells (27,188 in release
+1.0), 7,372 of them flip-flops. The 208 spare cells (section 7.4) stand apart
+from these counts.
 
 =========================== ========== ========== ==================================================
 Origin                      Run 74     Run 89     Content
@@ -517,8 +516,8 @@ way to count them apart, so its ``placed_cells`` and ``cell_area_um2`` include
 them.
 
 The sign-off checks see the spares as listed below, so the sign-off
-configuration needs no entry for them. The results are those of the layout
-with spares on release 1.0's netlist, and of run 89 where it names one.
+configuration needs no entry for them. The results are those of run 90, the
+whole sign-off of run 89's layout.
 
 ============ ===================================================================
 Check        Result on the layout with spares

@@ -1,74 +1,104 @@
 .. ---------------------------------------------------------------------------
-.. release.rst : release 1.0 of the vvp hard macro
+.. release.rst : releases of the vvp hard macro
 .. ---------------------------------------------------------------------------
 
 =====================================
 Polka-VVP volumetric view projector
 =====================================
 
-Release 1.0
+Release 1.1
 ===========
 
 1. Release
 ----------
 
-Release 1.0 hands the flat block ``vvp`` to chip integration. Its layout is
-the one that the scripts of commit 375fafe build from the frozen RTL, and it
-is recorded as run 74 (runs/22_closure_margin.rst). Commits after 375fafe
-change documents, run records and the testbench only, and the layout that
-``make all`` builds from them is the same, cell for cell. Run 75, ``make
-release`` on a clean clone of commit 74f6f42 with ``build/`` empty, rebuilt
-that layout (the same ``final.def``) and passed the sign-off with its release
-bars in 32 min 25 s on eight threads. Run 76 repeated the bench, gate-level,
-mutant and coverage checks with the testbench of commit 94751fc, the last
-change before the release, and all passed.
+Release 1.1 adds a memory test of the fifteen SRAMs, the scan capture mode,
+spare cells for metal-only changes and committed hand-off views, and it
+removes the global-route overflow of release 1.0. Its layout is the one that
+the scripts of commit 364a69e build, recorded as run 89
+(runs/23_column_gaps.rst), with ``final.def`` MD5 sum
+1e7f217166645ae2317b94cd1e7e6af6. Run 90 is the whole sign-off of that layout
+with the power and drop runs of the acquisition and memory test windows and
+the project's own checks (runs/24_release_1_1.rst). The outline stays
+1,906.56 um by 2,861.46 um. Release 1.0 stays buildable from commit ed4db5a.
 
-2. Results
-----------
+The verdict of run 90 is ``SIGNOFF OPEN``: 30 checks passed. The default
+mutant draw catches 25 of 30 mutants over all modules against the bar of 26,
+and that row stands in ``signoff/pending`` (section 4), so the block is not
+signed off.
 
-The targets of the specification and the measured figures of the whole
-sign-off (run 74) and the project's own checks on the same layout are given
-below.
+2. Changes from release 1.0
+---------------------------
 
-=================================== ===================== ===================================
-Target                              Limit                 Measured (run 74)
-=================================== ===================== ===================================
-Setup at 120 MHz, slow corner, OCV  slack >= 0            +0.697 ns (func), +22.32 ns (shift)
-Hold, all corners, both modes       slack >= 0            +0.122 ns (fast corner)
-25 MHz ring clock                   met                   met
-Turnaround                          <= 8,800 pixel-cycles 8,368 (2,092 cycles at 4 pixels)
-Acquisition stall cycles            0                     0
-Static drop, typical (sign-off)     <= 1.6% at peak       0.23% at 73.3 mW
-Static drop at 1.25 x peak (own)    <= 2% per rail        0.39% typical, 0.49% slow
-Straps and vias at 1.25 x peak      < 70% of LEF limit    0.108 against 0.70 mA/um (Metal1)
-Starting utilization                52%                   52.1% of the core
-DRC, LVS                            clean                 0 violations, pass
-=================================== ===================== ===================================
+The figures of release 1.0 (run 74) and release 1.1 (run 89's layout, run 90's
+sign-off) are compared below.
 
-The block holds 36,721 placed cells without fill and decap, 771,427 um2 of
-cell area and 15 SRAM macros in an outline of 1,906.56 um by 2,861.46 um.
-Peak power is 73.3 mW in the turnaround window at the typical corner, and
-46.2 mW in the acquisition window.
+=================================== ======================= =======================
+Figure                              Release 1.0 (run 74)    Release 1.1 (runs 89, 90)
+=================================== ======================= =======================
+Placed cells, function              36,721                  41,823
+  logic from synthesis              17,508                  18,957
+  scan flip-flops                   7,266                   7,372
+  repair buffers                    8,669                   11,915
+  clock tree                        1,282                   1,551
+  hold cells                        1,127                   1,498
+  tie cells                         680                     336
+  port buffers, antenna diodes      174, 0                  174, 5
+Spare cells                         none                    208 (3,135 um2)
+Cell area, function                 771,427 um2             826,330 um2
+Starting utilization                52.1%                   52.5% (spares in)
+Power, turnaround, typical          73.3 mW                 74.3 mW
+Power, acquisition, typical         46.2 mW                 45.1 mW
+Power, memory test, typical         none                    143.8 mW
+Setup slack, func, slow             +0.697 ns               +0.345 ns
+Setup slack, shift, slow            +22.32 ns               +20.04 ns
+Setup slack, capture, slow          not timed               +20.04 ns
+Hold slack, fast (every mode)       +0.122 ns               +0.116 ns
+Drop at 1.25 x peak, typ / slow     0.39% / 0.49%           0.58% / 0.72%
+Worst current share (Metal1 rail)   0.108 of 0.70 mA/um     0.133 of 0.70 mA/um
+Global route overflow               9 and 60 edges          0 and 0
+Mutants, default draw               27/30 and 19/20         25/30 and 18/20
+Coverage, lines and branches        789/789, 382/382        956/958, 454/456
+Verdict                             SIGNOFF PASS            SIGNOFF OPEN (mutants)
+=================================== ======================= =======================
+
+* Memory test: a March C- controller ``u_mbist`` drives every macro's BIST
+  pins from a bus shared along each channel, compares the registered read
+  data in four bit classes in each wrapper, and is started and read over the
+  ring (MEMTEST, STATUS [38] to [54]). The test ends in a core reset, so the
+  next scan starts from cleared slabs and a law table marked invalid
+  (Interface specification, section 6.5; block specification, section 2.1).
+* Scan capture: mode ``capture`` with its constraints, one clock capturing per
+  pattern (integration notes, section 8.2), capture models at three corners.
+* Routing: the column gaps are closed to vertical signals, each lane's
+  registers are anchored in its channel, and the route stage stops on
+  overflow (block specification, section 7.2; runs/23_column_gaps.rst).
+* Spare cells: 16 clusters, 208 cells and 3,135 um2, counted apart from the
+  function's cells (block specification, section 7.4).
+* Views: the LEF, nine Liberty models and three SDC files are committed in
+  ``views/`` and compared with the rebuilt ones by sign-off's rebuilt check.
 
 3. Hand-off
 -----------
 
-``make views LAYOUT_RUN=74`` writes the views beside the final database, and
-``make signoff`` adds the grid reports. ``views/manifest.tsv`` lists every
-file with its size, MD5 sum, the step that wrote it, the layout run and the
-commit. The hand-off holds the following, described in the integration notes,
-section 2.
+``make views LAYOUT_RUN=89`` writes the views beside the final database, and
+``make signoff`` adds the grid reports. ``views/manifest.tsv`` in the build
+folder lists every file with its size, MD5 sum, the step that wrote it, the
+layout run and the commit. The hand-off holds the following, described in the
+integration notes, section 2.
 
-* ``vvp.gds``, the layout, with the MD5 sum 7fedb57bccb69d706ec09e35beff117b
-  for run 74.
-* ``vvp.lef``, the abstract.
+* ``vvp.gds``, the layout, with the MD5 sum aa5cbc1cc0173d109816ae179acadb11
+  for run 89.
+* ``vvp.lef``, the abstract (committed in ``views/``).
 * ``vvp.v`` (logical) and ``vvp_pg.v`` (with VDD and VSS, for the chip's LVS).
-* ``vvp_func.sdc`` and ``vvp_shift.sdc``, the constraints of each mode.
-* ``vvp_func_slow.lib``, ``vvp_func_typ.lib``, ``vvp_func_fast.lib`` and the
-  three ``vvp_shift_*.lib``, the timing models of each corner and mode.
+* ``vvp_func.sdc``, ``vvp_shift.sdc`` and ``vvp_capture.sdc``, the
+  constraints of each mode (committed).
+* ``vvp_MODE_CORNER.lib`` for the modes func, shift and capture and the
+  corners slow, typ and fast, the timing models (committed).
 * ``vvp_slow.spef``, ``vvp_typ.spef`` and ``vvp_fast.spef``, the parasitics
   of each corner, as the sign-off extracts them.
 * ``vvp_model_check.rpt``, each model against the netlist's own timing.
+* ``vvp_spare_cells.tsv``, every spare cell with its kind and location.
 * ``reports/``, static drop and current at 1.25 times peak power, typical
   and slow corners.
 * ``doc/west_pin_order.txt``, the west edge pin order.
@@ -76,17 +106,29 @@ section 2.
 4. Known limitations
 --------------------
 
+* Mutants: the default draw catches 25 of 30 over all modules, one under the
+  bar of 26, and 18 of 20 in control logic. Survivors 5, 15 and 25 are in the
+  memory test: the odd mask class stuck at 1 only rewrites ones in the last
+  mask element, the base reset synchronizer one edge early finds the packer
+  and the test idle, and one compare's any-bit chain sits behind the same
+  sticky fail flag as its all-bit path. None changes what good memories show,
+  and 21 and 28 are release 1.0's explained survivors. The row stands in
+  ``signoff/pending``.
+* The memory test's backgrounds leave bit pairs whose indices agree modulo 4
+  with equal data, so a coupling fault between them inside one word is not
+  targeted, and STATUS gives no failing address (block specification,
+  section 2.1).
+* Setup slack fell from +0.697 ns to +0.345 ns, and the repair buffers rose
+  from 8,669 to 11,915, because routes between bands in the east column run
+  through the spine once the column gaps are closed.
+* Spare cells are 0.4% of the cells, within 550 um of every cell, since the
+  outline leaves no more room under 52.5% starting utilization.
 * The GDS holds no metal fill. On run 74's GDS the kit's density deck found
-  Activ and Metal1 to Metal5 below the kit's global minimum of 35% (Activ
-  30.9%, Metal1 26.7%, Metal2 18.0%, Metal5 17.9%) and 800 um windows under
-  25% on those layers, which the chip's fill step must make up (integration
-  notes, section 10).
-* DRC and LVS see the SRAMs as black boxes.
-* The route stage leaves 60 gcell edges over the router's adjusted capacity
-  at global route. Detailed routing ends without violation.
+  Activ and Metal1 to Metal5 below the kit's global minimum of 35% (integration
+  notes, section 10). Run 89's GDS was not measured. DRC and LVS see the SRAMs
+  as black boxes.
 * The timing models are checked against the netlist at zero input slew and
-  20 fF of load. No model covers scan capture (``test_mode`` 1, ``scan_en``
-  0).
+  20 fF of load.
 * The 24 beamformer inputs without function each drive a port buffer.
 * The other items of the README, section 2, which no check fails.
 
@@ -99,9 +141,19 @@ a folder elsewhere.
 
 ::
 
-    make all THREADS=8                 # synthesis to GDS, run 74's layout
-    make signoff CHECK_THREADS=11      # whole sign-off, acquisition power, own checks, grid reports
-    make views LAYOUT_RUN=74           # views, model check and manifest
-    make release CHECK_THREADS=11      # sign-off with the release bars
+    make all THREADS=8                 # synthesis to GDS, run 89's layout
+    make views LAYOUT_RUN=89           # views, model check and manifest
+    make signoff CHECK_THREADS=8       # whole sign-off, power in three windows, own checks, grid reports
+    make release CHECK_THREADS=8       # sign-off with the release bars
 
-``make release`` alone builds the layout first when ``build/`` is empty.
+``make release`` alone builds the layout and the views first when ``build/``
+is empty. The release bars allow nothing on the pending list, so with the
+mutant row open it ends in SIGNOFF FAIL.
+
+Release 1.0
+===========
+
+Release 1.0 (commit ed4db5a, layout of run 74) passed the whole sign-off with
+setup +0.697 ns, hold +0.122 ns and 73.3 mW in the turnaround window, and the
+release bars from a clean clone (run 75). ``git checkout ed4db5a`` and the
+commands of that commit's release note rebuild it.
