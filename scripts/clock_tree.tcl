@@ -337,10 +337,9 @@ foreach inst [$block getInsts] {
     if {$bist_clock ne "NULL"} {
         set bist_pin [string map {\\ {}} [pin_name $bist_clock]]
         set clock_net [[$inst findITerm A_CLK] getNet]
-        set bist_arrival [arrival $bist_pin]
         if {[$bist_clock getNet] ne $clock_net} {
             item "bist clock $name" 0 "A_BIST_CLK is not on the leaf net of A_CLK ([$clock_net getName])"
-        } elseif {$bist_arrival eq ""} {
+        } elseif {[set bist_arrival [arrival $bist_pin]] eq ""} {
             item "bist clock $name" 0 "no clock arrives at A_BIST_CLK"
         } else {
             set skew [expr {$bist_arrival - [dict get $arrival_of $clock_pin]}]
