@@ -64,6 +64,8 @@ sdc/vvp.sdc, sdc/func.sdc,     inputs of the timing models (section 2.2)     mak
 sdc/shift.sdc, sdc/capture.sdc
 vvp_model_check.rpt            each model against the netlist's timing       scripts/           one each
                                (section 2.5)                                 model_check.tcl
+vvp_spare_cells.tsv            every spare cell with cluster, kind, master,  flow/eco.tcl, then none
+                               location and orientation (section 9.2)        copied
 manifest.tsv                   list of the views                             scripts/           none
                                                                              view_manifest.py
 reports/                       static drop and current at peak load          scripts/ir_em.tcl, typical, slow

@@ -402,6 +402,16 @@ in the spine or on TopMetal1 over the macros, and the route stage stops when
 its global route ends over capacity. At channel height the gaps stay open for
 the horizontal buses.
 
+Closing the gaps made every route between two bands in the east column a
+detour through the spine, and the placer had spread each lane's stepping logic
+toward the law table, which split lane 1's 24-bit position adder between bands
+4 and 2. Each lane's registers are therefore fixed on a grid in the middle of
+its slab's channel through global placement, which draws their logic after
+them, and released for legalization. A placement region would hold them
+instead, but the placer keeps every other cell out of a region, and each trial
+of one pushed the read registers' multiplexers or the clock buffers away (run
+record "Runs 77 to 89: the column gaps and the lanes' placement").
+
 The bands are assigned as in the table below, north to south.
 
 ====== ====================== ======================

@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 =========================================================
-Runs 77 to 87: the column gaps and the lanes' placement
+Runs 77 to 89: the column gaps and the lanes' placement
 =========================================================
 
 1. Summary
