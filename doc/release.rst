@@ -19,7 +19,9 @@ the scripts of commit 364a69e build, recorded as run 89
 (runs/23_column_gaps.rst), with ``final.def`` MD5 sum
 1e7f217166645ae2317b94cd1e7e6af6. Run 90 is the whole sign-off of that layout
 with the power and drop runs of the acquisition and memory test windows and
-the project's own checks (runs/24_release_1_1.rst). The outline stays
+the project's own checks (runs/24_release_1_1.rst). Runs 91 and 92 are ``make
+release`` on that layout and on a clean clone of commit 7aead26 with
+``build/`` empty, which rebuilt the same ``final.def``. The outline stays
 1,906.56 um by 2,861.46 um. Release 1.0 stays buildable from commit ed4db5a.
 
 The verdict of run 90 is ``SIGNOFF OPEN``: 30 checks passed. The default
@@ -123,10 +125,12 @@ integration notes, section 2.
   through the spine once the column gaps are closed.
 * Spare cells are 0.4% of the cells, within 550 um of every cell, since the
   outline leaves no more room under 52.5% starting utilization.
-* The GDS holds no metal fill. On run 74's GDS the kit's density deck found
-  Activ and Metal1 to Metal5 below the kit's global minimum of 35% (integration
-  notes, section 10). Run 89's GDS was not measured. DRC and LVS see the SRAMs
-  as black boxes.
+* The GDS holds no metal fill. On run 89's GDS the kit's density deck
+  (``run_drc.py --density_only``, 22 minutes on two threads) found Activ and
+  Metal1 to Metal5 below the kit's global minimum of 35% (Activ 31.0%, Metal1
+  27.3%, Metal2 18.9%, Metal3 22.8%, Metal4 22.3%, Metal5 20.2%), which the
+  chip's fill step must make up (integration notes, section 10). DRC and LVS
+  see the SRAMs as black boxes.
 * The timing models are checked against the netlist at zero input slew and
   20 fF of load.
 * The 24 beamformer inputs without function each drive a port buffer.

@@ -85,3 +85,6 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 87,23_column_gaps.rst,rtl with memory test (trial scripts not committed),signoff (slack electrical clocks),0.340,0.000,0.340,0.114,0,0,41821,825920,clock trees behind the ring gates and spare cells; 11 pins over the slew limit and 2 over the load limit on routes between bands
 88,23_column_gaps.rst,rtl with memory test (trial scripts not committed),eco (trial),-0.136,,-0.136,0.106,0,0,,,limit drivers upsized inside the full ECO rounds; the rounds' other repairs moved
 89,23_column_gaps.rst,rtl with memory test (commit 364a69e),eco,0.293,0.000,0.293,0.099,0,0,41823,826330,layout of release 1.1; limits rounds upsized 11 drivers; 208 spare cells (3135 um2) counted apart; final.def 1e7f2171
+90,24_release_1_1.rst,rtl with memory test (commit 364a69e layout; pending row of 5f4cf52),signoff,0.345,0.000,0.345,0.116,0,0,42016,829466,SIGNOFF OPEN: 30 checks pass and mutants open (25 of 30 and 18 of 20); power 74.3 / 45.1 / 143.8 mW (turnaround / acquisition / memory test); own checks pass (drop 0.58% typ and 0.72% slow at 1.25 x 143.8 mW)
+91,24_release_1_1.rst,rtl with memory test (commit 364a69e layout),signoff (release),0.345,0.000,0.345,0.116,0,0,42016,829466,make release in 56 min 53 s: SIGNOFF FAIL on mutants alone (release bars allow no open row); 31 checks pass and record 25 of 25 within 2% of run 90
+92,24_release_1_1.rst,rtl with memory test (clean clone of commit 7aead26),signoff (release; clean clone),0.345,0.000,0.345,0.116,0,0,42016,829466,make all (24 min 10 s at 3 threads) gave run 89's final.def; make release (57 min 53 s) SIGNOFF FAIL on mutants (release bars allow no open row) and record (the clone held release 1.0's signoff.csv)
