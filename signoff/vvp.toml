@@ -168,36 +168,36 @@ to_ns    = "${window}_to_ns"
 # test in the law table run must flag.
 [[fault]]
 name  = "slab_stuck_at_0"
-patch = "tests/faults/model_512x64.patch"
-build = "python3 tests/faults/plant_memory_fault.py --macro 512x64 --instance u_lane2.u_slab1. stuck --address 0x123 --bit 9 --value 0"
+patch = "tests/cases/model_512x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 512x64 --instance u_lane2.u_slab1. stuck --address 0x123 --bit 9 --value 0"
 fails = "bench:run/test=law_valid"
 
 [[fault]]
 name  = "end_view_address"
-patch = "tests/faults/model_512x64.patch"
-build = "python3 tests/faults/plant_memory_fault.py --macro 512x64 --instance u_proj.u_end1. address --address 0x0c5 --to 0x1c5"
+patch = "tests/cases/model_512x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 512x64 --instance u_proj.u_end1. address --address 0x0c5 --to 0x1c5"
 fails = "bench:run/test=law_valid"
 
 [[fault]]
 name  = "top_view_coupling"
-patch = "tests/faults/model_512x64.patch"
-build = "python3 tests/faults/plant_memory_fault.py --macro 512x64 --instance u_proj.u_top2. coupling --aggressor 0x040 --aggressor-bit 3 --rising 1 --victim 0x1f0 --victim-bit 61 --value 1"
+patch = "tests/cases/model_512x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 512x64 --instance u_proj.u_top2. coupling --aggressor 0x040 --aggressor-bit 3 --rising 1 --victim 0x1f0 --victim-bit 61 --value 1"
 fails = "bench:run/test=law_valid"
 
 [[fault]]
 name  = "law_table_stuck_at_1"
-patch = "tests/faults/model_64x64.patch"
-build = "python3 tests/faults/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. stuck --address 0x2a --bit 0 --value 1"
+patch = "tests/cases/model_64x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. stuck --address 0x2a --bit 0 --value 1"
 fails = "bench:run/test=law_valid"
 
 [[fault]]
 name  = "law_table_address"
-patch = "tests/faults/model_64x64.patch"
-build = "python3 tests/faults/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. address --address 0x05 --to 0x25"
+patch = "tests/cases/model_64x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. address --address 0x05 --to 0x25"
 fails = "bench:run/test=law_valid"
 
 [[fault]]
 name  = "law_table_coupling"
-patch = "tests/faults/model_64x64.patch"
-build = "python3 tests/faults/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. coupling --aggressor 0x30 --aggressor-bit 17 --rising 0 --victim 0x0b --victim-bit 40 --value 1"
+patch = "tests/cases/model_64x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. coupling --aggressor 0x30 --aggressor-bit 17 --rising 0 --victim 0x0b --victim-bit 40 --value 1"
 fails = "bench:run/test=law_valid"

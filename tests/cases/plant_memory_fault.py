@@ -173,7 +173,7 @@ core = replace(core, "always @(posedge CLK_MUX) begin\n", functions + "always @(
 os.makedirs(options.out, exist_ok=True)
 output = os.path.join(options.out, f"{MACRO}.v")
 with open(output, "w") as handle:
-    handle.write(f"// Written by tests/faults/plant_memory_fault.py from the kit's model: {summary}\n")
+    handle.write(f"// Written by tests/cases/plant_memory_fault.py from the kit's model: {summary}\n")
     handle.write(f"// in the instance whose name holds {options.instance}\n")
     handle.write(macro)
     handle.write("\n")
