@@ -164,8 +164,9 @@ to_ns    = "${window}_to_ns"
 # -- Planted memory faults ----------------------------------------------------
 
 # Each fault simulates one macro kind from a copy of the kit's model with one
-# faulty cell, address or cell pair in a single instance, which the memory
-# test in the law table run must flag.
+# faulty cell, address, cell pair or bit-write mask in a single instance,
+# which the memory test in the law table run must flag. The mask faults sit
+# in an odd class (bit i, i mod 4 = 1 or 3) and an even class of each kind.
 [[fault]]
 name  = "slab_stuck_at_0"
 patch = "tests/cases/model_512x64.patch"
@@ -200,4 +201,28 @@ fails = "bench:run/test=law_valid"
 name  = "law_table_coupling"
 patch = "tests/cases/model_64x64.patch"
 build = "python3 tests/cases/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. coupling --aggressor 0x30 --aggressor-bit 17 --rising 0 --victim 0x0b --victim-bit 40 --value 1"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "slab_mask_odd_class"
+patch = "tests/cases/model_512x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 512x64 --instance u_lane1.u_slab0. mask --address 0x0a6 --bit 29"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "slab_mask_even_class"
+patch = "tests/cases/model_512x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 512x64 --instance u_lane1.u_slab0. mask --address 0x151 --bit 46"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "law_table_mask_odd_class"
+patch = "tests/cases/model_64x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. mask --address 0x13 --bit 7"
+fails = "bench:run/test=law_valid"
+
+[[fault]]
+name  = "law_table_mask_even_class"
+patch = "tests/cases/model_64x64.patch"
+build = "python3 tests/cases/plant_memory_fault.py --macro 64x64 --instance u_seq.u_law. mask --address 0x3c --bit 32"
 fails = "bench:run/test=law_valid"

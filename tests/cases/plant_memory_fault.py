@@ -23,6 +23,10 @@ address = kinds.add_parser("address", help="one address decoded as another")
 address.add_argument("--address", type=lambda text: int(text, 0), required=True)
 address.add_argument("--to", type=lambda text: int(text, 0), required=True)
 
+mask = kinds.add_parser("mask", help="one cell takes the write data while its mask bit is 0")
+mask.add_argument("--address", type=lambda text: int(text, 0), required=True)
+mask.add_argument("--bit", type=int, required=True)
+
 coupling = kinds.add_parser("coupling", help="a write transition of one cell forces another")
 coupling.add_argument("--aggressor", type=lambda text: int(text, 0), required=True)
 coupling.add_argument("--aggressor-bit", type=int, required=True)
@@ -74,6 +78,7 @@ def check_bit(value):
 # given part.
 write_value = "fault_value(ADDR_MUX, {})"
 read_value = "fault_value(ADDR_MUX, {})"
+mask_body = ""
 extra = ""
 
 if options.kind == "stuck":
@@ -92,6 +97,14 @@ elif options.kind == "address":
     value_body = ""
     address_body = (f"        if (fault_here && address == {options.address}) "
                     f"fault_address = {options.to};\n")
+elif options.kind == "mask":
+    check_address(options.address)
+    check_bit(options.bit)
+    summary = f"cell {options.address:#x} bit {options.bit} written through a mask bit of 0"
+    value_body = ""
+    address_body = ""
+    mask_body = (f"        if (fault_here && address == {options.address}) "
+                 f"fault_mask[{options.bit}] = 1'b1;\n")
 else:
     check_address(options.aggressor)
     check_address(options.victim)
@@ -144,7 +157,15 @@ function automatic [P_DATA_WIDTH-1:0] fault_value(input [P_ADDR_WIDTH-1:0] addre
 {value_body}    end
 endfunction
 
-wire [P_DATA_WIDTH-1:0] fault_written = (memory[fault_address(ADDR_MUX)] & ~BM_MUX) | (DIN_MUX & BM_MUX);
+function automatic [P_DATA_WIDTH-1:0] fault_mask(input [P_ADDR_WIDTH-1:0] address,
+                                                 input [P_DATA_WIDTH-1:0] mask);
+    begin
+        fault_mask = mask;
+{mask_body}    end
+endfunction
+
+wire [P_DATA_WIDTH-1:0] fault_bit_mask = fault_mask(ADDR_MUX, BM_MUX);
+wire [P_DATA_WIDTH-1:0] fault_written  = (memory[fault_address(ADDR_MUX)] & ~fault_bit_mask) | (DIN_MUX & fault_bit_mask);
 
 """
 
