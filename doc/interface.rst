@@ -393,22 +393,36 @@ From the start until its end the test holds ``s_axis_tready`` low, STATUS shows
 handed to the output packer are still sent.
 
 The data backgrounds are B1 = 64'hAAAA_AAAA_AAAA_AAAA, B2 =
-64'hCCCC_CCCC_CCCC_CCCC and B0 = 0. For each background B, in the order B1, B2,
-B0, the test runs the six March C- elements below, where up counts addresses 0
-to 511, down counts 511 to 0, r reads and compares, w writes the whole word, and
-~B is the inverse of B.
+64'hCCCC_CCCC_CCCC_CCCC and B0 = 0, and ~B is the inverse of B. The test runs
+the twenty elements below, where up counts addresses 0 to 511, down counts 511
+to 0, r reads and compares, and w writes. Elements 1 to 18 run March C- on each
+background and write the whole word. Elements 19 and 20 write under a bit mask,
+in which a bit set passes the write and a bit clear keeps the stored value.
+Each operation takes one cycle.
 
-1. up (w B)
-2. up (r B, w ~B)
-3. up (r ~B, w B)
-4. down (r B, w ~B)
-5. down (r ~B, w B)
-6. up (r B)
+======== ========== ======= =============================== ============ =======
+Element  Background Order   Operations                      Write mask   Cycles
+======== ========== ======= =============================== ============ =======
+1        B1         up      w B                             all ones     512
+2        B1         up      r B, w ~B                       all ones     1,024
+3        B1         up      r ~B, w B                       all ones     1,024
+4        B1         down    r B, w ~B                       all ones     1,024
+5        B1         down    r ~B, w B                       all ones     1,024
+6        B1         up      r B                                          512
+7 to 12  B2         as 1 to 6                               all ones     5,120
+13 to 18 B0         as 1 to 6                               all ones     5,120
+19       B0         up      w all ones, r B1                B1           1,024
+20       B0         up      w ~B1, r all ones               ~B1          1,024
+======== ========== ======= =============================== ============ =======
 
-Two mask elements follow on the zero background: up (w all ones with bit mask
-B1, r B1), then up (w all ones with bit mask ~B1, r all ones). Each operation
-takes one cycle, so the elements take 17,408 cycles. The law table takes part
-only at addresses 0 to 63 and idles at the others.
+The elements take 17,408 cycles. Element 19 writes ones over the zeros of
+element 18, and its mask keeps the bits in which B1 is 0, so they must read 0.
+Element 20 writes ~B1, whose bits are 1 where B1 is 0, and its mask keeps the
+bits in which B1 is 1, which hold 1 from element 19 and are written with 0.
+Each mask bit is thereby seen once to pass a write that changes its bit and
+once to block one, so a cell whose mask lets a write through fails whatever
+its bit position. The law table takes part only at addresses 0 to 63 and idles
+at the others.
 
 A read whose data differs from the expected word in any bit sets the fail bit of
 its macro. With MEMTEST bit 1 set, the expected data of macro [7:4] is inverted

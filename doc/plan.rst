@@ -106,10 +106,25 @@ Macro pin               Driven by
 ``A_MEN``               functional enable, forced low by the bus hold
 ======================= ===================================================
 
-Four data classes express the backgrounds 4'hA, 4'hC and 0 and their
-inverses, and four mask classes the two mask elements. The law table's enable
-is set only at addresses 0 to 63. The test runs 20 elements, one operation a
-cycle, 17,408 cycles in all.
+The controller drives each element of the Interface specification, section
+6.5, as the four class values below, in which bit c stands for the bits i with
+i mod 4 = c. The law table's enable is set only at addresses 0 to 63. The test
+runs 20 elements, one operation a cycle, 17,408 cycles in all.
+
+============ ====================== =============== ======================
+Elements     Write data             Write mask      Expected read
+============ ====================== =============== ======================
+1 to 6       4'hA or 4'h5           4'hF            4'hA or 4'h5
+7 to 12      4'hC or 4'h3           4'hF            4'hC or 4'h3
+13 to 18     4'h0 or 4'hF           4'hF            4'h0 or 4'hF
+19           4'hF                   4'hA            4'hA
+20           4'h5                   4'h5            4'hF
+============ ====================== =============== ======================
+
+In both mask elements the masked classes are written with the inverse of
+what they hold, so a mask bit that lets a write through changes its cell and
+fails the next read. Element 20 wrote 4'hF until release 1.2, which left the
+odd classes, already 1, written with 1 under a mask of 0.
 
 The kit's Liberty times ``A_DOUT`` only from ``A_CLK``. ``A_BIST_CLK`` carries
 only the setup and hold of the BIST inputs, and ``A_BIST_EN`` has no timing

@@ -149,6 +149,11 @@ module vvp_mbist (
             if (decode_phase && decode_element == 3'd0) begin
                 decode_data = PATTERN_B1;
             end
+            // The second mask element writes ~B1, so the odd classes that it
+            // masks, which hold ones, see a write of zeros that they must block.
+            if (!decode_phase && decode_element != 3'd0) begin
+                decode_data = ~PATTERN_B1;
+            end
             if (!decode_phase) begin
                 decode_mask_even = (decode_element != 3'd0);
                 decode_mask_odd  = (decode_element == 3'd0);

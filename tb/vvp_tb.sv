@@ -1300,9 +1300,7 @@ module vvp_tb;
     // A compare whose any-bit path for expected zeros is stuck cannot be seen
     // on good macros. The inverted expectation fails the macro through the
     // all-bit path for expected ones in the same reads, and the fail bit is
-    // the only result. Nor can a mask of the odd bit classes stuck at 1 in
-    // the second mask element. That element writes ones over odd bits that
-    // the first one left at one, so every word ends the same.
+    // the only result.
     task automatic memtest_diagnostic(int macro);
         real from_ns;
         run_memtest(memtest_setting(1'b1, macro), 1'b0, from_ns);
