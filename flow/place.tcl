@@ -18,13 +18,20 @@ file mkdir $report_dir
 # Each SRAM's read data is registered at its pins, so the read path is the
 # macro's access time and a short wire. Timing-driven placement would pull a
 # read register toward its loads instead: the law table's stood 700 to 1,500
-# um north of its macro, and buffers on that wire took 1.8 ns of the path. The
-# registers that a macro's data outputs reach are held in a strip of rows in
-# front of its pins, as wide as the macro. Other cells may stand there too,
-# and the next stage carries the distance to the loads.
+# um north of its macro, and buffers on that wire took 1.8 ns of the path.
+# A strip of rows in front of the pins held the registers, but the placer
+# still drew them along it toward their loads, and the memory test's class
+# compares, whose sixteen inputs span the whole word, drew them up to 500 um
+# from their pins. Each register reached from a data
+# output therefore starts fixed in front of its own pin, in the nearest of
+# the strip's rows with room, through global placement, and is released for
+# legalization with the lanes' anchors. The next stage carries the distance
+# to the loads.
 
 set read_register_rows 6
 set read_register_count 0
+set read_registers [dict create]
+set anchored {}
 foreach entry [plan_macros] {
     lassign $entry band column place name
     set macro [$block findInst $name]
@@ -40,25 +47,53 @@ foreach entry [plan_macros] {
     set outputs {}
     foreach iterm [$macro getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend outputs [get_pins [string map {\\ {}} "$name/[[$iterm getMTerm] getName]"]]
+            set pin_x [lindex [$iterm getAvgXY] 1]
+            lappend outputs [list $pin_x [get_pins [string map {\\ {}} "$name/[[$iterm getMTerm] getName]"]]]
         }
     }
-    set tag [string map {. _ / _} $name]
-    set region [odb::dbRegion_create $block read_rows_$tag]
-    odb::dbBox_create $region [$box xMin] $y1 [$box xMax] $y2
-    $region setRegionType INCLUSIVE
-    set group [odb::dbGroup_create $region read_rows_$tag]
-    set registers 0
-    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-        set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
-        if {$inst eq "NULL" || [$inst getGroup] ne "NULL"} continue
-        $group addInst $inst
-        incr registers
+    set registers {}
+    foreach output $outputs {
+        lassign $output pin_x output
+        foreach pin [get_fanout -from $output -endpoints_only -flat] {
+            set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+            if {$inst eq "NULL" || [dict exists $read_registers [$inst getName]]} continue
+            dict set read_registers [$inst getName] $name
+            lappend registers [list $pin_x $inst]
+        }
     }
-    if {$registers == 0} {
+    if {[llength $registers] == 0} {
         error "place: no read register found at $name"
     }
-    incr read_register_count $registers
+    incr read_register_count [llength $registers]
+
+    # in front of its own pin, nearest row first
+    set row_ends [lrepeat $read_register_rows [$box xMin]]
+    foreach register [lsort -integer -index 0 $registers] {
+        lassign $register pin_x inst
+        set width [[$inst getMaster] getWidth]
+        set x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+        set x [expr {$x / [dbu $site_width] * [dbu $site_width]}]
+        set row -1
+        for {set index 0} {$index < $read_register_rows} {incr index} {
+            if {[lindex $row_ends $index] <= $x} {
+                set row $index
+                break
+            }
+        }
+        if {$row < 0} {
+            set row [lsearch -exact $row_ends [tcl::mathfunc::min {*}$row_ends]]
+            set x [lindex $row_ends $row]
+        }
+        lset row_ends $row [expr {$x + $width}]
+        if {$place eq "lower"} {
+            set y [expr {$y1 + $row * [dbu $row_height]}]
+        } else {
+            set y [expr {$y2 - ($row + 1) * [dbu $row_height]}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend anchored $inst
+    }
 }
 puts "place: read_registers_at_pins $read_register_count"
 
@@ -75,7 +110,6 @@ puts "place: read_registers_at_pins $read_register_count"
 
 set lane_slots  {u_lane0 {1 west} u_lane1 {1 east} u_lane2 {2 west} u_lane3 {2 east}}
 set anchor_box  {320.0 60.0}
-set anchored    {}
 
 lassign $anchor_box box_width box_height
 foreach {lane slot} $lane_slots {
@@ -93,7 +127,7 @@ foreach {lane slot} $lane_slots {
     }
     set registers {}
     foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+        if {[dict exists $read_registers [$inst getName]] || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
         if {[string match $lane.* [$inst getName]]} { lappend registers $inst }
     }
     set rows    [expr {int($box_height / $row_height)}]

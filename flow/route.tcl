@@ -75,6 +75,14 @@ set overflow [counted_global_route -end_incremental -allow_congestion -congestio
 figure $summary repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 figure $summary hold_cells $hold_cells
 
+# The incremental route lays the repair's new nets around the standing wires
+# and can leave an edge over capacity that the first route did not. Every net
+# is then routed again from scratch, with rip-up over the whole block.
+figure $summary incremental_overflow_edges $overflow
+if {$overflow > 0} {
+    set overflow [counted_global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt]
+}
+
 estimate_parasitics -global_routing
 timing_figures $summary global_route
 
