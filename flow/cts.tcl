@@ -452,13 +452,11 @@ set inserted    {}
 # shrink less than the merge branch's buffers, and the 1,536 paths took some
 # 1,300 hold cells. Its branch is therefore aimed 0.25 ns before the others at
 # the slow corner. Its own loads are the packer's output registers, whose
-# paths keep more than 3 ns of setup slack.
-set group_lead {u_pack.u_buffer_gate.u_cell 0.25}
-
+# paths keep more than 3 ns of setup slack (gate_early in setup.tcl).
 proc group_target {entry} {
-    global target group_lead
+    global target gate_early
     set name [[$entry getInst] getName]
-    expr {$target - ([dict exists $group_lead $name] ? [dict get $group_lead $name] : 0.0)}
+    expr {$target - ([dict exists $gate_early $name] ? [dict get $gate_early $name] : 0.0)}
 }
 
 for {set pass 0} {$pass < 4} {incr pass} {

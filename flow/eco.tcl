@@ -395,6 +395,113 @@ proc center_of {inst} {
 }
 
 # ==============================================================================
+# Balance of the gated branches
+# ==============================================================================
+# The tree stage brings every band branch and clock gate to one arrival on a
+# global route. Routed and extracted, the branches behind the gates of one
+# layout reached their registers up to 0.4 ns before the band branches did,
+# which spread a lane's registers over more than its macro's lead band and
+# took that much from the port registers' budgets. Each gate whose registers'
+# mean arrival lies more than the tolerance from the band branches' mean, less
+# its planned early arrival, has its balance cells take other masters, one
+# cell at a time, while that brings the mean closer. Arrivals are read as the
+# leads are.
+
+set balance_tolerance 0.03
+set balance_masters   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# band buffer or clock gate that a register's clock comes through
+proc clock_entry {inst} {
+    global clock_gate_master
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return "" }
+        set cell [$driver getInst]
+        if {[[$cell getMaster] getName] eq $clock_gate_master} { return $cell }
+        if {[string match clock_band_* [$cell getName]]} { return $cell }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+
+# entry cell name and the clock pins of its registers
+proc clock_groups {} {
+    set groups {}
+    set block [ord::get_db_block]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+        set entry [clock_entry $inst]
+        if {$entry eq "" || [get_name [get_property $pin clocks]] ne "clk_core"} continue
+        dict lappend groups [$entry getName] $pin
+    }
+    return $groups
+}
+
+proc mean_lead_arrival {pins} {
+    sta::find_timing
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [lead_arrival $pin]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+# the balance cells in front of a gate's clock pin, nearest first
+proc balance_cells {gate} {
+    set tag [string map {. _ / _} [$gate getName]]
+    set cells {}
+    set net [[$gate findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match clock_balance_${tag}_delay* [$inst getName]]} break
+        lappend cells $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $cells
+}
+
+proc balance_gates {} {
+    global balance_tolerance balance_masters gate_early
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    set groups [clock_groups]
+    set band_pins {}
+    dict for {name pins} $groups {
+        if {[string match clock_band_* $name]} { lappend band_pins {*}$pins }
+    }
+    set band_mean [mean_lead_arrival $band_pins]
+    set moved 0
+    dict for {name pins} $groups {
+        if {[string match clock_band_* $name]} continue
+        set goal [expr {$band_mean - ([dict exists $gate_early $name] ? [dict get $gate_early $name] : 0.0)}]
+        set error [expr {abs([mean_lead_arrival $pins] - $goal)}]
+        if {$error < $balance_tolerance} continue
+        set before $error
+        foreach cell [balance_cells [$block findInst $name]] {
+            set original [[$cell getMaster] getName]
+            set best [list $error $original]
+            $cell setDoNotTouch 0
+            foreach master $balance_masters {
+                if {$master eq $original} continue
+                $cell swapMaster [$db findMaster $master]
+                set trial [expr {abs([mean_lead_arrival $pins] - $goal)}]
+                if {$trial < [lindex $best 0] - 0.002} { set best [list $trial $master] }
+            }
+            lassign $best error master
+            $cell swapMaster [$db findMaster $master]
+            $cell setDoNotTouch 1
+        }
+        puts [format "eco: gate %-30s %4d registers, %.3f ns from the band mean, now %.3f" $name [llength $pins] $before $error]
+        incr moved
+    }
+    puts [format "eco: %d gated branches balanced again to the band mean of %.3f ns" $moved $band_mean]
+}
+
+# ==============================================================================
 # Rounds
 # ==============================================================================
 # Cells that stand are locked, so only new and resized cells move. The wires of
@@ -426,6 +533,7 @@ proc eco_round {summary round {kind repair}} {
             $inst swapMaster [[ord::get_db] findMaster [next_size $master]]
             $inst setDoNotTouch 1
         }
+        balance_gates
         center_macro_leads
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $wire_length
         buffer_slow_macro_inputs
@@ -529,7 +637,7 @@ proc cell_class {inst} {
     if {[regexp {^(clock_|clkbuf_|clkload)} $name]} { return clock_tree }
     if {[string match hold* $name]} { return hold }
     if {[regexp {^(input|output|unread_|scan_out_gate_)} $name]} { return port_buffers }
-    if {[regexp {^(rebuffer|fanout|load_slew|max_cap|split|remap|macro_input_)} $name]} { return repair_buffers }
+    if {[regexp {^(rebuffer|fanout|load_slew|max_cap|max_length|wire[0-9]|split|remap|macro_input_)} $name]} { return repair_buffers }
     if {[[$inst getMaster] isSequential] && $master ne $clock_gate_master} { return scan_flops }
     return logic
 }

@@ -68,6 +68,9 @@ set sram_masters       {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_b
 
 # memory test controller, whose bus and hold register reach every macro
 set test_controller    u_mbist
+
+# clock gate branches aimed before the others, in ns (flow/cts.tcl)
+set gate_early         {u_pack.u_buffer_gate.u_cell 0.25}
 set cells_not_counted  {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp}
 
 # Spare cells: kind, master and count in one cluster, the tie cell that holds
