@@ -209,3 +209,25 @@ M5    medium   The views were built but not committed, so the release run   LEF,
                had nothing to compare, and a committed manifest could never and named in ``[[rebuilt]]``; the manifest, netlists, GDS and  run; case ``view_tool_named``
                match its rebuild.                                           SPEF stay build products.
 ===== ======== ============================================================ ============================================================== ==========================================
+
+6. Review of release 1.1
+------------------------
+
+Release 1.1 was read as landed, with its memory test RTL, specifications,
+constraints and run records. No flow was run for this review. The findings are
+listed below.
+
+===== ======== ============================================================ ============================================================== ==========================================
+Row   Severity Failing case                                                 Fix                                                            Covered by
+===== ======== ============================================================ ============================================================== ==========================================
+X1    high     A 512x64 or 64x64 macro whose bit-write mask lets a write    The second mask element writes ~B1 under mask ~B1, so every    sign-off's faults check: mask faults in an
+               through in an odd class (bit i, i mod 4 = 1 or 3) passes the mask element writes the inverse of the held value into the     odd and an even class of both macro kinds,
+               test: the second mask element wrote ones over odd bits that  classes that it masks (Interface specification, section 6.5;   the odd ones missed on the 1.1 RTL (run
+               already held one. In function the same defect corrupts the   Block specification, section 2.1). The wrappers, the compare   93) and all caught (run 97); default
+               byte beside a lane's masked write.                           and the function's paths are unchanged.                        mutant draw 26 of 30
+X2    medium   The worst setup path of release 1.1, lane 3's slab read      Stage by stage the loss is the wire from the pin to the        route stage with overflow 0 and the whole
+               A_DOUT[42] to read_data[42], fell from +1.020 ns in release  register: the class compares drew the registers up to 500 um   sign-off (runs 98 and 99); run record 25
+               1.0 to +0.345 ns, and the run record put it on routes        along their strip, with two buffers on the way. Each read
+               between bands, while the path runs only from the macro pins  register now starts fixed in front of its pin (Block
+               to the read registers.                                       specification, section 7.2).
+===== ======== ============================================================ ============================================================== ==========================================

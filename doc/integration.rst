@@ -20,13 +20,13 @@ from ten TopMetal2 pins on its east edge. What the ports do is specified in
 the Interface specification, and the floorplan, clocking and grid are
 described in the Block specification.
 
-Release 1.1's layout is run 89, and its whole sign-off and own checks are
-run 90 (run record "Runs 90 to 92: sign-off and release of release 1.1"),
-which ended ``SIGNOFF OPEN`` on the mutant row alone. Figures marked run 89
-or 90 come from that layout. Figures marked run 74 come from release 1.0's
-layout, which passed the whole sign-off, and were not measured again on run
-89 where the text keeps that mark. A few older ones are marked run 28. Every
-figure must be read again after a new layout.
+Release 1.2's layout is run 98, and its whole sign-off and own checks are run
+99 (run record "Release 1.2: write-mask faults and the read path"), which ended
+``SIGNOFF PASS``. Figures marked run 98 or 99 come from that layout. Figures
+marked run 89 or 90 come from release 1.1's layout and figures marked run 74
+from release 1.0's, and were not measured again where the text keeps that mark.
+A few older ones are marked run 28. Every figure must be read again after a new
+layout.
 
 2. Hand-off views
 -----------------
@@ -216,27 +216,27 @@ written to ``vvp_model_check.rpt``.
 
 The tolerance is 20 ps on every arc, 0.24% of the ``clk_core`` period. A
 correct model differs from the netlist only by the delay calculation of the
-two timers on the same SPEF, at most 9.3 ps on run 89's layout, so the
+two timers on the same SPEF, at most 8.8 ps on run 98's layout, so the
 tolerance is more than twice that. A model written from another corner's
 libraries or from the unscaled extraction is off by far more. The slow
 functional model given as the fast one is kept as a case in ``tests/cases/``,
 and the check fails on it with every arc off. In run 74's views the slow
 model's latest DMA clock-to-output is 3.48 ns, where the netlist gives 1.40
-ns at the fast corner. The results of ``make views`` on run 89's layout are
+ns at the fast corner. The results of ``make views`` on run 98's layout are
 given below.
 
 ======== ======= ====== ======================== =============================
 Corner   Mode    Arcs   Largest difference       Where
 ======== ======= ====== ======================== =============================
-slow     func    562    9.3 ps                   hold of a ring input
-slow     shift   594    9.3 ps                   hold of a ring input
-slow     capture 562    9.3 ps                   hold of a ring input
-typical  func    562    5.2 ps                   hold of a ring input
-typical  shift   594    5.2 ps                   hold of a ring input
-typical  capture 562    5.2 ps                   hold of a ring input
-fast     func    562    3.0 ps                   hold of a ring input
-fast     shift   594    3.0 ps                   hold of a ring input
-fast     capture 562    3.0 ps                   hold of a ring input
+slow     func    562    8.8 ps                   hold of a ring input
+slow     shift   594    8.8 ps                   hold of a ring input
+slow     capture 562    8.8 ps                   hold of a ring input
+typical  func    562    4.7 ps                   hold of a beamformer input
+typical  shift   594    4.7 ps                   hold of a beamformer input
+typical  capture 562    4.7 ps                   hold of a beamformer input
+fast     func    562    2.7 ps                   setup of a beamformer input
+fast     shift   594    2.7 ps                   setup of a beamformer input
+fast     capture 562    2.7 ps                   setup of a beamformer input
 ======== ======= ====== ======================== =============================
 
 Because the views' SPEF is the sign-off's extraction, a model that passes
@@ -415,29 +415,29 @@ rest to the top, as below.
 Item                                           Drop per rail
 ============================================== ================
 limit at 1.25 x peak, 1.08 V                   21.6 mV (2%)
-block, measured, slow, VDD (run 90)            6.71 mV (0.62%)
-block, measured, slow, VSS (run 90)            7.76 mV (0.72%)
+block, measured, slow, VDD (run 99)            6.27 mV (0.58%)
+block, measured, slow, VSS (run 99)            7.19 mV (0.67%)
 block share                                    8 mV (0.74%)
 top share, chip supply to the block's pins     13.6 mV (1.26%)
 ============================================== ================
 
 The sign-off measured power at the typical corner in three windows in run
-90: 74.3 mW in the turnaround, 45.1 mW in acquisition and 143.8 mW while the
+99: 74.7 mW in the turnaround, 46.2 mW in acquisition and 145.3 mW while the
 memory test runs. The grid analysis takes the heaviest window, the memory
-test, as the peak, so at 1.25 times it works with 179.8 mW, or 149.8 mA a rail
+test, as the peak, so at 1.25 times it works with 181.6 mW, or 151.3 mA a rail
 at 1.20 V. The slow corner uses the typical corner's power at the lower
-voltage. The sign-off analysis at the measured power gave 3.21 mV (0.27%) on
-VSS in the memory test's window and 2.80 mV (0.23%) in the turnaround, at the
+voltage. The sign-off analysis at the measured power gave 3.14 mV (0.26%) on
+VSS in the memory test's window and 2.95 mV (0.25%) in the turnaround, at the
 typical corner. The pin currents of section 4.1 are run 74's at 91.6 mW and
-scale with the power; run 90's stand in the grid reports of the views.
+scale with the power; run 99's stand in the grid reports of the views.
 
 4.4 Electromigration
 ~~~~~~~~~~~~~~~~~~~~
 
 At the same current the highest share of the technology's DC limit was found
-on a Metal1 rail, 0.133 mA/um against 0.70 mA/um at 70% of the limit (slow,
-run 90). The TopMetal2 straps reach 0.775 mA/um against 11.2 mA/um and a
-TopVia2 cut 0.198 mA against 7 mA (typical, run 90). Electromigration in the top's connections
+on a Metal1 rail, 0.111 mA/um against 0.70 mA/um at 70% of the limit (slow,
+run 99). The TopMetal2 straps reach 1.122 mA/um against 11.2 mA/um and a
+TopVia2 cut 0.226 mA against 7 mA (typical, run 99). Electromigration in the top's connections
 to the pins is for the top to check with the currents of section 4.1.
 
 5. Clocks
@@ -640,7 +640,7 @@ every output open. The flop's clock is on clk_core through a leaf of the
 tree, and its reset is held active by the tie. ``vvp_spare_cells.tsv`` in the
 views lists every spare with its cluster, kind, master, location and
 orientation. Every cell of the function lies within 550 um of a whole cluster
-(526.1 um at most in run 89). A change through a spare must be followed by
+(522.3 um at most in run 98). A change through a spare must be followed by
 the block's sign-off, because the equivalence check compares the netlist
 with the RTL.
 

@@ -55,30 +55,43 @@ pixel-cycles against the bound of 8,800.
 The 31,000 placed cells of the first plan were an estimate made before
 synthesis. The planned size is now the measured one at ``MERGE_PIXELS`` = 4,
 about 41,800 placed cells without fill, decap and spare cells, broken down in
-the table below (run 89, as counted by the ECO stage, against run 74 of
-release 1.0). The synthesized netlist holds 28,325 cells (27,188 in release
-1.0), 7,372 of them flip-flops. The 208 spare cells (section 7.4) stand apart
-from these counts.
+the table below as the ECO stage counts them (run 98 of release 1.2, against
+run 89 of release 1.1 and run 74 of release 1.0). The synthesized netlist holds
+28,230 cells (27,188 in release 1.0), 7,372 of them flip-flops. The 208 spare
+cells (section 7.4) stand apart from these counts.
 
-=========================== ========== ========== ==================================================
-Origin                      Run 74     Run 89     Content
-=========================== ========== ========== ==================================================
-Logic from synthesis            17,508     18,957 gates, clock gates and synthesis buffers that remain
-Scan flip-flops                  7,266      7,372 every flip-flop, as sg13g2_sdfrbp_1
-Port buffers                       174        174 one at each port that switches, and the scan outputs
-Repair buffers                   8,669     11,915 slew, load, fanout and setup repair
-Clock tree                       1,282      1,551 trunk, branches, leaves, balance and lead cells
-Hold cells                       1,127      1,498
-Tie cells                          680        336 release 1.0: shared on the BIST pins; now A_DLY and
-                                                  the constant write masks of five macros
-Antenna diodes                       0          5
-SRAM macros                         15         15
-Total                           36,721     41,823
-=========================== ========== ========== ==================================================
+=========================== ========== ========== ========== ==========================================
+Origin                      Run 74     Run 89     Run 98     Content
+=========================== ========== ========== ========== ==========================================
+Logic from synthesis            17,508     18,523     18,467 gates, clock gates and synthesis buffers
+                                                             that remain
+Scan flip-flops                  7,266      7,372      7,372 every flip-flop, as sg13g2_sdfrbp_1
+Port buffers                       174        174        170 one at each port that switches, and the
+                                                             scan outputs
+Repair buffers                   8,669     12,349     12,387 slew, load, fanout, long-wire and setup
+                                                             repair
+Clock tree                       1,282      1,551      1,336 trunk, branches, leaves, balance and lead
+                                                             cells
+Hold cells                       1,127      1,498      1,662
+Tie cells                          680        336        336 release 1.0: shared on the BIST pins; now
+                                                             A_DLY and the constant write masks of five
+                                                             macros
+Antenna diodes                       0          5          4
+SRAM macros                         15         15         15
+Total                           36,721     41,823     41,749
+=========================== ========== ========== ========== ==========================================
 
-The repair buffers grew most. Routes between bands in the east column now run
-through the spine (section 7.2), and the repair gives the long wires on the
-law table's entries, the memory test's bus and the engine's inputs repeaters.
+Until release 1.2 the ECO stage counted the 434 repeaters that the long-wire
+repair inserts in run 89 as logic, so that run's column is counted again here
+by the rule of run 98. The repair buffers grew most in release 1.1, by their
+reason and the unit that they serve (run record "Release 1.2: write-mask faults
+and the read path", section 4). Slew repair rose from 357 to 1,919 buffers,
+most of them on the memory test's bus, which runs along every channel, on the
+law table's entries and on the ring's status, which now crosses from the spine
+to the north edge. Long-wire repeaters (430) are new, since routes between
+bands in the east column run through the spine (section 7.2). Setup repair rose
+by 1,161. Putting the read registers at their pins removed the 382 buffers on
+the macros' data outputs but not the total, which is set by these long nets.
 
 2.1 Memory test
 ~~~~~~~~~~~~~~~
@@ -310,8 +323,8 @@ overhead.
 The macro read path binds. At the slow corner the 512x64 macro gives its data
 6.4 ns after the clock, which leaves about 1.9 ns of the 8.333 ns period for the
 read register's setup, the wire to it, 250 ps of uncertainty and 5% OCV. The
-read registers of every macro are therefore placed in a strip six rows deep in
-front of its pins, as wide as the macro, and the next stage carries the
+read registers of every macro are therefore placed in front of its pins, each
+register within about 15 um of its own pin, and the next stage carries the
 distance to the loads with a whole cycle. The law table gives its data about
 5.3 ns after its clock, but its loads, the sequencer's staging registers, stand
 up to 3 mm away in the spine. Placed freely, its read registers stood 700 to
@@ -426,6 +439,17 @@ them, and released for legalization. A placement region would hold them
 instead, but the placer keeps every other cell out of a region, and each trial
 of one pushed the read registers' multiplexers or the clock buffers away (run
 record "Runs 77 to 89: the column gaps and the lanes' placement").
+
+The read registers stood in a strip six rows deep in front of each macro, as
+wide as the macro, until release 1.2. Inside the strip the placer drew them
+toward their loads, and the memory test's class compares, whose sixteen inputs
+span the whole word, drew them further: 100 to 270 um from their pins on
+average and up to 710 um (run 89), where release 1.0 had 23 to 125 um. Each
+register that a macro's data output reaches now starts fixed in front of its
+own pin, in the nearest of the six rows with room, through global placement,
+and is released with the lanes' anchors for legalization. In run 98 they stand
+9 um from their pins on average and 17 um at most, and no buffer is left on any
+``A_DOUT`` net (run record "Release 1.2: write-mask faults and the read path").
 
 The bands are assigned as in the table below, north to south.
 
@@ -664,7 +688,14 @@ Below the trunk, every band branch and every clock gate is a group that the
 tree script brings to one mean arrival at the slow corner, within about 20 ps.
 Registers behind different gates exchange data directly (the merge registers
 load the packer's output buffer, for example), and a coarser balance would
-need a hold cell on each such path.
+need a hold cell on each such path. The routed wires can undo that balance:
+in one layout the lanes' and the ring status gate's branches reached their
+registers 0.27 to 0.4 ns before the band branches, which spread a lane slab's
+registers over more than its lead band and took the port registers' budget.
+The ECO stage therefore measures each gate's mean arrival again on the
+extracted wires, as it reads the leads, and gives the balance cells of a gate
+that lies more than 30 ps from the band branches' mean (less its planned
+early arrival) other masters until it comes back.
 
 Scan uses mux-D flops (sg13g2_sdfrbp_1) in eight chains, chains 0 to 6 on
 clk_core and chain 7 on clk_ring, so no chain mixes domains. Chains are stitched

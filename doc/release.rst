@@ -6,6 +6,128 @@
 Polka-VVP volumetric view projector
 =====================================
 
+Release 1.2
+===========
+
+1. Release
+----------
+
+Release 1.2 closes a hole in the memory test's write-mask elements and
+brings back the slab read path's margin, and the block is signed off again.
+Its layout is the one that the scripts of commit 2822381 build, recorded as
+run 98 (runs/25_release_1_2.rst), with ``final.def`` MD5 sum
+f5e92595fe53f57e879bdc5b1447c8c0. Run 99 is the whole sign-off of that layout
+with the power and drop runs of the acquisition and memory test windows and
+the project's own checks, and it ended ``SIGNOFF PASS`` with 31 checks passed
+and nothing pending. The outline stays 1,906.56 um
+by 2,861.46 um. Release 1.1 stays buildable from commit 9cc3ef9 and release
+1.0 from commit ed4db5a.
+
+2. Changes from release 1.1
+---------------------------
+
+The figures of the three releases are compared below.
+
+=================================== ================= ================= =================
+Figure                              1.0 (run 74)      1.1 (runs 89, 90) 1.2 (runs 98, 99)
+=================================== ================= ================= =================
+Verdict                             SIGNOFF PASS      SIGNOFF OPEN      SIGNOFF PASS
+Setup slack, func, slow             +0.697 ns         +0.345 ns         +0.427 ns
+Worst slab read path, slow          +0.697 ns         +0.345 ns         +0.949 ns
+Setup slack, shift and capture      +22.32 ns (shift) +20.04 ns         +18.66 ns
+Hold slack, fast (every mode)       +0.122 ns         +0.116 ns         +0.113 ns
+Placed cells, function              36,721            41,823            41,749
+Repair buffers (with repeaters)     8,669             12,349            12,387
+Hold cells                          1,127             1,498             1,662
+Spare cells                         none              208 (3,135 um2)   208 (3,135 um2)
+Starting utilization                52.1%             52.5% (spares in) 52.5% (spares in)
+Power, turnaround, typical          73.3 mW           74.3 mW           74.7 mW
+Power, acquisition, typical         46.2 mW           45.1 mW           46.2 mW
+Power, memory test, typical         none              143.8 mW          145.3 mW
+Memory test length                  none              17,408 cycles     17,408 cycles
+Drop at 1.25 x peak, typ / slow     0.39% / 0.49%     0.58% / 0.72%     0.54% / 0.67%
+Worst current share (Metal1 rail)   0.108 of 0.70     0.133 of 0.70     0.111 of 0.70
+                                    mA/um             mA/um             mA/um
+Global route overflow               9 and 60 edges    0 and 0           0 and 0
+Planted memory faults caught        none              6 of 6            10 of 10
+Mutants, default draw               27/30 and 19/20   25/30 and 18/20   26/30 and 18/20
+Coverage, lines and branches        789/789, 382/382  956/958, 454/456  958/960, 456/458
+=================================== ================= ================= =================
+
+* Memory test: the second mask element writes ~B1 under mask ~B1 in place of
+  all ones, so every mask element writes the inverse of the held value into
+  the classes that it masks, and a bit-write mask that lets a write through
+  fails in every class (Interface specification, section 6.5; block
+  specification, section 2.1). Four planted mask faults, in an odd and an
+  even class of a slab and of the law table, were missed in their odd classes
+  by release 1.1's RTL and are all caught now. The test's length, its
+  wrappers and the function's paths are unchanged.
+* Read registers: each register behind a macro's data output starts fixed in
+  front of its own pin through global placement. The memory test's class
+  compares had drawn them up to 500 um along their strip in release 1.1, and
+  the worst slab read had two buffers on that wire (block specification,
+  section 7.2).
+* Clock: the ECO stage balances the branches behind clock gates again on the
+  extracted wires (block specification, section 9).
+* Routing: where the repair's incremental global route leaves an edge over
+  capacity, the route stage routes every net again.
+* Counting: long-wire repeaters count as repair buffers (434 in release 1.1's
+  layout had been counted as logic).
+
+3. Hand-off
+-----------
+
+``make views LAYOUT_RUN=98`` writes the views beside the final database, and
+``make signoff`` adds the grid reports. ``views/manifest.tsv`` in the build
+folder lists every file with its size, MD5 sum, the step that wrote it, the
+layout run and the commit. The hand-off holds the files of release 1.1's list
+below (section 3 of release 1.1), now from run 98's layout, with the GDS MD5
+sum ac2f12811fb5b0bda9e375987cfb1b54. The LEF, the nine Liberty models and
+the three SDC files are committed in ``views/``.
+
+4. Known limitations
+--------------------
+
+* Setup slack is +0.427 ns against release 1.0's +0.697 ns. The read paths
+  have +0.949 ns and more, and the margin is now set by the law table's
+  entries across the die to the sequencer (+0.427 ns), the engine's four-way
+  maximum (+0.449 ns) and the packer's output select (+0.467 ns), for which no
+  change was tried.
+* The repair buffers stayed at 12,387: the slew repair on the memory test's
+  bus, the law table's entries and the ring's status, the long-wire repeaters
+  and the ``scan_en`` tree set that count, not the read registers.
+* Mutants 15 and 25 survive as explained survivors: the base reset
+  synchronizer one edge early finds the packer and the result idle, and a
+  stuck link of one compare's any-bit chain changes nothing that good memories
+  return (runs/25_release_1_2.rst, section 2).
+* The memory test's backgrounds leave bit pairs whose indices agree modulo 4
+  with equal data, and STATUS gives no failing address (block specification,
+  section 2.1).
+* Spare cells are 0.4% of the cells, within 550 um of every cell.
+* The GDS holds no metal fill, and the density deck was last run on release
+  1.1's GDS (integration notes, section 10). DRC and LVS see the SRAMs as
+  black boxes.
+* The timing models are checked against the netlist at zero input slew and
+  20 fF of load.
+* The 24 beamformer inputs without function each drive a port buffer.
+
+5. Rebuilding the release
+-------------------------
+
+From a clean checkout, with the tools of ``tools/README.rst`` installed, the
+commands below rebuild and sign off the release. ``build/`` may be a link to
+a folder elsewhere.
+
+::
+
+    make all THREADS=8                 # synthesis to GDS, run 98's layout
+    make views LAYOUT_RUN=98           # views, model check and manifest
+    make signoff CHECK_THREADS=8       # whole sign-off, power in three windows, own checks, grid reports
+    make release CHECK_THREADS=8       # sign-off with the release bars
+
+``make release`` alone builds the layout and the views first when ``build/``
+is empty.
+
 Release 1.1
 ===========
 

@@ -88,3 +88,10 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 90,24_release_1_1.rst,rtl with memory test (commit 364a69e layout; pending row of 5f4cf52),signoff,0.345,0.000,0.345,0.116,0,0,42016,829466,SIGNOFF OPEN: 30 checks pass and mutants open (25 of 30 and 18 of 20); power 74.3 / 45.1 / 143.8 mW (turnaround / acquisition / memory test); own checks pass (drop 0.58% typ and 0.72% slow at 1.25 x 143.8 mW)
 91,24_release_1_1.rst,rtl with memory test (commit 364a69e layout),signoff (release),0.345,0.000,0.345,0.116,0,0,42016,829466,make release in 56 min 53 s: SIGNOFF FAIL on mutants alone (release bars allow no open row); 31 checks pass and record 25 of 25 within 2% of run 90
 92,24_release_1_1.rst,rtl with memory test (clean clone of commit 7aead26),signoff (release; clean clone),0.345,0.000,0.345,0.116,0,0,42016,829466,make all (24 min 10 s at 3 threads) gave run 89's final.def; make release (57 min 53 s) SIGNOFF FAIL on mutants (release bars allow no open row) and record (the clone held release 1.0's signoff.csv)
+93,25_release_1_2.rst,rtl with memory test (commit 552171b; release 1.1 RTL),faults,,,,,,,,,8 of 10: both odd-class mask faults pass the law table run (the slab one fails test=raster in function); the even-class ones and the six older faults are caught
+94,25_release_1_2.rst,rtl with memory test (release 1.1 RTL; trial scripts not committed),eco (trial),-0.328,,-0.328,0.086,0,0,41570,827261,read registers fixed at their pins: place func +0.369 (run 89: -0.331); lane gates 0.35 ns early once routed: five macros off lead and the packer's port paths short
+95,25_release_1_2.rst,rtl with memory test (release 1.1 RTL; trial scripts not committed),route (trial; stopped),-2.045,,-2.045,0.074,2,not routed,,,lanes' anchors in bit slices: place func +0.407 but 12 macro leads off aim after the tree and 2 gcell edges over capacity; dropped
+96,25_release_1_2.rst,rtl with memory test (release 1.1 RTL; trial scripts not committed),place (trial),-0.992,,0.001,,,not routed,35237,757868,no lane anchors: func +0.001 at placement; 100 fewer buffers in the lanes and 84 fewer in the sequencer than with anchors
+97,25_release_1_2.rst,rtl 1.2 (commit 9c5dbe6),bench coverage mutants faults,,,,,,,,,bench 16 of 16; coverage 958/960 and 456/458; default draw 26 of 30 and 18 of 20 (pending row to be removed); faults 10 of 10
+98,25_release_1_2.rst,rtl 1.2 (commit 2822381),eco,0.267,0.000,0.267,0.090,0,0,41749,829244,layout of release 1.2: read registers 9 um from their pins; first route stopped on 1 edge after the incremental repair route and a full reroute gave 0; gated branches balanced again in the ECO; final.def f5e92595
+99,25_release_1_2.rst,rtl 1.2 (commit e49395d layout and views),signoff,0.427,0.000,0.427,0.113,0,0,41942,832380,SIGNOFF PASS (31 checks); worst slab read +0.949; power 74.7 / 46.2 / 145.3 mW (turnaround / acquisition / memory test); own checks pass (drop 0.54% typ and 0.67% slow at 1.25 x 145.3 mW)
