@@ -668,9 +668,10 @@ The block's sign-off leaves the checks below to the chip.
 * LVS of the chip with the block's supply connected through its pins, with
   ``vvp_pg.v`` (section 2.6).
 
-On run 89's GDS the same deck gave global densities of 31.0% on Activ, 27.3%
-on Metal1, 18.9% on Metal2, 22.8% on Metal3, 22.3% on Metal4 and 20.2% on
-Metal5; its windows were not read again. The kit's density deck was run on
+On run 98's GDS the same deck (18 minutes on one thread) gave global
+densities of 31.0% on Activ, 27.4% on Metal1, 18.6% on Metal2, 23.1% on
+Metal3, 22.4% on Metal4, 20.5% on Metal5, 45.9% on TopMetal1 and 50.3% on
+TopMetal2; its windows were not read again. The kit's density deck was run on
 run 74's GDS (``run_drc.py --density_only``, 16 minutes on five threads). The global density of each layer over the
 outline is given below. Activ and Metal1 to Metal5 are under the kit's
 minimum, and several 800 um windows are under 25% on Activ and Metal1 to

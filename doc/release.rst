@@ -104,9 +104,11 @@ the three SDC files are committed in ``views/``.
   with equal data, and STATUS gives no failing address (block specification,
   section 2.1).
 * Spare cells are 0.4% of the cells, within 550 um of every cell.
-* The GDS holds no metal fill, and the density deck was last run on release
-  1.1's GDS (integration notes, section 10). DRC and LVS see the SRAMs as
-  black boxes.
+* The GDS holds no metal fill. On run 98's GDS the kit's density deck finds
+  Activ and Metal1 to Metal5 below the kit's global minimum of 35% (Activ
+  31.0%, Metal1 27.4%, Metal2 18.6%, Metal3 23.1%, Metal4 22.4%, Metal5
+  20.5%), which the chip's fill step must make up (integration notes, section
+  10). DRC and LVS see the SRAMs as black boxes.
 * The timing models are checked against the netlist at zero input slew and
   20 fF of load.
 * The 24 beamformer inputs without function each drive a port buffer.

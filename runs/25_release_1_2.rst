@@ -73,9 +73,10 @@ entries passed the law table run, the test that must flag them:
                  does not match the end view at scan count 21)
             fail law_table_mask_odd_class: no item of bench:run/test=law_valid went from pass to fail
 
-The slab fault did break the raster run, whose lane writes one byte under
-its mask and corrupted the bit beside it in the end view. That is the
-failure in function that the memory test must catch first. The even-class
+The slab fault did break the raster run, where an end-view row no longer
+matched the model: a lane writes one byte of a word under its mask, and the
+faulty bit lies in another byte of that word. That is the failure in function
+that the memory test must catch first. The even-class
 entries failed the law table run through the first mask element.
 
 The fix is one line of the controller's decode: the second mask element
@@ -350,14 +351,31 @@ passing in 23 min 9 s: the mutant check passed with nothing pending, the
 floorplan check and its three bad inputs behaved, and the equivalence check
 reported the placed netlist EQUIVALENT.
 
+Run 100 is ``make release CHECK_THREADS=7`` on run 98's layout in ``build/``
+(38 min 46 s). The release bars allow nothing open, and nothing was:
+
+::
+
+    PASS  rebuilt      13 of 13 items passed, 2 s
+    PASS  faults       10 of 10 items passed, 752 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS vvp: 32 passed; not applicable: frozen, levels
+
+Run 101 cloned commit b307592, which holds run 99's ``runs/signoff.csv``, into
+a new folder with ``build/`` empty. ``make all THREADS=7`` took 11 min 19 s
+and gave ``final.def`` with the same MD5 sum as run 98, f5e92595. The GDS
+differs only in its date fields (MD5 7c2153cf against ac2f1281).
+
 
 7. Not run or not checked
 =========================
 
 * No change was tried for the law table's entries, the engine's maximum and
   the packer's output select, which now set the margin (section 3).
-* The kit's density deck was not run on run 98's GDS; run 89's figures
-  stand in the integration notes.
+* The kit's density deck ran on run 98's GDS (``run_drc.py --density_only``,
+  18 minutes on one thread) and gave global densities of Activ 31.0%, Metal1
+  27.4%, Metal2 18.6%, Metal3 23.1%, Metal4 22.4%, Metal5 20.5%, all under the
+  kit's 35%, and TopMetal1 45.9%, TopMetal2 50.3%. Its windows were not read.
 * Mutant draws with other seeds were not run on the release 1.2 RTL.
 * The stage table of section 3 rests on the flow's extraction, which gave
   sign-off's slack on runs 74 and 89; run 98's read path was also read from

@@ -95,3 +95,4 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 97,25_release_1_2.rst,rtl 1.2 (commit 9c5dbe6),bench coverage mutants faults,,,,,,,,,bench 16 of 16; coverage 958/960 and 456/458; default draw 26 of 30 and 18 of 20 (pending row to be removed); faults 10 of 10
 98,25_release_1_2.rst,rtl 1.2 (commit 2822381),eco,0.267,0.000,0.267,0.090,0,0,41749,829244,layout of release 1.2: read registers 9 um from their pins; first route stopped on 1 edge after the incremental repair route and a full reroute gave 0; gated branches balanced again in the ECO; final.def f5e92595
 99,25_release_1_2.rst,rtl 1.2 (commit e49395d layout and views),signoff,0.427,0.000,0.427,0.113,0,0,41942,832380,SIGNOFF PASS (31 checks); worst slab read +0.949; power 74.7 / 46.2 / 145.3 mW (turnaround / acquisition / memory test); own checks pass (drop 0.54% typ and 0.67% slow at 1.25 x 145.3 mW)
+100,25_release_1_2.rst,rtl 1.2 (run 98 layout; commit b307592 records),signoff (release),0.427,0.000,0.427,0.113,0,0,41942,832380,make release in 38 min 46 s: SIGNOFF PASS with the release bars (32 checks; record 25 of 25)
