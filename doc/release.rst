@@ -12,16 +12,16 @@ Release 1.2
 1. Release
 ----------
 
-Release 1.2 closes a hole in the memory test's write-mask elements and
-brings back the slab read path's margin, and the block is signed off again.
-Its layout is the one that the scripts of commit 2822381 build, recorded as
-run 98 (runs/25_release_1_2.rst), with ``final.def`` MD5 sum
+Release 1.2 closes a hole in the memory test's write-mask elements and brings
+back the slab read path's margin, and the block is signed off again. Its layout
+is the one that the scripts of commit 2822381 build, recorded as run 98
+(runs/25_release_1_2.rst), with ``final.def`` MD5 sum
 f5e92595fe53f57e879bdc5b1447c8c0. Run 99 is the whole sign-off of that layout
-with the power and drop runs of the acquisition and memory test windows and
-the project's own checks, and it ended ``SIGNOFF PASS`` with 31 checks passed
-and nothing pending. The outline stays 1,906.56 um
-by 2,861.46 um. Release 1.1 stays buildable from commit 9cc3ef9 and release
-1.0 from commit ed4db5a.
+with the power and drop runs of the acquisition and memory test windows and the
+project's own checks, and it ended ``SIGNOFF PASS`` with 31 checks passed and
+nothing pending. Run 100 is ``make release`` on that layout, which passed the
+release bars. The outline stays 1,906.56 um by 2,861.46 um. Release 1.1 stays
+buildable from commit 9cc3ef9 and release 1.0 from commit ed4db5a.
 
 2. Changes from release 1.1
 ---------------------------
