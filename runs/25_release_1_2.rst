@@ -113,7 +113,13 @@ them:
   reset a cycle later and then clears for 512 cycles, and the result
   registers hold 0 from the reset until a test start. No port or register
   the bench can read differs.
-* 21 and 28, release 1.0's explained survivors in the lane and the engine.
+* 21, lane 3's ``merge_amplitude[3]`` inverted at its flop's output. The
+  inversion also acts on the flop's hold path, and the one edge between load
+  and use turns the bit back, so the value used is unchanged.
+* 28, the engine's sweep address of slab macro 1 loaded in every cycle
+  without a read of that macro, instead of with one. It holds the same word
+  through the macro's read and clear, and in the other cycles the macro is
+  idle.
 * 25, one link of a compare's any-bit chain stuck at 0. The mutated netlist
   forces the OR of class 0's bits 0 to 32 (nine bits) to 0 in macro 1's
   compare (lane 0's odd slab), and the chain goes on from bit 36. A read of
@@ -124,6 +130,9 @@ them:
   zeros where ones are expected, which the all-bit path flags. The macro's
   fail flag is the only result, and it is set from the first read either
   way.
+
+21 and 28 survived in release 1.0 too, and the bench gives their reasons
+beside its tests.
 
 The planted faults reach the compare's two paths as follows. A cell that
 reads 1 where 0 is expected can only be flagged by the any-bit chain of its
@@ -155,6 +164,8 @@ Stage (ns)                           Run 74 bit56 Run 74 bit42 Run 89 bit42 Run 
 Register distance from its pin       280 um       68 um        274 um       10 um
 Clock at ``A_CLK`` (launch)          1.704        1.692        1.886        1.914
 ``A_DOUT`` after ``A_CLK``           6.769        6.791        6.788        6.765
+``A_DOUT`` load (fF)                 7.4          13.5         7.8          6.1
+``A_DOUT`` slew                      0.073        0.082        0.073        0.071
 Buffers and wire to the multiplexer  0.281 (one)  none         0.606 (two)  none
 Enable multiplexer and its wire      0.293        0.222        0.279        0.203
 Data arrival                         9.047        8.705        9.559        8.882
@@ -181,7 +192,10 @@ sixteen bits from the whole width of the word, and its trees drew the
 registers toward the middle. Each register reached from a data output now
 starts fixed in front of its own pin and is released for legalization (Block
 specification, section 7.2). At placement the functional worst slack went
-from -0.331 to +0.369 ns on the release 1.1 RTL (run 94), and in run 98 the
+from -0.331 to +0.369 ns on the release 1.1 RTL (run 94). After the repair
+on the global route it read -1.316 ns with 8.35 ns of negative total, against
+run 89's -1.444 ns and 33.37 ns, with no edge over capacity in either (the
+global route reads some 0.6 ns below the extracted result). In run 98 the
 registers stand 9 um from their pins on average, 17 um at most, with no
 buffer on any ``A_DOUT`` net.
 
