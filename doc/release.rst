@@ -19,9 +19,11 @@ is the one that the scripts of commit 2822381 build, recorded as run 98
 f5e92595fe53f57e879bdc5b1447c8c0. Run 99 is the whole sign-off of that layout
 with the power and drop runs of the acquisition and memory test windows and the
 project's own checks, and it ended ``SIGNOFF PASS`` with 31 checks passed and
-nothing pending. Run 100 is ``make release`` on that layout, which passed the
-release bars. The outline stays 1,906.56 um by 2,861.46 um. Release 1.1 stays
-buildable from commit 9cc3ef9 and release 1.0 from commit ed4db5a.
+nothing pending. Run 100 is ``make release`` on that layout, and run 101 is
+``make all`` and ``make release`` on a clean clone of commit b307592 with
+``build/`` empty, which rebuilt the same ``final.def``; both passed the release
+bars. The outline stays 1,906.56 um by 2,861.46 um. Release 1.1 stays buildable
+from commit 9cc3ef9 and release 1.0 from commit ed4db5a.
 
 2. Changes from release 1.1
 ---------------------------

@@ -378,7 +378,20 @@ Run 100 is ``make release CHECK_THREADS=7`` on run 98's layout in ``build/``
 Run 101 cloned commit b307592, which holds run 99's ``runs/signoff.csv``, into
 a new folder with ``build/`` empty. ``make all THREADS=7`` took 11 min 19 s
 and gave ``final.def`` with the same MD5 sum as run 98, f5e92595. The GDS
-differs only in its date fields (MD5 7c2153cf against ac2f1281).
+differs only in its date fields (MD5 7c2153cf against ac2f1281). ``make release
+CHECK_THREADS=7`` then built the views and ran the sign-off with the release
+bars in 30 min 35 s:
+
+::
+
+    PASS  rebuilt      13 of 13 items passed, 2 s
+    PASS  faults       10 of 10 items passed, 460 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS vvp: 31 passed; not applicable: lock, frozen, levels
+
+The lock check was not applicable in the clone's folder, as in run 92. A
+second CI rehearsal, on a clean clone of commit 5335c74, passed in 16 min 25
+s.
 
 
 7. Not run or not checked

@@ -96,3 +96,4 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 98,25_release_1_2.rst,rtl 1.2 (commit 2822381),eco,0.267,0.000,0.267,0.090,0,0,41749,829244,layout of release 1.2: read registers 9 um from their pins; first route stopped on 1 edge after the incremental repair route and a full reroute gave 0; gated branches balanced again in the ECO; final.def f5e92595
 99,25_release_1_2.rst,rtl 1.2 (commit e49395d layout and views),signoff,0.427,0.000,0.427,0.113,0,0,41942,832380,SIGNOFF PASS (31 checks); worst slab read +0.949; power 74.7 / 46.2 / 145.3 mW (turnaround / acquisition / memory test); own checks pass (drop 0.54% typ and 0.67% slow at 1.25 x 145.3 mW)
 100,25_release_1_2.rst,rtl 1.2 (run 98 layout; commit b307592 records),signoff (release),0.427,0.000,0.427,0.113,0,0,41942,832380,make release in 38 min 46 s: SIGNOFF PASS with the release bars (32 checks; record 25 of 25)
+101,25_release_1_2.rst,rtl 1.2 (clean clone of commit b307592),signoff (release; clean clone),0.427,0.000,0.427,0.113,0,0,41942,832380,make all (11 min 19 s at 7 threads) gave run 98's final.def; make release (30 min 35 s) SIGNOFF PASS with the release bars (31 checks; record 25 of 25; lock not applicable in the clone's folder)
