@@ -1,6 +1,7 @@
 {
   "top": "vvp",
   "files": [
+    "rtl/vvp_config.sv",
     "rtl/sram_compare.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_64x64.sv",
@@ -47,6 +48,7 @@
   "bench": {
     "top": "vvp_tb",
     "files": [
+      "rtl/vvp_config.sv",
       "model/vvp_model.sv",
       "tb/vvp_tb.sv"
     ],

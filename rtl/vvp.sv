@@ -1,9 +1,7 @@
 // ---------------------------------------------------------------------------
 // vvp.sv : volumetric view projector, top level
 // ---------------------------------------------------------------------------
-module vvp #(
-    parameter int MERGE_PIXELS = 4
-) (
+module vvp (
     // core clock and reset
     input  logic        clk_core,
     input  logic        rst_core_n,
@@ -395,7 +393,7 @@ module vvp #(
     logic [15:0]   dump_row_scan_count;
 
     vvp_proj #(
-        .MERGE_PIXELS (MERGE_PIXELS)
+        .MERGE_PIXELS (vvp_config::MERGE_PIXELS)
     ) u_proj (
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
