@@ -519,7 +519,10 @@ The top must hold each reset low for at least 160 ns with both clocks running
 either reset is asserted or released (Interface specification, section 2).
 What the chip must do after a core reset, such as reloading the law table
 and dropping a partial DMA packet, is given in section 7.1 of the Interface
-specification.
+specification. A ring reset alone keeps the law table and the end view, but its
+replay writes ORIGIN 0, which clears the top-view slots that this brings into the
+window, and writing the old ORIGIN back clears the slots of the old window again
+(Interface specification, section 7.2).
 
 8. Scan and test
 ----------------

@@ -57,7 +57,10 @@ scan_out           out   8      both      scan chain outputs, 0 in functional mo
 ================== ===== ====== ========= ==================================================
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0. Both clocks must run
-whenever either reset is asserted or released.
+whenever either reset is asserted or released. Either clock may stop while both
+resets are inactive, and the block keeps its state. A write taken while clk_core
+is stopped waits in the handshake, and later writes are not taken until it has
+completed (section 6.3).
 
 3. Beamformer stream
 --------------------
@@ -100,12 +103,13 @@ source presents a beat. In cycles without a beat it may be low. A faster source
 is throttled by ``s_axis_tready``.
 
 Each law must span at least three beats (its law start and two more), and a
-header inside a scan must be followed by at least three beats before the next
-law start. The four entries of a group are fetched from the single law table
-macro in six cycles, so a shorter law holds ``s_axis_tready`` low until its
-entries are ready. A law write during a scan makes the sequencer fetch the
-current group again, which can hold the next law start for up to six cycles, so
-the table should be loaded between scans.
+header inside a scan must be followed by at least three beats up to the next
+law start, that law start counted as the third. The four entries of a group are
+fetched from the single law table macro in six cycles, so a shorter law holds
+``s_axis_tready`` low until its entries are ready. A law write during a scan
+makes the sequencer fetch the current group again. The next law start is still
+accepted, but ``s_axis_tready`` can then be low for up to six cycles on the
+first or second beat after it, so the table should be loaded between scans.
 
 Outside a scan ``s_axis_tready`` is high only when the core is ready, the run bit
 is set and the law table is valid (section 6); no beat is accepted before that.
@@ -190,8 +194,13 @@ newly inside the window reads as zero before it is first merged.
 The turnaround is measured from the cycle in which the ``tlast`` beat is accepted
 to the cycle in which the next scan's header is accepted, with that header
 offered at once. It is at most 1,100 cycles at ``MERGE_PIXELS`` = 8 and at most
-2,200 cycles at 4. A view clear or window clear that is running when a scan ends
-delays its turnaround by at most that operation's remaining time.
+2,200 cycles at 4. A view clear that runs before the scan's sweep (section 6.4)
+lengthens the turnaround by at most the time from the acceptance of ``tlast`` to
+the clear's end, and a clear merged into it adds nothing. A window clear that is
+running when the turnaround reaches its row update lengthens it by at most its
+remaining time. A view clear takes 512 cycles and a window clear at most 256.
+Each starts at most three clk_ring cycles after the byte 10 of the write that
+requests it, unless it waits for a sweep or a row update (section 6.4).
 
 The scan count is a 16-bit counter of turnarounds since the last core reset. It
 increments when a turnaround ends, and the scan's packets carry the new value
@@ -234,7 +243,9 @@ a top row packet. If the buffer still holds rows not fully sent when the next
 turnaround ends, that scan's rows are dropped and the dropped-rows count in
 STATUS increments by one. The buffer is free from the cycle in which the last
 beat of the top row packet is accepted, so rows that arrive in that very cycle
-are taken. The DMA never stalls acquisition. Once a packet has
+are taken. A turnaround's rows arrive in the cycle before the next header can
+first be accepted, so they are taken when the previous top row's last beat is
+accepted in that cycle or earlier. The DMA never stalls acquisition. Once a packet has
 started it is sent to its end, and ``m_axis_tdata``, ``m_axis_tuser`` and
 ``m_axis_tlast`` stay stable while ``m_axis_tvalid`` is high and
 ``m_axis_tready`` low. Between packets, scan rows go ahead of end-view rows.
@@ -276,8 +287,9 @@ byte 10, so a master sends that byte as 0. For a read the node replaces bytes 2
 to 9 with the register value, taken at the rising edge of clk_ring that samples
 byte 1, and sets response bit 0. A write takes effect
 when byte 10 passes: the node then sets response bit 0 (taken) or bit 1 (not
-taken). Bytes after byte 10 pass unchanged. A frame that ends before byte 10 has
-no effect.
+taken). Bytes after byte 10 pass unchanged. A write frame that ends before byte
+10 has no effect. A read frame that ends early has the data bytes that passed
+replaced.
 
 6.2 Registers
 ~~~~~~~~~~~~~
@@ -285,7 +297,7 @@ no effect.
 The registers are listed below. Writes to read-only or unused addresses have no
 effect, and are marked taken or not taken by the rule of section 6.3. Reads of
 unused addresses return 0. Bits outside a register's fields are not stored and
-read 0, and COMMAND reads 0. Counters wrap modulo 65536.
+read 0, and COMMAND and MEMTEST read 0. Counters wrap modulo 65536.
 
 ======= ========== ====== ============== =====================================================
 Addr    Name       Access Reset          Fields
@@ -300,10 +312,14 @@ Addr    Name       Access Reset          Fields
 ======= ========== ====== ============== =====================================================
 
 STATUS is a copy of the core's status that is renewed continuously through the
-handshake, so it lags the core by at least three clk_ring cycles. It reads 0 while the ring node sees the core
-in reset. After a ring reset alone, a STATUS read whose byte 1 arrives at the
-eighth rising edge of clk_ring after rst_ring_n rises, or later, returns the copy
-again. Its fields are shown below.
+handshake. A change in the core's status is returned by every STATUS read whose
+byte 1 arrives at the tenth rising edge of clk_ring after the change or later,
+and by none whose byte 1 arrives at the third edge or earlier. A STATUS read
+whose byte 1 arrives at the fourth rising edge of clk_ring after rst_core_n
+falls, or later, returns 0 while the core is in reset. After a ring reset
+alone, a STATUS read whose byte 1 arrives at the eighth rising edge of clk_ring
+after rst_ring_n rises, or later, returns the copy again. Its fields are shown
+below.
 
 ======== ==================================================================
 Bits     Field
@@ -314,7 +330,7 @@ Bits     Field
 [33]     law table valid: all 64 entries written since the last core reset
 [34]     scan in progress
 [35]     turnaround running
-[36]     dump running, until row 127 has been handed to the packer
+[36]     dump running, until the last beat of row 127's packet is offered on m_axis
 [37]     view or window clear running
 [38]     memory test running (section 6.5)
 [39]     memory test done: a test has run to its end since the last core reset
@@ -341,8 +357,8 @@ is in addition not taken unless the conditions of section 6.5 hold. A write that
 no core state, sets response bit 1 and increments NOT_TAKEN. No write is lost
 without this mark, except that a command or law write taken just before a core
 reset can be lost with the core state it was meant for. Reads are always
-answered. At ring rate a write in every
-frame is taken when frames are at least 11 bytes apart.
+answered. A write in every frame is taken at ring rate, even with 11-byte frames
+separated by the single idle cycle of section 6.1.
 
 6.4 Core operations started by registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,13 +368,17 @@ frame is taken when frames are at least 11 bytes apart.
 * A WALL change applies from the next law start.
 * An ORIGIN change applies at once to the window test, and clears the slots that
   the move brings into the window (up to 256 cycles). A turnaround that reaches
-  its row update during this clear waits for it.
+  its row update during this clear waits for it, and a clear that would start
+  during a row update starts after it.
 * Clear views sets every pixel of the end view and every slot of the top view to
-  0. It takes 512 cycles outside sweeps. A sweep that is due waits for it, and a
-  clear requested during a sweep starts after it. A clear whose byte 10 passes
+  0. It takes 512 cycles and never overlaps a sweep. A clear requested before a
+  scan ends runs before that scan's sweep, which waits for it, and a clear
+  requested after a scan ends runs after its sweep. A clear whose byte 10 passes
   within three clk_ring cycles of the acceptance of a scan's ``tlast`` beat may
-  run before or after that scan's sweep. A clear that waits for a sweep already
-  counts as running in STATUS.
+  run before or after that scan's sweep. A clear requested while another clear
+  runs or waits, with no scan ending between the two requests, is merged into
+  that clear and adds no time. STATUS [37] is set from the request, also while
+  the clear waits for a sweep, until the last clear has ended.
 
 6.5 Memory test
 ~~~~~~~~~~~~~~~
@@ -481,7 +501,9 @@ directions are outside the functional reset and stay stable through the minimum
 reset length. After the release the node replays its reset shadows to the core,
 so run is cleared (acquisition ends after the current scan), WALL becomes 127 and
 ORIGIN 0. Writes are not taken during this replay, and a core that was ready
-stays ready. The law table and the views are kept.
+stays ready. The law table and the end view are kept. The replayed ORIGIN is an
+ORIGIN change (section 6.4), so it clears the top-view slots that it brings into
+the window, all 256 when the old window does not overlap positions 0 to 255.
 
 7.3 Minimum lengths
 ~~~~~~~~~~~~~~~~~~~
