@@ -291,12 +291,15 @@ foreach band {1 2 3 4} {
     dict set band_nets $band [clock_buffer clock_band_$band $trunk_master $trunk $mouth_x [dict get $channel_y $band]]
 }
 
-# gate branches from the root to the gates' mean position, at most eight
-# gates to a branch buffer (the library's fanout limit)
+# Gate branches run from the root to the gates' mean position. The gates are
+# shared evenly among the fewest branch buffers that take at most seven each,
+# so the branches carry like loads, and each net stays under the library's
+# fanout limit of eight when the route stage's antenna repair adds a diode.
 set gate_groups {}
 set index 0
+set group_count [expr {([llength $gates] + 6) / 7}]
 foreach iterm [lsort -command {apply {{a b} {string compare [[$a getInst] getName] [[$b getInst] getName]}}} $gates] {
-    dict lappend gate_groups [expr {$index / 8}] $iterm
+    dict lappend gate_groups [expr {$index * $group_count / [llength $gates]}] $iterm
     incr index
 }
 dict for {group members} $gate_groups {
