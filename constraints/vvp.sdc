@@ -133,4 +133,11 @@ if {[info exists ::test_ports_free] && $::test_ports_free} {
     # constant in every mode, where these paths do not exist. Left in, they
     # would have the flow's repair buffer the tree for a path that never runs.
     set_false_path -from [get_ports scan_en] -to [get_ports {scan_out*}]
+    # Flow view only: for the same reason no scan_en change meets a clock edge,
+    # and the tester's slowest step is the shift period of 50 ns, six clk_core
+    # periods. Timed at one period, its paths to every scan flop and clock gate
+    # would have the repair speed up the whole tree. Hold stays at the launch
+    # edge.
+    set_multicycle_path -setup 6 -from [get_ports scan_en]
+    set_multicycle_path -hold 5 -from [get_ports scan_en]
 }
