@@ -495,6 +495,28 @@ proc balance_gates {} {
             $cell swapMaster [$db findMaster $master]
             $cell setDoNotTouch 1
         }
+
+        # A branch still early, with too few balance cells to resize, gets a
+        # new one in front of its gate, of the master that comes nearest.
+        set gate [$block findInst $name]
+        set pin  [get_full_name [sta_pin $gate CLK]]
+        set tag  [string map {. _ / _} $name]
+        for {set added 0} {$added < 3 && $error >= $balance_tolerance && [mean_lead_arrival $pins] < $goal} {incr added} {
+            set best [list $error ""]
+            foreach master $balance_masters {
+                set trial_cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [center_of $gate] \
+                    -buffer_name clock_balance_trial -net_name clock_balance_trial_net]
+                set trial [expr {abs([mean_lead_arrival $pins] - $goal)}]
+                remove_buffers [list [get_name $trial_cell]]
+                if {$trial < [lindex $best 0] - 0.002} { set best [list $trial $master] }
+            }
+            lassign $best trial master
+            if {$master eq ""} break
+            set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [center_of $gate] \
+                -buffer_name clock_balance_${tag}_delay -net_name clock_balance_${tag}_delay_net]
+            [$block findInst [get_name $cell]] setDoNotTouch 1
+            set error $trial
+        }
         puts [format "eco: gate %-30s %4d registers, %.3f ns from the band mean, now %.3f" $name [llength $pins] $before $error]
         incr moved
     }
