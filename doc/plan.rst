@@ -695,13 +695,23 @@ registers over more than its lead band and took the port registers' budget.
 The ECO stage therefore measures each gate's mean arrival again on the
 extracted wires, as it reads the leads, and gives the balance cells of a gate
 that lies more than 30 ps from the band branches' mean (less its planned
-early arrival) other masters until it comes back.
+early arrival) other masters until it comes back. A gate that is still early
+gets up to three new balance cells. The gates hang from the root on branch
+buffers of their own, shared evenly among the fewest buffers that take seven
+gates each at most. The library's fanout limit is eight, and the route stage's
+antenna repair can add a diode to these long nets. Even shares keep the
+engine's and the packer's gates on one buffer, so the hold balance between
+them holds at both corners.
 
 Scan uses mux-D flops (sg13g2_sdfrbp_1) in eight chains, chains 0 to 6 on
 clk_core and chain 7 on clk_ring, so no chain mixes domains. Chains are stitched
 by placement in horizontal strips, and within a strip clock gate by clock gate,
 so that a chain crosses between gate branches only a few times. None ends on a
-synchronizer's first stage. ``scan_en`` is distributed by a buffer tree.
+synchronizer's first stage. ``scan_en`` is distributed by a buffer tree. The
+flow times shift paths with ``scan_en`` free, and gives the paths that start at
+``scan_en`` itself the shift period of six clk_core periods, since the tester
+changes it only with the clocks stopped and sign-off holds it constant in every
+mode. Timed at one period, those paths had the repair speed up the whole tree.
 
 10. Verification and sign-off
 -----------------------------
