@@ -322,6 +322,120 @@ module vvp_tb;
     endtask
 
     // =======================================================================
+    // Turnaround bounds
+    // =======================================================================
+    localparam int TURNAROUND_LIMIT    = (vvp_config::MERGE_PIXELS == 8) ? 1100 : 2200;
+    localparam int VIEW_CLEAR_CYCLES   = 512;
+    localparam int WINDOW_CLEAR_CYCLES = 256;
+
+    // ORIGIN moves aimed at the end of a sweep come this much sooner at 8
+    // pixels a cycle, where the sweep takes 1,024 cycles against 2,048 at 4.
+    localparam int SWEEP_SAVING = (vvp_config::MERGE_PIXELS == 8) ? 1024 : 0;
+
+    typedef struct {
+        bit     window;
+        longint request;
+    } clear_request_t;
+
+    typedef struct {
+        longint close;
+        longint done;
+    } scan_end_t;
+
+    // Every taken view clear and ORIGIN write is kept with the cycle of its
+    // byte 10, and every scan with the cycle of its tlast and the first
+    // cycle in which s_axis_tready was high again, by which its sweep and
+    // row update have ended.
+    clear_request_t clear_requests[$];
+    scan_end_t      scan_ends[$];
+    longint         view_clear_cycle = -100000;
+
+    // three clk_ring cycles in clk_core cycles, and one for the sampling of byte 10
+    function automatic longint start_cycles();
+        return longint'($ceil(3.0 * RING_PERIOD_NS / core_period_ns)) + 1;
+    endfunction
+
+    function automatic longint larger(longint a, longint b);
+        return (a > b) ? a : b;
+    endfunction
+
+    // Older entries can no longer hold a turnaround.
+    function automatic void note_clear(bit window, longint request);
+        clear_request_t entry;
+        entry.window  = window;
+        entry.request = request;
+        clear_requests.push_back(entry);
+        if (!window) view_clear_cycle = request;
+        while (clear_requests[0].request < request - 20000) void'(clear_requests.pop_front());
+    endfunction
+
+    function automatic void note_scan_end(longint close);
+        scan_end_t entry;
+        entry.close = close;
+        entry.done  = -1;
+        scan_ends.push_back(entry);
+        while (scan_ends[0].done >= 0 && scan_ends[0].done < close - 20000) void'(scan_ends.pop_front());
+    endfunction
+
+    function automatic void forget_clears();
+        clear_requests.delete();
+        scan_ends.delete();
+    endfunction
+
+    // A clear starts within three clk_ring cycles of its byte 10, or once a
+    // turnaround that was running then has ended. A view clear that waits
+    // behind the sweep of the scan in hand holds only the next turnaround,
+    // so that scan's own end is left out.
+    function automatic longint latest_start(clear_request_t entry, longint close);
+        longint start;
+        start = entry.request + start_cycles();
+        foreach (scan_ends[i]) begin
+            if (scan_ends[i].close == close) continue;
+            if (scan_ends[i].close > entry.request + start_cycles()) continue;
+            if (scan_ends[i].done >= 0 && scan_ends[i].done < entry.request) continue;
+            start = larger(start, (scan_ends[i].done >= 0) ? scan_ends[i].done : core_cycle);
+        end
+        return start;
+    endfunction
+
+    function automatic bit scan_end_near(longint from, longint to);
+        foreach (scan_ends[i]) begin
+            if (scan_ends[i].close >= from - start_cycles() && scan_ends[i].close <= to + start_cycles()) return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
+    // Cycles that clears may add to the turnaround of the scan whose tlast
+    // was accepted at close. A view clear written up to three clk_ring
+    // cycles after that may run ahead of the sweep and adds its latest end.
+    // One written while an earlier one surely still runs or waits, with no
+    // scan end near either write, is merged into it and adds nothing. A
+    // window clear adds what may remain of it at the row update, which comes
+    // no sooner than its own write or the tlast.
+    function automatic longint clear_allowance(longint close);
+        longint view_first;
+        longint view_wait;
+        longint window_wait;
+        longint finish;
+        view_first  = -1;
+        view_wait   = 0;
+        window_wait = 0;
+        foreach (clear_requests[i]) begin
+            if (clear_requests[i].window) begin
+                finish      = latest_start(clear_requests[i], close) + WINDOW_CLEAR_CYCLES;
+                window_wait = larger(window_wait, finish - larger(close, clear_requests[i].request));
+            end else if (clear_requests[i].request <= close + start_cycles()) begin
+                if (view_first >= 0 && clear_requests[i].request < view_first + VIEW_CLEAR_CYCLES
+                    && !scan_end_near(view_first, clear_requests[i].request)) continue;
+                view_first = clear_requests[i].request;
+                finish     = latest_start(clear_requests[i], close) + VIEW_CLEAR_CYCLES;
+                view_wait  = larger(view_wait, finish - close);
+            end
+        end
+        return view_wait + window_wait;
+    endfunction
+
+    // =======================================================================
     // Beamformer stream monitor
     // =======================================================================
     bit             header_forbidden  = 1'b1;
@@ -338,9 +452,9 @@ module vvp_tb;
     int             wait_run          = 0;
     int             longest_wait      = 0;
     longint         turnaround_worst  = 0;
-    int             turnaround_limit  = 2200;
-    bit             limit_known       = 1'b0;
-    longint         view_op_cycle     = -100000;
+    longint         turnaround_last   = 0;
+    longint         turnaround_bound  = 0;
+    int             turnarounds_timed = 0;
     int             scans_accepted    = 0;
     real            open_times[$];
     real            close_times[$];
@@ -378,6 +492,7 @@ module vvp_tb;
             turnaround_wait = 1'b0;
             last_result     = null;
             scan_close_cycle = -1;
+            forget_clears();
         end else begin
             release_cycles++;
             if (release_cycles <= 512) begin
@@ -409,6 +524,7 @@ module vvp_tb;
 
             if (turnaround_wait && s_axis_tready) begin
                 turnaround_wait = 1'b0;
+                if (scan_ends.size() != 0) scan_ends[$].done = core_cycle;
                 if (last_result != null) last_result.next_header_cycle = core_cycle;
                 if (last_result_alt != null) last_result_alt.next_header_cycle = core_cycle;
             end
@@ -429,6 +545,7 @@ module vvp_tb;
                 if (model_accept(s_axis_tdata, s_axis_tuser, s_axis_tlast)) begin
                     scan_open        = 1'b0;
                     scan_close_cycle = core_cycle;
+                    note_scan_end(core_cycle);
                     close_times.push_back($realtime);
                     last_result      = model.results[$];
                     last_result.tlast_cycle = core_cycle;
@@ -444,23 +561,21 @@ module vvp_tb;
         end
     end
 
-    // The merge width follows from the first clean turnaround: 1,024 sweep
-    // cycles at 8 pixels against 2,048 at 4. A view or window clear in
-    // the last 1,200 cycles may add its remaining time.
+    // The bound of a turnaround that no clear can hold follows from the
+    // merge width, and clears may add their remaining time to it.
     function automatic void check_turnaround(longint cycles);
-        bit clean;
-        clean = view_op_cycle < scan_close_cycle - 1200;
-        if (!clean) begin
-            if (cycles > 2200 + 600) fail($sformatf("turnaround of %0d cycles behind a view clear", cycles));
-            return;
-        end
-        if (cycles > turnaround_worst) turnaround_worst = cycles;
-        if (!limit_known) begin
-            limit_known      = 1'b1;
-            turnaround_limit = (cycles < 1536) ? 1100 : 2200;
-        end
-        if (cycles > turnaround_limit) begin
-            fail($sformatf("turnaround of %0d cycles, limit %0d", cycles, turnaround_limit));
+        longint allowance;
+        allowance        = clear_allowance(scan_close_cycle);
+        turnaround_last  = cycles;
+        turnaround_bound = TURNAROUND_LIMIT + allowance;
+        turnarounds_timed++;
+        if (allowance == 0 && cycles > turnaround_worst) turnaround_worst = cycles;
+        if (cycles <= turnaround_bound) return;
+        if (allowance == 0) begin
+            fail($sformatf("turnaround of %0d cycles, limit %0d", cycles, TURNAROUND_LIMIT));
+        end else begin
+            fail($sformatf("turnaround of %0d cycles, limit %0d with %0d cycles of clears ahead of it",
+                           cycles, turnaround_bound, allowance));
         end
     endfunction
 
@@ -848,8 +963,8 @@ module vvp_tb;
         end
         model.write_register(address, data);
         if (model_alt != null) model_alt.write_register(address, data);
-        if (address == REG_COMMAND && data[0]) view_op_cycle = core_cycle;
-        if (address == REG_ORIGIN) view_op_cycle = core_cycle;
+        if (address == REG_COMMAND && data[0]) note_clear(1'b0, byte10_core);
+        if (address == REG_ORIGIN) note_clear(1'b1, byte10_core);
         // Rows of a new dump can be no older than the end view at its
         // request, unless a turnaround may still be ahead of the sweep.
         if (address == REG_COMMAND && data[1] && dumps_due == 0) begin
@@ -1137,8 +1252,12 @@ module vvp_tb;
     // the frame passes. The read waits out the lag of the STATUS copy and
     // of a transfer that started the operation.
     task automatic check_status_flags(logic [5:0] mask, logic [5:0] expected, string when);
-        logic [63:0] status;
         wait_ring(16);
+        check_status_flags_now(mask, expected, when);
+    endtask
+
+    task automatic check_status_flags_now(logic [5:0] mask, logic [5:0] expected, string when);
+        logic [63:0] status;
         read_status(status);
         if ((status[37:32] & mask) !== (expected & mask)) begin
             fail($sformatf("STATUS flags %b %s, expected %b under mask %b",
@@ -1284,6 +1403,7 @@ module vvp_tb;
         last_result      = null;
         last_result_alt  = null;
         turnaround_wait  = 1'b0;
+        forget_clears();
 
         check_memtest_result(status);
         wait_ring(4);
@@ -1397,7 +1517,9 @@ module vvp_tb;
 
         write_taken(REG_COMMAND, 64'd1);
         refused_start("during a view clear");
-        if (byte10_core - view_op_cycle > 400) fail("start came late in the view clear, so its refusal went unchecked");
+        if (byte10_core - view_clear_cycle > 400) begin
+            fail("start came late in the view clear, so its refusal went unchecked");
+        end
         wait_core(600);
 
         wait_start_gap();
@@ -1483,7 +1605,7 @@ module vvp_tb;
         if (scans_received != scans) fail($sformatf("%0d scans received of %0d", scans_received, scans));
         if (stall_cycles != 0) fail($sformatf("%0d acquisition stall cycles", stall_cycles));
         $display("FIGURE turnaround_cycles %0d", turnaround_worst);
-        $display("FIGURE merge_pixels %0d", turnaround_worst < 1536 ? 8 : 4);
+        $display("FIGURE merge_pixels %0d", vvp_config::MERGE_PIXELS);
         $display("FIGURE acquire_stall_cycles %0d", stall_cycles);
         $display("FIGURE acquire_from_ns %0d", longint'(acquire_from));
         $display("FIGURE acquire_to_ns %0d", longint'(acquire_to));
@@ -1983,7 +2105,7 @@ module vvp_tb;
         fork
             begin
                 ring_send(frame, returned, returned_valid);
-                view_op_cycle = core_cycle;
+                note_clear(1'b0, byte10_core);
                 if (!returned_valid[10] || returned[10] !== 8'h01) begin
                     fail($sformatf("clear at the end of a scan answered %h", returned[10]));
                 end
@@ -2104,12 +2226,14 @@ module vvp_tb;
         window_move_check(16'd1000, 16'd999);
         window_move_check(16'd999, 16'd1199);
         window_move_check(16'd1199, 16'd944);
-        for (int delay = 1780; delay <= 1980; delay += 50) late_origin_move(delay);
+        for (int delay = 1780; delay <= 1980; delay += 50) late_origin_move(delay - SWEEP_SAVING);
         move_during_clear();
 
         // moves that land across the end of a turnaround, five cycles apart
         set_register(REG_ORIGIN, 64'd2000);
-        for (int step = 0; step < 12; step++) move_at_row_update(16'(2000 + step), 1996 + 5 * step);
+        for (int step = 0; step < 12; step++) begin
+            move_at_row_update(16'(2000 + step), 1996 - SWEEP_SAVING + 5 * step);
+        end
 
         // moves late in a sweep that take the scan's position out of the window
         repeat (2) move_out_before_row_check();
@@ -2307,6 +2431,151 @@ module vvp_tb;
         end
     endtask
 
+    // Laws of the given length with amplitudes 200 to 255 in every lane.
+    function automatic void add_loud_law(ref beat_t beats[$], input int samples);
+        logic [7:0] a[LANES];
+        for (int n = 0; n < samples; n++) begin
+            for (int l = 0; l < LANES; l++) a[l] = 8'(random_range(200, 255));
+            beats.push_back(make_beat(sample_word(a[0], a[1], a[2], a[3]),
+                                      n == 0 ? BEAT_LAW_START : BEAT_SAMPLE));
+        end
+    endfunction
+
+    // A loud scan fills both views. Two view clears follow in consecutive
+    // frames, and a short scan ends while the first still runs, its tlast
+    // offset clk_ring cycles after byte 10 of the second. Both clears must
+    // run ahead of its sweep, the second merged into the first, so that the
+    // end view and the slot hold the short scan alone. An empty scan in the
+    // same slot, offered at once, times the turnaround and shows the slot in
+    // its top row.
+    task automatic clear_pair_scan(logic [15:0] position, logic [15:0] short_position, int offset);
+        beat_t  beats[$];
+        longint first_core;
+        longint first_ring;
+        longint second_core;
+        longint second_ring;
+        longint short_close;
+        longint clear_end_ring;
+        real    lead;
+        int     timed;
+        int     dumps;
+
+        beats.push_back(header_beat(position));
+        for (int g = 0; g < 3; g++) add_loud_law(beats, 40);
+        close_scan(beats);
+        @(posedge clk_core);
+        send_beats(beats);
+        settle_outputs();
+
+        // two clears, one idle clk_ring cycle apart
+        ring_gap = 1;
+        write_taken(REG_COMMAND, 64'd1);
+        first_core = byte10_core;
+        first_ring = byte10_ring;
+        write_taken(REG_COMMAND, 64'd1);
+        second_core = byte10_core;
+        second_ring = byte10_ring;
+        if (second_ring - first_ring != 12) begin
+            fail($sformatf("view clears %0d clk_ring cycles apart, so their merge went unchecked",
+                           second_ring - first_ring));
+        end
+
+        // The clear flag must fall once the first clear has ended, at its
+        // latest start plus 512 cycles, for a read whose byte 1 arrives ten
+        // clk_ring edges later. The sweep runs then.
+        clear_end_ring = 3 + longint'($ceil(VIEW_CLEAR_CYCLES * core_period_ns / RING_PERIOD_NS));
+        timed = turnarounds_timed;
+        fork
+            begin
+                check_status_flags(6'b100000, 6'b100000, "with two view clears written");
+                while (ring_cycle < first_ring + clear_end_ring + 10 - 2) @(posedge clk_ring);
+                check_status_flags_now(6'b101000, 6'b001000, "in the sweep after two merged view clears");
+            end
+            begin
+                while (ring_cycle < second_ring + offset - 5) @(posedge clk_ring);
+                beats.delete();
+                beats.push_back(header_beat(short_position));
+                for (int g = 0; g < 2; g++) add_loud_law(beats, 6);
+                close_scan(beats);
+                send_beats(beats);
+                short_close = scan_close_cycle;
+                beats.delete();
+                beats.push_back(header_beat(short_position, 1'b1));
+                send_beats(beats);
+            end
+        join
+
+        lead = (short_close - second_core) * core_period_ns / RING_PERIOD_NS;
+        if (lead < 40.0 || lead > 90.0 || short_close >= first_core + VIEW_CLEAR_CYCLES) begin
+            fail($sformatf("short scan ended %0.1f clk_ring cycles after the second view clear, so %s",
+                           lead, "the clear order went unchecked"));
+        end
+        if (turnarounds_timed != timed + 1) fail("turnaround after two view clears not timed");
+        note($sformatf("view clears %0d cycles apart, tlast %0.1f clk_ring cycles after the second",
+                       second_core - first_core, lead));
+        note($sformatf("turnaround %0d cycles after two view clears, limit %0d", turnaround_last, turnaround_bound));
+
+        // the end view after both scans, then the cleared slot of the loud scan
+        while (turnaround_wait) @(posedge clk_core);
+        dumps = dumps_done;
+        request_dump();
+        wait_dumps_done(dumps + 1);
+        settle_outputs();
+        beats.delete();
+        beats.push_back(header_beat(position, 1'b1));
+        @(posedge clk_core);
+        send_beats(beats);
+        settle_outputs();
+    endtask
+
+    // A clear written in the turnaround of a short scan waits for its sweep
+    // and then clears what the scan left. An empty scan offered at once ends
+    // while that clear runs, so its sweep waits for the clear, and a second
+    // empty scan offered at once times that turnaround and shows the slot.
+    task automatic clear_behind_sweep(logic [15:0] position);
+        beat_t  beats[$];
+        longint close;
+        int     timed;
+        int     dumps;
+
+        timed = turnarounds_timed;
+        close = scan_close_cycle;
+        fork
+            begin
+                beats.push_back(header_beat(position));
+                for (int g = 0; g < 2; g++) add_loud_law(beats, 6);
+                close_scan(beats);
+                @(posedge clk_core);
+                send_beats(beats);
+                for (int s = 0; s < 2; s++) begin
+                    beats.delete();
+                    beats.push_back(header_beat(position, 1'b1));
+                    send_beats(beats);
+                end
+            end
+            begin
+                while (scan_close_cycle == close) @(posedge clk_core);
+                close = scan_close_cycle;
+                write_taken(REG_COMMAND, 64'd1);
+                if (byte10_core <= close + start_cycles() || !turnaround_wait || scan_close_cycle != close) begin
+                    fail("view clear not written inside a turnaround, so its wait went unchecked");
+                end
+            end
+        join
+
+        if (turnarounds_timed != timed + 2 || turnaround_bound <= TURNAROUND_LIMIT) begin
+            fail("turnaround behind a waiting view clear not timed with the clear's time");
+        end
+        note($sformatf("turnaround %0d cycles behind a view clear that waited for the sweep before, limit %0d",
+                       turnaround_last, turnaround_bound));
+
+        while (turnaround_wait) @(posedge clk_core);
+        dumps = dumps_done;
+        request_dump();
+        wait_dumps_done(dumps + 1);
+        settle_outputs();
+    endtask
+
     // An end-view read register that loads in every cycle cannot be seen,
     // since the macro output changes only on a read and the engine takes
     // the word exactly two cycles after its read.
@@ -2412,6 +2681,15 @@ module vvp_tb;
         ready_mode = READY_ALWAYS;
         wait_dumps_done(6);
         settle_outputs();
+        check_status_quiet();
+
+        // two view clears ahead of a short scan, at three points of the first
+        clear_pair_scan(16'd60, 16'd160, 45);
+        clear_pair_scan(16'd61, 16'd161, 65);
+        clear_pair_scan(16'd62, 16'd162, 85);
+
+        // a view clear written in a turnaround holds the next one
+        clear_behind_sweep(16'd170);
         check_status_quiet();
     endtask
 
@@ -3310,7 +3588,7 @@ module vvp_tb;
     // waits for the clear and then reads the slot that the clear left last.
     // The scan lies outside the old window, so a move that lands after the
     // row check gives the same row and only the window flag differs.
-    localparam int MOVE_DELAY = 1870;
+    localparam int MOVE_DELAY = 1870 - SWEEP_SAVING;
 
     task automatic move_before_row_check(logic [15:0] origin);
         logic [15:0]    position;
@@ -3505,7 +3783,11 @@ module vvp_tb;
             end
         join_none
 
-        note($sformatf("test %s, clk_core period %0.3f ns", test_name, core_period_ns));
+        note($sformatf("test %s, clk_core period %0.3f ns, %0d pixels merged per cycle", test_name,
+                       core_period_ns, vvp_config::MERGE_PIXELS));
+        if (vvp_config::MERGE_PIXELS != 8 && vvp_config::MERGE_PIXELS != 4) begin
+            fail($sformatf("MERGE_PIXELS %0d, for which no turnaround bound is given", vvp_config::MERGE_PIXELS));
+        end
         power_on();
 
         case (test_name)

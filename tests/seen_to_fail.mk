@@ -6,7 +6,7 @@ CASE_DIR = tests/cases
 
 SEEN_FLOORPLAN = floorplan_macro_r180 floorplan_pin_south floorplan_spare_resized
 SEEN_CASES     = $(SEEN_FLOORPLAN) ir_power_x20 tm2_strap_moved clock_slew_limit macro_bist_clock_cut \
-                 scan_chain_broken reset_flop_unreset model_slow_as_fast view_tool_named
+                 scan_chain_broken reset_flop_unreset model_slow_as_fast view_tool_named turnaround_long_at_8
 
 # folder of the case in hand, under OWN_CHECK_DIR
 SEEN = $(OWN_CHECK_DIR)/$(@:seen-%=%)
@@ -100,6 +100,56 @@ seen-view_tool_named: SEEN_BAD   = $(SEEN)/vvp.lef
 seen-view_tool_named: SEEN_MAKE  = awk -v name=$(PNR) -f $(CASE_DIR)/view_tool_named.awk $(SEEN_FROM) > $(SEEN_BAD)
 seen-view_tool_named: SEEN_CHECK = views-format VIEW_FORMAT_FILES=$(SEEN_BAD)
 seen-view_tool_named: SEEN_LINE  = view_header: .*vvp.lef line [0-9]+ names
+
+# The design, model and bench are copied, and the copy is built at 8 pixels a
+# cycle with a turnaround of about 1,600 cycles. The bench must hold it to the
+# bound at 8, although the turnaround alone would suggest a width of 4.
+TURNAROUND_COPY = $(SEEN)/design
+
+seen-turnaround_long_at_8: SEEN_FROM  = rtl/vvp_proj.sv rtl/vvp_config.sv
+seen-turnaround_long_at_8: SEEN_BAD   = $(TURNAROUND_COPY)/rtl/vvp_proj.sv
+seen-turnaround_long_at_8: SEEN_MAKE  = rm -rf $(TURNAROUND_COPY) && mkdir -p $(TURNAROUND_COPY) \
+    && cp -r design.json rtl model tb $(TURNAROUND_COPY)/ \
+    && sed -i -f $(CASE_DIR)/turnaround_long_at_8.sed $(TURNAROUND_COPY)/rtl/vvp_proj.sv $(TURNAROUND_COPY)/rtl/vvp_config.sv \
+    && grep -q "MERGE_PIXELS = 8;" $(TURNAROUND_COPY)/rtl/vvp_config.sv
+seen-turnaround_long_at_8: SEEN_CHECK = bench-copy BENCH_COPY=$(TURNAROUND_COPY) BENCH_BUILD=build/seen/turnaround_long_at_8 \
+    BENCH_ARGS=+test=workload
+seen-turnaround_long_at_8: SEEN_LINE  = ERROR +turnaround of [0-9]+ cycles, limit 1100
+
+# ==============================================================================
+# Testbench on a copy of the design
+# ==============================================================================
+# The bench is built in Verilator with the options of sign-off's bench check
+# and the kit's cell and memory models, from the sources that the design file
+# in BENCH_COPY lists. It runs once with BENCH_ARGS and the first clock's
+# period, and fails unless the run prints BENCH PASS and no failure.
+
+BENCH_COPY  ?= .
+BENCH_BUILD ?= build/seen/bench
+BENCH_ARGS  ?= +test=workload
+
+# The bench's tests become one function of about 600,000 lines, which the
+# compiler takes over half an hour to optimize, so the build is not optimized.
+BENCH_OPTIMIZE = -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
+
+BENCH_JSON    = import json; design = json.load(open("$(BENCH_COPY)/design.json"))
+BENCH_TOP     = $(shell python3 -c '$(BENCH_JSON); print(design["bench"]["top"])')
+BENCH_PERIOD  = $(shell python3 -c '$(BENCH_JSON); print(design["clocks"][0]["period_ns"])')
+BENCH_SOURCES = $(addprefix $(BENCH_COPY)/,$(shell python3 -c '$(BENCH_JSON); print(*dict.fromkeys(design["files"] + design["bench"]["files"]))'))
+
+.PHONY: bench-copy
+
+bench-copy:
+	@mkdir -p $(BENCH_BUILD)
+	$(OWN_CHECK_PINNED) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(OWN_CHECK_THREADS) \
+	    --output-groups $(OWN_CHECK_THREADS) --output-split-cfuncs 1000 $(BENCH_OPTIMIZE) \
+	    --Mdir $(BENCH_BUILD) -o bench --top-module $(BENCH_TOP) $(CELL_MODELS) $(BENCH_SOURCES) \
+	    > $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
+	$(OWN_CHECK_PINNED) $(BENCH_BUILD)/bench +verilator+seed+1 $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_BUILD)/run.log 2>&1; \
+	cat $(BENCH_BUILD)/run.log; \
+	grep -qx "BENCH PASS" $(BENCH_BUILD)/run.log && ! grep -q "BENCH FAIL\|%Error" $(BENCH_BUILD)/run.log
 
 # ==============================================================================
 # One case
