@@ -296,6 +296,13 @@ word, after a fixed odd pipeline delay. After the sweep the eight top-view words
 of the scan's slot are read, merged and written back, and the rows pass to the
 packer's one-scan output buffer.
 
+A view clear and a sweep never overlap, since both write the end view. The
+engine keeps two clear requests apart: one made before the pending scan ended,
+which it serves ahead of that scan's sweep, and one made after it, which waits
+until the turnaround ends. A request that meets a running or waiting clear with
+no scan ended in between is merged into it, because nothing else writes the
+views before that clear ends (Interface specification, section 6.4).
+
 5.2 Cycle budget
 ~~~~~~~~~~~~~~~~
 

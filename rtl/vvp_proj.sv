@@ -98,6 +98,8 @@ module vvp_proj #(
     logic [11:0] step;
     logic        scan_pending;
     logic        clear_pending;
+    logic        clear_deferred;
+    logic        clear_covered;
     logic [4:0]  drain_left;
     logic        merge_enable;
     logic        row_keep;
@@ -106,14 +108,20 @@ module vvp_proj #(
     logic        slot_valid;
     logic        fill_abort;
     logic        sweep_start;
+    logic        sweep_enter;
     logic        clear_tail;
 
     logic        finish_next;
 
     assign fill_abort  = scan_end || scan_pending || cmd_clear_views || clear_pending;
     assign sweep_start = scan_pending && (drain_left == 5'd0) && (lane_busy == 4'd0);
+    assign sweep_enter = (state == IDLE) && !clear_pending && sweep_start;
     assign finish_next = ((state == ROW_CHECK) && window_idle && !in_window) ||
                          ((state == ROW_WRITE) && (step == 12'd7));
+
+    // the power-up clear and a starting or running view clear
+    assign clear_covered = (state == POWER_CLEAR) || (state == VIEW_CLEAR) ||
+                           ((state == IDLE) && clear_pending);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,12 +137,12 @@ module vvp_proj #(
                 end
                 IDLE: begin
                     step <= 12'd0;
-                    if (scan_pending) begin
+                    if (clear_pending) begin
+                        state <= VIEW_CLEAR;
+                    end else if (scan_pending) begin
                         if (sweep_start) begin
                             state <= SWEEP;
                         end
-                    end else if (clear_pending) begin
-                        state <= VIEW_CLEAR;
                     end else if (dump_running && !dump_row_valid) begin
                         state <= DUMP_FILL;
                     end
@@ -187,10 +195,11 @@ module vvp_proj #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scan_pending  <= 1'b0;
-            clear_pending <= 1'b0;
-            drain_left    <= 5'd0;
-            clear_tail    <= 1'b0;
+            scan_pending   <= 1'b0;
+            clear_pending  <= 1'b0;
+            clear_deferred <= 1'b0;
+            drain_left     <= 5'd0;
+            clear_tail     <= 1'b0;
         end else begin
             // the last clear write reaches the macros one cycle after the state ends
             clear_tail <= (state == VIEW_CLEAR);
@@ -207,10 +216,21 @@ module vvp_proj #(
                 drain_left <= drain_left - 5'd1;
             end
 
-            // the power-up clear already covers a request made during it
-            if (cmd_clear_views && (state != POWER_CLEAR)) begin
+            // A clear requested before a scan ends runs ahead of its sweep,
+            // and one requested after it waits for the sweep. A request that
+            // meets a running clear with no scan ended since is covered by
+            // that clear, because nothing else writes the views meanwhile.
+            if (finish_next) begin
+                clear_deferred <= 1'b0;
+            end else if (cmd_clear_views && scan_pending) begin
+                clear_deferred <= 1'b1;
+            end
+
+            if (cmd_clear_views && !clear_covered && (!scan_pending || finish_next)) begin
                 clear_pending <= 1'b1;
-            end else if ((state == IDLE) && !scan_pending && clear_pending) begin
+            end else if (finish_next && clear_deferred) begin
+                clear_pending <= 1'b1;
+            end else if (state == IDLE) begin
                 clear_pending <= 1'b0;
             end
         end
@@ -242,13 +262,13 @@ module vvp_proj #(
                 clear_done <= 1'b1;
             end
 
-            if ((state == IDLE) && sweep_start) begin
+            if (sweep_enter) begin
                 sweep_mode <= 1'b1;
             end else if (((state == IDLE) && !clear_done) || finish_next) begin
                 sweep_mode <= 1'b0;
             end
 
-            if ((state == IDLE) && sweep_start) begin
+            if (sweep_enter) begin
                 merge_enable <= 1'b1;
             end else if (finish_next) begin
                 merge_enable <= 1'b0;
@@ -264,7 +284,8 @@ module vvp_proj #(
     assign row_position       = scan_position;
     assign row_scan_count     = scan_count;
     assign turnaround_running = scan_pending;
-    assign clear_running      = clear_pending || (state == VIEW_CLEAR) || clear_tail || !window_idle;
+    assign clear_running      = clear_pending || clear_deferred || (state == VIEW_CLEAR) || clear_tail ||
+                                !window_idle;
 
     // -----------------------------------------------------------------------
     // Issue decode
