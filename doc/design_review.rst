@@ -231,3 +231,38 @@ X2    medium   The worst setup path of release 1.1, lane 3's slab read      Stag
                between bands, while the path runs only from the macro pins  register now starts fixed in front of its pin (Block
                to the read registers.                                       specification, section 7.2).
 ===== ======== ============================================================ ============================================================== ==========================================
+
+7. Findings after release 1.2
+-----------------------------
+
+Release 1.2 was read against the interface specification, and its bench and
+layout flow were taken through cases of their own. The findings are listed
+below. Rows Y4 to Y6 came up in the layout runs of release 1.3.
+
+===== ======== ============================================================ ============================================================== ==========================================
+Row   Severity Failing case                                                 Fix                                                            Covered by
+===== ======== ============================================================ ============================================================== ==========================================
+Y1    high     Two view clears in consecutive frames, then a short scan     A clear requested before a scan ends runs before its sweep,    bench ``test=dump``, failed on the 1.2
+               whose tlast comes while the first clear runs: the second     one requested after it runs after the sweep, and one that      RTL and passes (run 107); whole
+               clear ran after the sweep and wiped the scan from the end    meets a running or waiting clear with no scan end between is   sign-off (run 108)
+               view and its top-view slot. Any clear pending when a later   merged into it (Interface specification, section 6.4; Block
+               scan's sweep became due did the same.                        specification, section 5.1).
+Y2    medium   The turnaround check took the merge width from the first     The width comes from the package ``vvp_config``, which the     case ``turnaround_long_at_8`` (fails with
+               turnaround, so at ``MERGE_PIXELS`` = 8 a turnaround of       RTL and the bench both read, and a turnaround next to a clear  1,619 cycles against 1,100, run 107);
+               1,600 cycles passed against 2,200 and counted as 4 pixels    is bounded by what section 4.3 of the Interface specification  bench ``test=workload`` and ``test=dump``
+               in the throughput goal. Next to a clear it allowed a fixed   allows.
+               2,800 cycles at either width.
+Y3    low      Four statements of the interface specification were false    The text was corrected to the design and the eight points      documents only; the bench of run 107
+               of the RTL (STATUS [36], the ring reset's replayed ORIGIN,   were closed (Interface specification, sections 2, 3.2, 5.2,    follows them
+               the law write stall, STATUS in a core reset) and eight       6.1 to 6.4 and 7.2).
+               points were left open.
+Y4    low      An antenna diode on a clock-gate branch net that fed eight   The gates are shared evenly among the fewest branch buffers    project's clock check (run 108)
+               gates gave it nine pins, over the library's fanout limit.    of at most seven (Block specification, section 9).
+Y5    low      The flow timed ``scan_en`` at the functional clock into      In the flow's view only, paths from ``scan_en`` get the shift  run 105 and run 106, 12,072 repair
+               every scan flop and clock gate, and the repair spent up to   period of six clk_core periods; sign-off holds ``scan_en``     buffers
+               3,709 buffers to speed up a tree whose changes never meet    constant in every mode (Block specification, section 9).
+               a clock edge.
+Y6    medium   A gated branch with no balance cell ended 0.15 ns early      The ECO stage adds up to three balance cells in front of a     project's clock check (run 108)
+               once routed, and lane 2's macro leads spanned 0.301 to       gate that is still early (Block specification, section 9).
+               0.510 ns against the 0.3 to 0.5 ns band.
+===== ======== ============================================================ ============================================================== ==========================================

@@ -373,12 +373,13 @@ separated by the single idle cycle of section 6.1.
 * Clear views sets every pixel of the end view and every slot of the top view to
   0. It takes 512 cycles and never overlaps a sweep. A clear requested before a
   scan ends runs before that scan's sweep, which waits for it, and a clear
-  requested after a scan ends runs after its sweep. A clear whose byte 10 passes
-  within three clk_ring cycles of the acceptance of a scan's ``tlast`` beat may
-  run before or after that scan's sweep. A clear requested while another clear
-  runs or waits, with no scan ending between the two requests, is merged into
-  that clear and adds no time. STATUS [37] is set from the request, also while
-  the clear waits for a sweep, until the last clear has ended.
+  requested after a scan ends runs once that scan's turnaround has ended, after
+  its row update. A clear whose byte 10 passes within three clk_ring cycles of
+  the acceptance of a scan's ``tlast`` beat may run before or after that scan's
+  sweep. A clear requested while another clear runs or waits, with no scan
+  ending between the two requests, is merged into that clear and adds no time.
+  STATUS [37] is set from the request, also while the clear waits for a sweep,
+  until the last clear has ended.
 
 6.5 Memory test
 ~~~~~~~~~~~~~~~
