@@ -97,3 +97,10 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 99,25_release_1_2.rst,rtl 1.2 (commit e49395d layout and views),signoff,0.427,0.000,0.427,0.113,0,0,41942,832380,SIGNOFF PASS (31 checks); worst slab read +0.949; power 74.7 / 46.2 / 145.3 mW (turnaround / acquisition / memory test); own checks pass (drop 0.54% typ and 0.67% slow at 1.25 x 145.3 mW)
 100,25_release_1_2.rst,rtl 1.2 (run 98 layout; commit b307592 records),signoff (release),0.427,0.000,0.427,0.113,0,0,41942,832380,make release in 38 min 46 s: SIGNOFF PASS with the release bars (32 checks; record 25 of 25)
 101,25_release_1_2.rst,rtl 1.2 (clean clone of commit b307592),signoff (release; clean clone),0.427,0.000,0.427,0.113,0,0,41942,832380,make all (11 min 19 s at 7 threads) gave run 98's final.def; make release (30 min 35 s) SIGNOFF PASS with the release bars (31 checks; record 25 of 25; lock not applicable in the clone's folder)
+102,26_release_1_3.rst,rtl 1.3 (engine clear order; release 1.2 scripts),eco,0.065,0.000,0.065,0.075,0,0,42014,829014,sign-off slack +0.297 / hold +0.078 (--only slack electrical clocks); own clock check MISS: clock_gates_0_net fanout 9 (8 gates and an antenna diode); dropped
+103,26_release_1_3.rst,rtl 1.3 (gates seven to a buffer in name order),eco,0.326,0.000,0.326,0.074,0,0,45386,856468,sign-off slack +0.541 / hold +0.077; 3763 hold cells (2207 chains into the packer); dropped
+104,26_release_1_3.rst,rtl 1.3 (gates shared evenly at most seven),eco,0.086,0.000,0.086,0.077,0,0,44025,845705,sign-off slack +0.233 / hold +0.079; own clock check pass; 14379 repair buffers (3709 on the scan_en tree)
+105,26_release_1_3.rst,rtl 1.3 (flow view: scan_en multicycle of six periods),eco,0.304,0.000,0.304,0.083,0,0,41764,830244,sign-off slack +0.448 / hold +0.100; 12055 repair buffers; own clock check MISS: lane 2 leads 0.301 to 0.510 (its gate 0.15 ns early with no balance cell)
+106,26_release_1_3.rst,rtl 1.3 (ECO adds balance cells; scripts of the release commit),eco,0.279,0.000,0.279,0.083,0,0,41761,830313,layout of release 1.3: sign-off slack +0.369 / hold +0.100; own clock check pass; final.def 248c34fe
+107,26_release_1_3.rst,bench of commit 1212297 (on release 1.2's engine and on the repaired one),bench,,,,,,,,,"bench 15 of 16 on release 1.2's engine (test=dump: the slot, the dump and STATUS [37] wrong after two clears) and 16 of 16 on the repaired engine; width 8 in a copy 16 of 16 (1,060 cycles); seen-turnaround_long_at_8 fails with 1,619 cycles against 1,100"
+108,26_release_1_3.rst,rtl 1.3 (commit e04208a; run 106 layout and views),signoff,0.369,0.000,0.369,0.100,0,0,41954,833448,SIGNOFF PASS (31 checks); shift and capture +19.03; power 74.8 / 46.7 / 145.1 mW; mutants 26/30 and 18/20; coverage 965/967 and 460/462; faults 10 of 10; own checks pass (drop 0.49% typ and 0.60% slow at 1.25 x 145.1 mW)

@@ -8,17 +8,17 @@ vvp,bench_merge_pixels,4
 vvp,bench_turnaround_cycles,2092
 vvp,bench_turnaround_from_ns,230439
 vvp,bench_turnaround_to_ns,247874
-vvp,cell_area_um2,832380
+vvp,cell_area_um2,833448
 vvp,core_area_um2,5.43839e+06
 vvp,die_area_um2,5.45555e+06
-vvp,excepted_endpoints,4310
+vvp,excepted_endpoints,4314
 vvp,exceptions,10
-vvp,hold_slack_ns,0.113265
+vvp,hold_slack_ns,0.099798
 vvp,max_delays_ns,98.333
 vvp,period_ns,8.333
-vvp,power_mw,74.7024
-vvp,setup_slack_ns,0.426972
-vvp,synth_cells,28230
-vvp,timed_endpoints,58743
+vvp,power_mw,74.7862
+vvp,setup_slack_ns,0.368971
+vvp,synth_cells,28223
+vvp,timed_endpoints,58752
 vvp,turnaround_pixel_cycles,8368
-vvp,wire_length_um,5.39733e+06
+vvp,wire_length_um,5.27511e+06
