@@ -20,11 +20,12 @@ from ten TopMetal2 pins on its east edge. What the ports do is specified in
 the Interface specification, and the floorplan, clocking and grid are
 described in the Block specification.
 
-Release 1.2's layout is run 98, and its whole sign-off and own checks are run
-99 (run record "Release 1.2: write-mask faults and the read path"), which ended
-``SIGNOFF PASS``. Figures marked run 98 or 99 come from that layout. Figures
-marked run 89 or 90 come from release 1.1's layout and figures marked run 74
-from release 1.0's, and were not measured again where the text keeps that mark.
+Release 1.3's layout is run 106, and its whole sign-off and own checks are run
+108 (run record "Release 1.3: clear order and the turnaround check"), which
+ended ``SIGNOFF PASS``. Figures marked run 106 or 108 come from that layout.
+Figures marked run 98 or 99 come from release 1.2's layout, run 89 or 90 from
+release 1.1's and run 74 from release 1.0's, and were not measured again where
+the text keeps that mark.
 A few older ones are marked run 28. Every figure must be read again after a new
 layout.
 
@@ -216,27 +217,27 @@ written to ``vvp_model_check.rpt``.
 
 The tolerance is 20 ps on every arc, 0.24% of the ``clk_core`` period. A
 correct model differs from the netlist only by the delay calculation of the
-two timers on the same SPEF, at most 8.8 ps on run 98's layout, so the
+two timers on the same SPEF, at most 10.1 ps on run 106's layout, so the
 tolerance is more than twice that. A model written from another corner's
 libraries or from the unscaled extraction is off by far more. The slow
 functional model given as the fast one is kept as a case in ``tests/cases/``,
 and the check fails on it with every arc off. In run 74's views the slow
 model's latest DMA clock-to-output is 3.48 ns, where the netlist gives 1.40
-ns at the fast corner. The results of ``make views`` on run 98's layout are
+ns at the fast corner. The results of ``make views`` on run 106's layout are
 given below.
 
 ======== ======= ====== ======================== =============================
 Corner   Mode    Arcs   Largest difference       Where
 ======== ======= ====== ======================== =============================
-slow     func    562    8.8 ps                   hold of a ring input
-slow     shift   594    8.8 ps                   hold of a ring input
-slow     capture 562    8.8 ps                   hold of a ring input
-typical  func    562    4.7 ps                   hold of a beamformer input
-typical  shift   594    4.7 ps                   hold of a beamformer input
-typical  capture 562    4.7 ps                   hold of a beamformer input
-fast     func    562    2.7 ps                   setup of a beamformer input
-fast     shift   594    2.7 ps                   setup of a beamformer input
-fast     capture 562    2.7 ps                   setup of a beamformer input
+slow     func    562    10.1 ps                  hold of a ring input
+slow     shift   594    10.1 ps                  hold of a ring input
+slow     capture 562    10.1 ps                  hold of a ring input
+typical  func    562    5.7 ps                   hold of a ring input
+typical  shift   594    5.7 ps                   hold of a ring input
+typical  capture 562    5.7 ps                   hold of a ring input
+fast     func    562    2.9 ps                   hold of a beamformer input
+fast     shift   594    2.9 ps                   hold of a beamformer input
+fast     capture 562    2.9 ps                   hold of a beamformer input
 ======== ======= ====== ======================== =============================
 
 Because the views' SPEF is the sign-off's extraction, a model that passes
@@ -407,37 +408,37 @@ The limit is a static drop of 2% per rail at 1.25 times peak power, 21.6 mV
 at 1.08 V. Because the drops of the chip's grid and of the block's grid add,
 the limit is divided between the two levels. The block's grid was sized against
 a budget of 21 mV (Block specification, section 8.2), which would leave the
-top almost nothing, but it measures far less. The block therefore claims its
-worst measured drop rounded up to the next millivolt, 8 mV, and leaves the
-rest to the top, as below.
+top almost nothing, but it measures far less. The block therefore claims 8 mV,
+release 1.2's worst measured drop rounded up to the next millivolt, which
+covers release 1.3's, and leaves the rest to the top, as below.
 
 ============================================== ================
 Item                                           Drop per rail
 ============================================== ================
 limit at 1.25 x peak, 1.08 V                   21.6 mV (2%)
-block, measured, slow, VDD (run 99)            6.27 mV (0.58%)
-block, measured, slow, VSS (run 99)            7.19 mV (0.67%)
+block, measured, slow, VDD (run 108)           6.50 mV (0.60%)
+block, measured, slow, VSS (run 108)           6.29 mV (0.58%)
 block share                                    8 mV (0.74%)
 top share, chip supply to the block's pins     13.6 mV (1.26%)
 ============================================== ================
 
 The sign-off measured power at the typical corner in three windows in run
-99: 74.7 mW in the turnaround, 46.2 mW in acquisition and 145.3 mW while the
+108: 74.8 mW in the turnaround, 46.7 mW in acquisition and 145.1 mW while the
 memory test runs. The grid analysis takes the heaviest window, the memory
-test, as the peak, so at 1.25 times it works with 181.6 mW, or 151.3 mA a rail
+test, as the peak, so at 1.25 times it works with 181.4 mW, or 151.2 mA a rail
 at 1.20 V. The slow corner uses the typical corner's power at the lower
-voltage. The sign-off analysis at the measured power gave 3.14 mV (0.26%) on
+voltage. The sign-off analysis at the measured power gave 3.03 mV (0.25%) on
 VSS in the memory test's window and 2.95 mV (0.25%) in the turnaround, at the
 typical corner. The pin currents of section 4.1 are run 74's at 91.6 mW and
-scale with the power; run 99's stand in the grid reports of the views.
+scale with the power; run 108's stand in the grid reports of the views.
 
 4.4 Electromigration
 ~~~~~~~~~~~~~~~~~~~~
 
 At the same current the highest share of the technology's DC limit was found
-on a Metal1 rail, 0.111 mA/um against 0.70 mA/um at 70% of the limit (slow,
-run 99). The TopMetal2 straps reach 1.122 mA/um against 11.2 mA/um and a
-TopVia2 cut 0.226 mA against 7 mA (typical, run 99). Electromigration in the top's connections
+on a Metal1 rail, 0.144 mA/um against 0.70 mA/um at 70% of the limit (slow,
+run 108). The TopMetal2 straps reach 1.122 mA/um against 11.2 mA/um and a
+TopVia2 cut 0.227 mA against 7 mA (typical, run 108). Electromigration in the top's connections
 to the pins is for the top to check with the currents of section 4.1.
 
 5. Clocks
@@ -643,7 +644,7 @@ every output open. The flop's clock is on clk_core through a leaf of the
 tree, and its reset is held active by the tie. ``vvp_spare_cells.tsv`` in the
 views lists every spare with its cluster, kind, master, location and
 orientation. Every cell of the function lies within 550 um of a whole cluster
-(522.3 um at most in run 98). A change through a spare must be followed by
+(528.3 um at most in run 106). A change through a spare must be followed by
 the block's sign-off, because the equivalence check compares the netlist
 with the RTL.
 
@@ -671,10 +672,11 @@ The block's sign-off leaves the checks below to the chip.
 * LVS of the chip with the block's supply connected through its pins, with
   ``vvp_pg.v`` (section 2.6).
 
-On run 98's GDS the same deck (18 minutes on one thread) gave global
-densities of 31.0% on Activ, 27.4% on Metal1, 18.6% on Metal2, 23.1% on
-Metal3, 22.4% on Metal4, 20.5% on Metal5, 45.9% on TopMetal1 and 50.3% on
-TopMetal2; its windows were not read again. The kit's density deck was run on
+On run 106's GDS the same deck (22 minutes on one thread) gave global
+densities of 31.0% on Activ, 27.4% on Metal1, 18.6% on Metal2, 22.8% on
+Metal3, 22.4% on Metal4, 20.4% on Metal5, 45.8% on TopMetal1 and 50.3% on
+TopMetal2, with 68 markers of the 800 um window rules on Activ and Metal1 to
+Metal5. The kit's density deck was run on
 run 74's GDS (``run_drc.py --density_only``, 16 minutes on five threads). The global density of each layer over the
 outline is given below. Activ and Metal1 to Metal5 are under the kit's
 minimum, and several 800 um windows are under 25% on Activ and Metal1 to

@@ -55,31 +55,31 @@ pixel-cycles against the bound of 8,800.
 The 31,000 placed cells of the first plan were an estimate made before
 synthesis. The planned size is now the measured one at ``MERGE_PIXELS`` = 4,
 about 41,800 placed cells without fill, decap and spare cells, broken down in
-the table below as the ECO stage counts them (run 98 of release 1.2, against
-run 89 of release 1.1 and run 74 of release 1.0). The synthesized netlist holds
-28,230 cells (27,188 in release 1.0), 7,372 of them flip-flops. The 208 spare
-cells (section 7.4) stand apart from these counts.
+the table below as the ECO stage counts them (run 106 of release 1.3, against
+run 98 of release 1.2, run 89 of release 1.1 and run 74 of release 1.0). The
+synthesized netlist holds 28,223 cells (27,188 in release 1.0), 7,373 of them
+flip-flops. The 208 spare cells (section 7.4) stand apart from these counts.
 
-=========================== ========== ========== ========== ==========================================
-Origin                      Run 74     Run 89     Run 98     Content
-=========================== ========== ========== ========== ==========================================
-Logic from synthesis            17,508     18,523     18,467 gates, clock gates and synthesis buffers
-                                                             that remain
-Scan flip-flops                  7,266      7,372      7,372 every flip-flop, as sg13g2_sdfrbp_1
-Port buffers                       174        174        170 one at each port that switches, and the
-                                                             scan outputs
-Repair buffers                   8,669     12,349     12,387 slew, load, fanout, long-wire and setup
-                                                             repair
-Clock tree                       1,282      1,551      1,336 trunk, branches, leaves, balance and lead
-                                                             cells
-Hold cells                       1,127      1,498      1,662
-Tie cells                          680        336        336 release 1.0: shared on the BIST pins; now
-                                                             A_DLY and the constant write masks of five
-                                                             macros
-Antenna diodes                       0          5          4
-SRAM macros                         15         15         15
-Total                           36,721     41,823     41,749
-=========================== ========== ========== ========== ==========================================
+=========================== ========== ========== ========== ========== ==========================================
+Origin                      Run 74     Run 89     Run 98     Run 106    Content
+=========================== ========== ========== ========== ========== ==========================================
+Logic from synthesis            17,508     18,523     18,467     18,441 gates, clock gates and synthesis buffers
+                                                                        that remain
+Scan flip-flops                  7,266      7,372      7,372      7,373 every flip-flop, as sg13g2_sdfrbp_1
+Port buffers                       174        174        170        169 one at each port that switches, and the
+                                                                        scan outputs
+Repair buffers                   8,669     12,349     12,387     12,072 slew, load, fanout, long-wire and setup
+                                                                        repair
+Clock tree                       1,282      1,551      1,336      1,307 trunk, branches, leaves, balance and lead
+                                                                        cells
+Hold cells                       1,127      1,498      1,662      2,041
+Tie cells                          680        336        336        336 release 1.0: shared on the BIST pins; now
+                                                                        A_DLY and the constant write masks of five
+                                                                        macros
+Antenna diodes                       0          5          4          7
+SRAM macros                         15         15         15         15
+Total                           36,721     41,823     41,749     41,761
+=========================== ========== ========== ========== ========== ==========================================
 
 Until release 1.2 the ECO stage counted the 434 repeaters that the long-wire
 repair inserts in run 89 as logic, so that run's column is counted again here

@@ -6,6 +6,123 @@
 Polka-VVP volumetric view projector
 =====================================
 
+Release 1.3
+===========
+
+1. Release
+----------
+
+Release 1.3 repairs the order of view clears and sweeps, bases the bench's
+turnaround check on the design's merge width, and corrects the interface
+specification where it contradicted the design. Its layout is the one that the
+scripts of commit e04208a build, recorded as run 106
+(runs/26_release_1_3.rst), with ``final.def`` MD5 sum
+248c34fec5a2508d36cd1b516df1ddce. It is a new layout run, so no ECO script or
+patch belongs to it. Run 108 is the whole sign-off of that layout with the power
+and drop runs of the acquisition and memory test windows and the project's own
+checks, and it ended ``SIGNOFF PASS`` with 31 checks passed and nothing pending. The outline stays 1,906.56 um by
+2,861.46 um. Release 1.2 stays buildable from commit 1b380a8, release 1.1 from
+commit 9cc3ef9 and release 1.0 from commit ed4db5a.
+
+2. Changes from release 1.2
+---------------------------
+
+The figures of the two releases are compared below.
+
+=================================== ================= =================
+Figure                              1.2 (runs 98, 99) 1.3 (runs 106, 108)
+=================================== ================= =================
+Verdict                             SIGNOFF PASS      SIGNOFF PASS
+Setup slack, func, slow             +0.427 ns         +0.369 ns
+Setup slack, shift and capture      +18.66 ns         +19.03 ns
+Hold slack, fast (every mode)       +0.113 ns         +0.100 ns
+Placed cells, function              41,749            41,761
+Repair buffers (with repeaters)     12,387            12,072
+Hold cells                          1,662             2,041
+Spare cells                         208 (3,135 um2)   208 (3,135 um2)
+Power, turnaround, typical          74.7 mW           74.8 mW
+Power, acquisition, typical         46.2 mW           46.7 mW
+Power, memory test, typical         145.3 mW          145.1 mW
+Drop at 1.25 x peak, typ / slow     0.54% / 0.67%     0.49% / 0.60%
+Worst current share (Metal1 rail)   0.111 of 0.70     0.144 of 0.70
+                                    mA/um             mA/um
+Global route overflow               0 and 0           0 and 0
+Turnaround at width 4               2,092 cycles      2,092 cycles
+Planted memory faults caught        10 of 10          10 of 10
+Mutants, default draw               26/30 and 18/20   26/30 and 18/20
+Coverage, lines and branches        958/960, 456/458  965/967, 460/462
+=================================== ================= =================
+
+* Engine: a view clear requested before a scan ends runs before that scan's
+  sweep, one requested after it runs once that turnaround has ended, and one
+  that meets a running or waiting clear with no scan end between is merged
+  into it (Interface specification, section 6.4; block specification, section
+  5.1). Release 1.2 could run a queued clear after the sweep and lose the
+  scan from the end view and its top-view slot.
+* Width: ``MERGE_PIXELS`` is set in the package ``vvp_config``, which the RTL
+  and the bench both read. The top has no parameter any more.
+* Bench: the turnaround bound follows from the design's width, and next to a
+  clear from the interface specification's section 4.3. The clear-order cases
+  run in ``test=dump``.
+* Interface specification: four statements corrected to the design (STATUS
+  [36], the ring reset's replayed ORIGIN, the law write stall, STATUS in a core
+  reset) and eight open points closed (sections 2, 3.2, 4.3, 5.2, 6.1 to 6.4).
+* Flow: clock gates shared evenly among branch buffers of at most seven, paths
+  from ``scan_en`` given the shift period in the flow's view only, and new
+  balance cells in the ECO stage for a gated branch that is still early (block
+  specification, section 9).
+
+3. Hand-off
+-----------
+
+``make views LAYOUT_RUN=106`` writes the views beside the final database, and
+``make signoff`` adds the grid reports. The hand-off holds the files of release
+1.1's list (section 3 of release 1.1), now from run 106's layout. The LEF, the
+nine Liberty models and the three SDC files are committed in ``views/``.
+
+4. Known limitations
+--------------------
+
+* Setup slack is +0.369 ns. Its path runs from the memory test's diagnostic
+  invert register to the law table's fail bit across the die. The function's
+  worst path has +0.606 ns.
+* Hold cells rose from 1,662 to 2,041 with the new clock gate branches.
+* Mutants 15, 21, 25 and 28 survive as in release 1.2 (runs/25_release_1_2.rst,
+  section 2), and draws with other seeds were not run on this RTL.
+* The bench judges clear merges and the window clear's allowance coarsely
+  (runs/26_release_1_3.rst, section 6). The interface specification gives no
+  start bound for the window clear of the ORIGIN replayed after a ring reset.
+* The memory test's backgrounds leave bit pairs whose indices agree modulo 4
+  with equal data, and STATUS gives no failing address (block specification,
+  section 2.1).
+* Spare cells are 0.4% of the cells, within 550 um of every cell.
+* The GDS holds no metal fill. On run 106's GDS the kit's density deck finds
+  Activ and Metal1 to Metal5 below the kit's global minimum of 35% (Activ
+  31.0%, Metal1 27.4%, Metal2 18.6%, Metal3 22.8%, Metal4 22.4%, Metal5
+  20.4%), and 68 of its 800 um windows under their coverage minimum, which
+  the chip's fill step must make up (integration notes, section 10). DRC and
+  LVS see the SRAMs as black boxes.
+* The timing models are checked against the netlist at zero input slew and
+  20 fF of load (at most 10.1 ps apart on run 106's layout).
+* The 24 beamformer inputs without function each drive a port buffer.
+
+5. Rebuilding the release
+-------------------------
+
+From a clean checkout, with the tools of ``tools/README.rst`` installed, the
+commands below rebuild and sign off the release. ``build/`` may be a link to
+a folder elsewhere.
+
+::
+
+    make all THREADS=8                 # synthesis to GDS, run 106's layout
+    make views LAYOUT_RUN=106          # views, model check and manifest
+    make signoff CHECK_THREADS=8       # whole sign-off, power in three windows, own checks, grid reports
+    make release CHECK_THREADS=8       # sign-off with the release bars
+
+``make release`` alone builds the layout and the views first when ``build/``
+is empty.
+
 Release 1.2
 ===========
 
