@@ -45,12 +45,14 @@ Ring           u_ring              ring node, shadows, handshakes to clk_core   
 Memory test    u_mbist             March C- sequence, test bus, result registers            all fifteen, through wrappers
 ============== =================== ======================================================== ==========================
 
-``MERGE_PIXELS`` takes 8 or 4 and sets the engine's width. The sweep reads whole
-64-bit words, so a width between the two would cost the area of the wider
+``MERGE_PIXELS``, set in the package ``vvp_config`` that the RTL and the
+testbench both read, takes 8 or 4 and sets the engine's width. The sweep reads
+whole 64-bit words, so a width between the two would cost the area of the wider
 engine at the speed of the narrower one, and elaboration rejects it. The block
-is built at 4, which came nearer the planned 31,000 placed cells (35,121 against
-36,211 at 8 in the same flow) and gives a turnaround of 2,092 cycles, 8,368
-pixel-cycles against the bound of 8,800.
+is built at 4, which came nearer the planned 31,000 placed cells (35,121
+against 36,211 at 8 in the same flow) and gives a turnaround of 2,092 cycles,
+8,368 pixel-cycles against the bound of 8,800. At 8 the bench measures 1,060
+cycles, 8,480 pixel-cycles.
 
 The 31,000 placed cells of the first plan were an estimate made before
 synthesis. The planned size is now the measured one at ``MERGE_PIXELS`` = 4,
