@@ -20,8 +20,10 @@ scripts of commit e04208a build, recorded as run 106
 248c34fec5a2508d36cd1b516df1ddce. It is a new layout run, so no ECO script or
 patch belongs to it. Run 108 is the whole sign-off of that layout with the power
 and drop runs of the acquisition and memory test windows and the project's own
-checks, and it ended ``SIGNOFF PASS`` with 31 checks passed and nothing pending. The outline stays 1,906.56 um by
-2,861.46 um. Release 1.2 stays buildable from commit 1b380a8, release 1.1 from
+checks, and it ended ``SIGNOFF PASS`` with 31 checks passed and nothing
+pending. Run 109 is ``make release`` on that layout, which passed the release
+bars (``SIGNOFF PASS``, 32 checks, record 25 of 25). The outline stays
+1,906.56 um by 2,861.46 um. Release 1.2 stays buildable from commit 1b380a8, release 1.1 from
 commit 9cc3ef9 and release 1.0 from commit ed4db5a.
 
 2. Changes from release 1.2

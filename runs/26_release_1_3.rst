@@ -264,6 +264,19 @@ check in all three modes at both corners, with the macro leads at 0.331 to
 ``make views LAYOUT_RUN=106`` passed its model check with arcs at most
 10.1 ps from the netlist's.
 
+Run 109 is ``make release`` on the same layout and views (commit 11b7cc0,
+46 minutes on seven threads beside a CI rehearsal). It passed the release
+bars:
+
+::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS vvp: 32 passed; not applicable: frozen, levels
+
+A CI rehearsal (``.ci/run`` on a clean clone of commit 11b7cc0, with an empty
+``HOME``) passed in 25 minutes 26 seconds, with the equivalence check
+``EQUIVALENT``.
+
 The kit's density deck (``run_drc.py --density_only``, 22 minutes on one
 thread) on run 106's GDS gave global densities of Activ 31.0%, Metal1 27.4%,
 Metal2 18.6%, Metal3 22.8%, Metal4 22.4%, Metal5 20.4%, TopMetal1 45.8% and
