@@ -146,3 +146,30 @@ own-checks:
 	done; \
 	$(if $(filter-out $(PRE_TREE_DBS),$(LATEST_DB)),,echo "own-checks: check-clock left out, no clock tree in $(LATEST_DB)";) \
 	exit $$status
+
+# ==============================================================================
+# Testbench on a copy of the design
+# ==============================================================================
+# The bench runs once in the simulator, four-state, with the kit's cell and
+# memory models, from the sources that the design file in BENCH_COPY lists,
+# with BENCH_ARGS and the first clock's period. It fails unless the run prints
+# BENCH PASS and no failure.
+
+BENCH_COPY  ?= .
+BENCH_ARGS  ?= +test=workload
+
+BENCH_JSON    = import json; design = json.load(open("$(BENCH_COPY)/design.json"))
+BENCH_TOP     = $(shell python3 -c '$(BENCH_JSON); print(design["bench"]["top"])')
+BENCH_PERIOD  = $(shell python3 -c '$(BENCH_JSON); print(design["clocks"][0]["period_ns"])')
+BENCH_SOURCES = $(addprefix $(BENCH_COPY)/,$(shell python3 -c '$(BENCH_JSON); print(*dict.fromkeys(design["files"] + design["bench"]["files"]))'))
+
+.PHONY: bench-copy
+
+bench-copy:
+	@mkdir -p $(OWN_CHECK_DIR)/bench
+	@printf '%s\n' +define+FUNCTIONAL -nospecify $(CELL_MODELS) $(BENCH_SOURCES) > $(OWN_CHECK_DIR)/bench/files.f
+	$(OWN_CHECK_SIM) -f $(OWN_CHECK_DIR)/bench/files.f --top $(BENCH_TOP) $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) \
+	    > $(OWN_CHECK_DIR)/bench/run.log 2>&1; \
+	status=$$?; \
+	cat $(OWN_CHECK_DIR)/bench/run.log; \
+	[ $$status -eq 0 ] && grep -qx "BENCH PASS" $(OWN_CHECK_DIR)/bench/run.log && ! grep -q "BENCH FAIL" $(OWN_CHECK_DIR)/bench/run.log
