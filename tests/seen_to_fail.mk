@@ -112,44 +112,8 @@ seen-turnaround_long_at_8: SEEN_MAKE  = rm -rf $(TURNAROUND_COPY) && mkdir -p $(
     && cp -r design.json rtl model tb $(TURNAROUND_COPY)/ \
     && sed -i -f $(CASE_DIR)/turnaround_long_at_8.sed $(TURNAROUND_COPY)/rtl/vvp_proj.sv $(TURNAROUND_COPY)/rtl/vvp_config.sv \
     && grep -q "MERGE_PIXELS = 8;" $(TURNAROUND_COPY)/rtl/vvp_config.sv
-seen-turnaround_long_at_8: SEEN_CHECK = bench-copy BENCH_COPY=$(TURNAROUND_COPY) BENCH_BUILD=build/seen/turnaround_long_at_8 \
-    BENCH_ARGS=+test=workload
+seen-turnaround_long_at_8: SEEN_CHECK = bench-copy BENCH_COPY=$(TURNAROUND_COPY) BENCH_ARGS=+test=workload
 seen-turnaround_long_at_8: SEEN_LINE  = ERROR +turnaround of [0-9]+ cycles, limit 1100
-
-# ==============================================================================
-# Testbench on a copy of the design
-# ==============================================================================
-# The bench is built in Verilator with the options of sign-off's bench check
-# and the kit's cell and memory models, from the sources that the design file
-# in BENCH_COPY lists. It runs once with BENCH_ARGS and the first clock's
-# period, and fails unless the run prints BENCH PASS and no failure.
-
-BENCH_COPY  ?= .
-BENCH_BUILD ?= build/seen/bench
-BENCH_ARGS  ?= +test=workload
-
-# The bench's tests become one function of about 600,000 lines, which the
-# compiler takes over half an hour to optimize, so the build is not optimized.
-BENCH_OPTIMIZE = -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
-
-BENCH_JSON    = import json; design = json.load(open("$(BENCH_COPY)/design.json"))
-BENCH_TOP     = $(shell python3 -c '$(BENCH_JSON); print(design["bench"]["top"])')
-BENCH_PERIOD  = $(shell python3 -c '$(BENCH_JSON); print(design["clocks"][0]["period_ns"])')
-BENCH_SOURCES = $(addprefix $(BENCH_COPY)/,$(shell python3 -c '$(BENCH_JSON); print(*dict.fromkeys(design["files"] + design["bench"]["files"]))'))
-
-.PHONY: bench-copy
-
-bench-copy:
-	@mkdir -p $(BENCH_BUILD)
-	$(OWN_CHECK_PINNED) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(OWN_CHECK_THREADS) \
-	    --output-groups $(OWN_CHECK_THREADS) --output-split-cfuncs 1000 $(BENCH_OPTIMIZE) \
-	    --Mdir $(BENCH_BUILD) -o bench --top-module $(BENCH_TOP) $(CELL_MODELS) $(BENCH_SOURCES) \
-	    > $(BENCH_BUILD)/build.log 2>&1 || { tail -20 $(BENCH_BUILD)/build.log; exit 1; }
-	$(OWN_CHECK_PINNED) $(BENCH_BUILD)/bench +verilator+seed+1 $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_BUILD)/run.log 2>&1; \
-	cat $(BENCH_BUILD)/run.log; \
-	grep -qx "BENCH PASS" $(BENCH_BUILD)/run.log && ! grep -q "BENCH FAIL\|%Error" $(BENCH_BUILD)/run.log
 
 # ==============================================================================
 # One case
