@@ -117,7 +117,8 @@ have left at the row update.
 
 The bad input ``tests/cases/turnaround_long_at_8.sed`` builds a copy at
 width 8 with 560 more sweep cycles. ``make seen-turnaround_long_at_8``
-(run 107) gave:
+(run 107, with the bench built in Verilator, and again after the run moved to
+the simulator's ``bench-copy`` target, in two seconds) gave:
 
 ::
 
@@ -298,8 +299,7 @@ TopMetal2 50.3%, and 68 markers of its 800 um window rules (AFil.g2 3, M1Fil.h
 * At width 8 the window and slots tests move their late ORIGIN writes 1,024
   cycles sooner, from the sweep length of the block specification. The slots
   test checks where its moves land; the window test does not.
-* ``make seen-turnaround_long_at_8`` builds the bench without optimization in
-  about five minutes and stands outside CI; the other cases of
+* ``make seen-turnaround_long_at_8`` stands outside CI. The other cases of
   ``make seen-to-fail`` were not run again for this release.
 * Mutant draws with other seeds were not run on the release 1.3 RTL.
 * Runs 103 to 105 were judged by sign-off's slack, electrical and clock
