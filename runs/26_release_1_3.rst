@@ -284,8 +284,8 @@ Metal2 18.6%, Metal3 22.8%, Metal4 22.4%, Metal5 20.4%, TopMetal1 45.8% and
 TopMetal2 50.3%, and 68 markers of its 800 um window rules (AFil.g2 3, M1Fil.h
 5, M2Fil.h 26, M3Fil.h 10, M4Fil.h 10, M5Fil.h 14). The GDS holds no fill.
 
-6. Not checked
-==============
+6. Not checked and weaknesses
+=============================
 
 * The bench reads a second clear as merged only when it comes within 512
   cycles of the first with no scan end near either, and allows a full clear
@@ -299,8 +299,10 @@ TopMetal2 50.3%, and 68 markers of its 800 um window rules (AFil.g2 3, M1Fil.h
 * At width 8 the window and slots tests move their late ORIGIN writes 1,024
   cycles sooner, from the sweep length of the block specification. The slots
   test checks where its moves land; the window test does not.
-* ``make seen-turnaround_long_at_8`` stands outside CI. The other cases of
-  ``make seen-to-fail`` were not run again for this release.
+* ``make seen-to-fail`` stands outside CI. Run 110 ran it on run 106's layout
+  and views, with the memory test window's activity and sign-off's SPEF, and
+  all 12 cases failed with their expected line
+  (``seen-to-fail: 12 of 12 cases failed as expected``).
 * Mutant draws with other seeds were not run on the release 1.3 RTL.
 * Runs 103 to 105 were judged by sign-off's slack, electrical and clock
   checks and the project's clock check only (run 103 without the latter).

@@ -105,3 +105,4 @@ run,record,netlist,stage_reached,setup_wns_ns,setup_tns_ns,func_wns_ns,hold_wns_
 107,26_release_1_3.rst,bench of commit 1212297 (on release 1.2's engine and on the repaired one),bench,,,,,,,,,"bench 15 of 16 on release 1.2's engine (test=dump: the slot, the dump and STATUS [37] wrong after two clears) and 16 of 16 on the repaired engine; width 8 in a copy 16 of 16 (1,060 cycles); seen-turnaround_long_at_8 fails with 1,619 cycles against 1,100"
 108,26_release_1_3.rst,rtl 1.3 (commit e04208a; run 106 layout and views),signoff,0.369,0.000,0.369,0.100,0,0,41954,833448,SIGNOFF PASS (31 checks); shift and capture +19.03; power 74.8 / 46.7 / 145.1 mW; mutants 26/30 and 18/20; coverage 965/967 and 460/462; faults 10 of 10; own checks pass (drop 0.49% typ and 0.60% slow at 1.25 x 145.1 mW)
 109,26_release_1_3.rst,rtl 1.3 (run 106 layout; commit 11b7cc0),signoff (release),0.369,0.000,0.369,0.100,0,0,41954,833448,make release in 46 min 35 s: SIGNOFF PASS with the release bars (32 checks; record 25 of 25); CI rehearsal on the same commit passed in 25 min 26 s
+110,26_release_1_3.rst,rtl 1.3 (run 106 layout and views; commit 04faa45),seen-to-fail,,,,,,,,,make seen-to-fail: 12 of 12 bad inputs failed their own checks with the expected line (turnaround_long_at_8 through the simulator)
