@@ -274,9 +274,10 @@ bars:
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS vvp: 32 passed; not applicable: frozen, levels
 
-A CI rehearsal (``.ci/run`` on a clean clone of commit 11b7cc0, with an empty
-``HOME``) passed in 25 minutes 26 seconds, with the equivalence check
-``EQUIVALENT``.
+CI rehearsals (``.ci/run`` on a clean clone, with an empty ``HOME``) passed on
+commit 11b7cc0 in 25 minutes 26 seconds and on commit 1d7f3aa, after the bench
+case moved to the simulator's target, in 24 minutes 28 seconds, each with the
+equivalence check ``EQUIVALENT``.
 
 The kit's density deck (``run_drc.py --density_only``, 22 minutes on one
 thread) on run 106's GDS gave global densities of Activ 31.0%, Metal1 27.4%,
