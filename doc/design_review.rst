@@ -137,9 +137,10 @@ I14   low      Peak power was taken from the turnaround window alone, by a  A se
 I15   low      A view clear that reaches the core between a scan's last     None in the design. A clear whose frame passes within three    bench ``test=window``, clears at 22
                beat and the start of its sweep runs after the sweep, where  clk_ring cycles of a scan's last beat may run before or after  offsets around a scan's end (run 35)
                the specification said that a due sweep waits for a clear.   that scan's sweep (Interface specification, section 6.4).
-I16   low      After a ring reset alone a STATUS read returned 0 for a core None in the design. A STATUS read whose byte 1 arrives at the  bench ``test=registers``
-               that stayed ready, and the specification set no bound on how eighth clk_ring edge after the release, or later, returns the
-               long the copy stays stale.                                   copy (Interface specification, section 6.2).
+I16   low      After a ring reset alone a STATUS read returned 0 for a core None in the design. A STATUS read whose byte 1 arrives at the  bench ``test=registers``, a read at the
+               that stayed ready, and the specification set no bound on how eighth clk_ring edge after the release, or later, returns a    eighth edge
+               long the copy stays stale.                                   copy and not 0, and the copy is renewed from the twelfth edge
+                                                                            (row Z1; Interface specification, section 6.2).
 I17   medium   The law table's read registers stood 700 to 1,500 um north   Every macro's read registers are held in six rows in front of  run 74, law table read +1.887 ns,
                of the macro, and buffers on that wire made its read the     its pins, and the next stage carries the distance. The law     and the sign-off slack check
                block's worst path, +0.236 ns at the slow corner (run 53),   table stays in band 4 (Block specification, sections 6 and
@@ -265,4 +266,24 @@ Y5    low      The flow timed ``scan_en`` at the functional clock into      In t
 Y6    medium   A gated branch with no balance cell ended 0.15 ns early      The ECO stage adds up to three balance cells in front of a     project's clock check (run 108)
                once routed, and lane 2's macro leads spanned 0.301 to       gate that is still early (Block specification, section 9).
                0.510 ns against the 0.3 to 0.5 ns band.
+===== ======== ============================================================ ============================================================== ==========================================
+
+8. Findings after release 1.3
+-----------------------------
+
+Release 1.3 was read again against the interface specification, with the ring
+node's status handshake worked through a ring reset edge by edge. The finding
+is listed below.
+
+===== ======== ============================================================ ============================================================== ==========================================
+Row   Severity Failing case                                                 Fix                                                            Covered by
+===== ======== ============================================================ ============================================================== ==========================================
+Z1    low      A scan whose turnaround ends inside a ring reset alone:      None in the design. The core keeps its status request raised   documents only; no bench case changes the
+               STATUS reads whose byte 1 arrives at the eighth to eleventh  through the ring reset, so the node's first handshake after    status inside a ring reset
+               clk_ring edge after the release show the scan count from     the release takes the status loaded before it and only the
+               before that turnaround and [35] set, at the tenth and        second renews the copy. The specification now gives the
+               eleventh edges ten or more edges after the change. The       twelfth edge for the lag rule after a ring reset, and states
+               specification said that STATUS returned the copy again from  that its edge counts from a reset pin or across the clocks are
+               the eighth edge.                                             those of the RTL (Interface specification, sections 2 and
+                                                                            6.2).
 ===== ======== ============================================================ ============================================================== ==========================================

@@ -523,7 +523,10 @@ and dropping a partial DMA packet, is given in section 7.1 of the Interface
 specification. A ring reset alone keeps the law table and the end view, but its
 replay writes ORIGIN 0, which clears the top-view slots that this brings into the
 window, and writing the old ORIGIN back clears the slots of the old window again
-(Interface specification, section 7.2).
+(Interface specification, section 7.2). For a few clk_ring cycles after the
+release, STATUS can return a status that the core loaded before it (Interface
+specification, section 6.2), and software that polls STATUS after a ring reset
+must allow for that delay.
 
 8. Scan and test
 ----------------

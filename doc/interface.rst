@@ -62,6 +62,13 @@ resets are inactive, and the block keeps its state. A write taken while clk_core
 is stopped waits in the handshake, and later writes are not taken until it has
 completed (section 6.3).
 
+Where this specification counts clock edges from a reset pin or from an event
+in the other clock domain, the count is that of the RTL, in which a
+synchronizer takes a changed input at the first rising edge of its clock after
+the change. In the block, an input that changes within a synchronizer's setup
+or recovery time before an edge can be taken one edge later, so such a count
+can grow by one edge for each synchronizer on its way.
+
 3. Beamformer stream
 --------------------
 
@@ -316,10 +323,15 @@ handshake. A change in the core's status is returned by every STATUS read whose
 byte 1 arrives at the tenth rising edge of clk_ring after the change or later,
 and by none whose byte 1 arrives at the third edge or earlier. A STATUS read
 whose byte 1 arrives at the fourth rising edge of clk_ring after rst_core_n
-falls, or later, returns 0 while the core is in reset. After a ring reset
-alone, a STATUS read whose byte 1 arrives at the eighth rising edge of clk_ring
-after rst_ring_n rises, or later, returns the copy again. Its fields are shown
-below.
+falls, or later, returns 0 while the core is in reset.
+
+After a ring reset alone, the node's first handshake returns the status that
+the core loaded before rst_ring_n rose, and only the second one renews it. A
+STATUS read whose byte 1 arrives at the eighth to eleventh rising edge of
+clk_ring after rst_ring_n rises returns that older copy, and an earlier read
+returns 0 or that copy. From the twelfth edge the rule above holds.
+
+The fields of STATUS are shown below.
 
 ======== ==================================================================
 Bits     Field

@@ -192,12 +192,13 @@ STATUS copy shows the core ready and idle. The copy must be taken at least
 five clk_ring edges after the last transfer to the core. A status request that
 the node sees first at edge X was raised in clk_core after edge X - 3, so such
 a copy was loaded after the transfer took effect. A change in the core reaches
-the copy at the third to ninth rising edge of clk_ring after it, so a start 16
-cycles after the last write taken finds a renewed copy. From a taken start the node refuses every write until
-it sees the core reset, and it also refuses writes while its copy shows the
-test running, which covers a ring reset inside a test. STATUS grows to 55
-bits, so the held status of both handshake directions grows by 17 bits. Both
-sides now load behind a clock gate in place of a load multiplexer.
+the copy with the lag that the Interface specification gives in section 6.2, so
+a start 16 cycles after the last write taken finds a renewed copy. From a taken
+start the node refuses every write until it sees the core reset, and it also
+refuses writes while its copy shows the test running, which covers a ring
+reset inside a test. STATUS grows to 55 bits, so the held status of both
+handshake directions grows by 17 bits. Both sides now load behind a clock gate
+in place of a load multiplexer.
 
 The area is derived cell by cell in the table below, with every flip-flop
 counted as sg13g2_sdfrbp_1 (68.9 um2), and set against the synthesized
