@@ -107,6 +107,11 @@ nine Liberty models and the three SDC files are committed in ``views/``.
 * The timing models are checked against the netlist at zero input slew and
   20 fF of load (at most 10.1 ps apart on run 106's layout).
 * The 24 beamformer inputs without function each drive a port buffer.
+* After a ring reset alone, STATUS can return a status that the core loaded
+  before the release, until the twelfth clk_ring edge after it (Interface
+  specification, section 6.2, corrected after release 1.3 from the eighth
+  edge). No bench
+  case changes the status inside a ring reset.
 
 5. Rebuilding the release
 -------------------------
