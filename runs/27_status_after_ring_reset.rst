@@ -91,3 +91,10 @@ each synchronizer of the handshake can do the same with its input.
   ring reset clears and only the second handshake after the release can set
   again, so the older copy cannot let a start through. This too is a reading
   of the RTL and no run.
+
+5. Continuous integration
+=========================
+
+``.ci/run`` on a clean clone of commit 16911ab, with an empty home folder,
+passed in 25 min 9 s, with eqcheck reporting the placed netlist EQUIVALENT to
+the RTL.
