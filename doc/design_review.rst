@@ -139,8 +139,8 @@ I15   low      A view clear that reaches the core between a scan's last     None
                the specification said that a due sweep waits for a clear.   that scan's sweep (Interface specification, section 6.4).
 I16   low      After a ring reset alone a STATUS read returned 0 for a core None in the design. A STATUS read whose byte 1 arrives at the  bench ``test=registers``, a read at the
                that stayed ready, and the specification set no bound on how eighth clk_ring edge after the release, or later, returns a    eighth edge
-               long the copy stays stale.                                   copy and not 0, and the copy is renewed from the twelfth edge
-                                                                            (row Z1; Interface specification, section 6.2).
+               long the copy stays stale.                                   copy and not 0, and the lag rule holds from the edge that the
+                                                                            Interface specification gives in section 6.2 (row Z1).
 I17   medium   The law table's read registers stood 700 to 1,500 um north   Every macro's read registers are held in six rows in front of  run 74, law table read +1.887 ns,
                of the macro, and buffers on that wire made its read the     its pins, and the next stage carries the distance. The law     and the sign-off slack check
                block's worst path, +0.236 ns at the slow corner (run 53),   table stays in band 4 (Block specification, sections 6 and
@@ -271,9 +271,10 @@ Y6    medium   A gated branch with no balance cell ended 0.15 ns early      The 
 8. Findings after release 1.3
 -----------------------------
 
-Release 1.3 was read again against the interface specification, with the ring
-node's status handshake worked through a ring reset edge by edge. The finding
-is listed below.
+Release 1.3 was read again against the interface specification: the ring
+node's status handshake through a ring reset, worked edge by edge, and a view
+clear requested while the core clears its macros after a reset. The findings
+are listed below.
 
 ===== ======== ============================================================ ============================================================== ==========================================
 Row   Severity Failing case                                                 Fix                                                            Covered by
@@ -281,9 +282,12 @@ Row   Severity Failing case                                                 Fix 
 Z1    low      A scan whose turnaround ends inside a ring reset alone:      None in the design. The core keeps its status request raised   documents only; no bench case changes the
                STATUS reads whose byte 1 arrives at the eighth to eleventh  through the ring reset, so the node's first handshake after    status inside a ring reset
                clk_ring edge after the release show the scan count from     the release takes the status loaded before it and only the
-               before that turnaround and [35] set, at the tenth and        second renews the copy. The specification now gives the
-               eleventh edges ten or more edges after the change. The       twelfth edge for the lag rule after a ring reset, and states
-               specification said that STATUS returned the copy again from  that its edge counts from a reset pin or across the clocks are
-               the eighth edge.                                             those of the RTL (Interface specification, sections 2 and
-                                                                            6.2).
+               before that turnaround and [35] set, at the tenth and        second renews the copy. The Interface specification gives the
+               eleventh edges ten or more edges after the change. The       edge from which the lag rule holds after a ring reset, and
+               specification said that STATUS returned the copy again from  states that its edge counts from a reset pin or across the
+               the eighth edge.                                             clocks are those of the RTL (sections 2 and 6.2).
+Z2    low      A view clear requested after a core reset, while the core    None in the design. That clear leaves the views at 0 and ends  documents only; no bench case requests a
+               cleared its macros, was covered by that clear and never set  before the core is ready, no scan is accepted before then, and clear while the core clears its macros
+               STATUS [37], where the specification said that [37] is set   a dump reads no row of the end view before it ends. The
+               from every request until the last clear has ended.           Interface specification states the case in section 6.4.
 ===== ======== ============================================================ ============================================================== ==========================================

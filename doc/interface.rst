@@ -391,7 +391,9 @@ separated by the single idle cycle of section 6.1.
   sweep. A clear requested while another clear runs or waits, with no scan
   ending between the two requests, is merged into that clear and adds no time.
   STATUS [37] is set from the request, also while the clear waits for a sweep,
-  until the last clear has ended.
+  until the last clear has ended. A clear requested while the core clears its
+  macros after a reset (sections 6.5 and 7.1) is covered by that clear and
+  does not set [37]. That clear has ended by the time [32] is set.
 
 6.5 Memory test
 ~~~~~~~~~~~~~~~
