@@ -108,10 +108,12 @@ nine Liberty models and the three SDC files are committed in ``views/``.
   20 fF of load (at most 10.1 ps apart on run 106's layout).
 * The 24 beamformer inputs without function each drive a port buffer.
 * After a ring reset alone, STATUS can return a status that the core loaded
-  before the release, until the twelfth clk_ring edge after it (Interface
-  specification, section 6.2, corrected after release 1.3 from the eighth
-  edge). No bench
-  case changes the status inside a ring reset.
+  before the release for a few clk_ring cycles; section 6.2 of the Interface
+  specification gives the edge from which the lag rule holds. No bench case
+  changes the status inside a ring reset.
+* A view clear requested while the core clears its macros after a reset does
+  not set STATUS [37] (Interface specification, section 6.4). No bench case
+  requests a clear in that period.
 
 5. Rebuilding the release
 -------------------------
