@@ -76,3 +76,10 @@ Review table, 8                 row Z2; rows I16 and Z1 refer to section 6.2
   6.5), which runs the same ``POWER_CLEAR``; no write is taken during a
   memory test, but one can be taken after its reset's replay. This too is a
   reading of the RTL and no run.
+
+5. Continuous integration
+=========================
+
+``.ci/run`` on a clean clone of commit 552253b, with an empty home folder,
+passed in 24 min 18 s: bench 16 of 16, coverage and mutants pass, and eqcheck
+reports the placed netlist EQUIVALENT to the RTL.
